@@ -1,0 +1,2 @@
+include = "signoff/dht_top.limits.toml"
+design = "designs/dht_top.json"
