@@ -1,8 +1,22 @@
 # Alassio-DHT build and checks
 
+SHELL := /bin/bash
+export FLOW_HOME PDK_ROOT
+
+OPENROAD := openroad -no_init -exit -threads 4
+STAGE := flow/lib/stage.sh
+FLOW_LIB := flow/lib/kit.tcl flow/lib/scan.tcl
+RTL = $(sort $(wildcard rtl/*.sv))
+CORE_PERIOD_PS := 8316.7
+
 LEVELS := dht_part dht_top
 
-.PHONY: test lock
+.PHONY: all test lock kit check-withdrawn test-withdrawn \
+        synth-part floorplan-part pdn-part gpl-part place-part abstract-part \
+        synth-top floorplan-top pdn-top gpl-top place-top \
+        check-floorplan test-check-floorplan
+
+# ---------------------------------------------------------------- lock
 
 # Check the locked limits at both levels
 test: lock
@@ -21,3 +35,119 @@ lock:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ---------------------------------------------------------------- layout
+
+all: place-part abstract-part place-top
+
+# ---------------------------------------------------------------- kit
+
+KIT := build/kit/manifest.txt
+
+kit:
+	@$(STAGE) kit $(KIT) "flow/kit.sh" flow/kit.sh build/kit
+
+# Fail on any netlist, DEF or floorplan that names a withdrawn macro
+check-withdrawn:
+	@flow/check_withdrawn.sh
+
+# Show the check failing on a netlist that names a withdrawn macro
+test-withdrawn:
+	@echo "[check] expecting a failure on tests/cases/withdrawn_macro.v"
+	@if flow/check_withdrawn.sh tests/cases/withdrawn_macro.v; then \
+	  echo "[check] FAIL the withdrawn macro was not found"; exit 1; \
+	else echo "[check] pass the withdrawn macro was found"; fi
+
+# ---------------------------------------------------------------- partition
+
+PART := build/dht_part
+PART_FLOW = flow/dht_part/setup.tcl $(FLOW_LIB) $(wildcard constraints/dht_part*.sdc)
+
+synth-part: kit
+	@$(STAGE) synth $(PART)/synth.v "$(RTL) flow/synth.tcl flow/abc_delay.script $(KIT)" \
+	  env DESIGN=dht_part CLOCK_PERIOD_PS=$(CORE_PERIOD_PS) yosys -c flow/synth.tcl
+	@cat $(PART)/synth_cells.txt
+
+floorplan-part: synth-part
+	@$(STAGE) floorplan $(PART)/floorplan.odb "$(PART)/synth.v flow/dht_part/floorplan.tcl $(PART_FLOW)" \
+	  $(OPENROAD) flow/dht_part/floorplan.tcl
+
+pdn-part: floorplan-part
+	@$(STAGE) pdn $(PART)/pdn.odb "$(PART)/floorplan.odb flow/dht_part/pdn.tcl $(PART_FLOW)" \
+	  $(OPENROAD) flow/dht_part/pdn.tcl
+
+global-place-part: pdn-part
+	@$(STAGE) global_place $(PART)/global_place.odb \
+	  "$(PART)/pdn.odb $(PART)/sync_flops.txt flow/dht_part/global_place.tcl flow/dht_part/scan.tcl $(PART_FLOW)" \
+	  $(OPENROAD) flow/dht_part/global_place.tcl
+
+# CI gate: unconstrained endpoints, unmatched constraints, illegal macros, open supplies
+gpl-part: global-place-part
+	@echo "[check] dht_part global placement gate"
+	@BLOCK=dht_part $(OPENROAD) flow/check_global_place.tcl 2>&1 | tee $(PART)/logs/check_global_place.log | grep '^\[check\]'; \
+	  exit $${PIPESTATUS[0]}
+
+place-part: global-place-part
+	@$(STAGE) detail_place $(PART)/detail_place.odb "$(PART)/global_place.odb flow/dht_part/detail_place.tcl $(PART_FLOW)" \
+	  $(OPENROAD) flow/dht_part/detail_place.tcl
+
+# One session per corner, so that each view keeps its own corner's delays
+abstract-part: place-part
+	@for corner in slow typ fast; do \
+	  $(STAGE) abstract_$$corner $(PART)/dht_part_$$corner.lib \
+	    "$(PART)/detail_place.odb flow/dht_part/abstract.tcl $(PART_FLOW)" \
+	    env CORNER=$$corner $(OPENROAD) flow/dht_part/abstract.tcl || exit 1; \
+	done
+
+# ---------------------------------------------------------------- top
+
+TOP := build/dht_top
+TOP_FLOW = flow/dht_top/setup.tcl $(FLOW_LIB) $(wildcard constraints/dht_top*.sdc) \
+  $(PART)/dht_part.lef $(PART)/dht_part_slow.lib $(PART)/scan_chains.txt
+
+synth-top: kit
+	@$(STAGE) synth $(TOP)/synth.v "$(RTL) flow/synth.tcl flow/abc_delay.script $(KIT)" \
+	  env DESIGN=dht_top BLACKBOXES=dht_part CLOCK_PERIOD_PS=$(CORE_PERIOD_PS) yosys -c flow/synth.tcl
+	@cat $(TOP)/synth_cells.txt
+
+floorplan-top: synth-top abstract-part
+	@$(STAGE) floorplan $(TOP)/floorplan.odb "$(TOP)/synth.v flow/dht_top/floorplan.tcl $(TOP_FLOW)" \
+	  $(OPENROAD) flow/dht_top/floorplan.tcl
+
+pdn-top: floorplan-top
+	@$(STAGE) pdn $(TOP)/pdn.odb "$(TOP)/floorplan.odb flow/dht_top/pdn.tcl $(TOP_FLOW)" \
+	  $(OPENROAD) flow/dht_top/pdn.tcl
+
+global-place-top: pdn-top
+	@$(STAGE) global_place $(TOP)/global_place.odb \
+	  "$(TOP)/pdn.odb $(TOP)/sync_flops.txt flow/dht_top/global_place.tcl flow/dht_top/scan.tcl $(TOP_FLOW)" \
+	  $(OPENROAD) flow/dht_top/global_place.tcl
+
+gpl-top: global-place-top
+	@echo "[check] dht_top global placement gate"
+	@BLOCK=dht_top $(OPENROAD) flow/check_global_place.tcl 2>&1 | tee $(TOP)/logs/check_global_place.log | grep '^\[check\]'; \
+	  exit $${PIPESTATUS[0]}
+
+place-top: global-place-top
+	@$(STAGE) detail_place $(TOP)/detail_place.odb "$(TOP)/global_place.odb flow/dht_top/detail_place.tcl $(TOP_FLOW)" \
+	  $(OPENROAD) flow/dht_top/detail_place.tcl
+
+# ---------------------------------------------------------------- checks
+
+# Hold each placed level to its floorplan and scan targets
+check-floorplan: global-place-part
+	@BLOCK=dht_part $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(PART)/logs/check_floorplan.log | grep '^\[check\]'; \
+	  exit $${PIPESTATUS[0]}
+	@if [ -f $(TOP)/global_place.odb ]; then \
+	  BLOCK=dht_top $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log | grep '^\[check\]'; \
+	  exit $${PIPESTATUS[0]}; \
+	else echo "[check] FAIL dht_top is not placed yet"; exit 1; fi
+
+# Show the check failing on a partition with one macro turned and one pin moved
+test-check-floorplan: global-place-part
+	@mkdir -p $(PART)/cases
+	@$(OPENROAD) tests/cases/floorplan_faults.tcl 2>&1 | grep '^\[flow\]'
+	@echo "[check] expecting failures on $(PART)/cases/floorplan_faults.odb"
+	@if BLOCK=dht_part DB=$(PART)/cases/floorplan_faults.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep '^\[check\]'; \
+	  [ $${PIPESTATUS[0]} -eq 0 ]; then echo "[check] FAIL the faults were not found"; exit 1; \
+	else echo "[check] pass the faults were found"; fi

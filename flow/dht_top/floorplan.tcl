@@ -1,0 +1,51 @@
+# Top floorplan
+source flow/dht_top/setup.tcl
+
+# Read the netlist
+read_lefs
+read_libraries slow
+read_verilog $build/synth.v
+link_design $design
+read_constraints $sdc_file
+
+# Remove the mapper's buffers before anything is placed. With no argument
+# remove_buffers strips every buffer, which is only safe before the clock tree.
+remove_buffers
+
+# Size the strip
+initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site CoreSite
+make_kit_tracks
+puts "\[flow\] die $die_width x $die_height um"
+
+# Place the partitions in a row, west to east
+for {set k 0} {$k < 4} {incr k} {
+  set partition [find_instance dht_part *u_part$k]
+  set x [expr {$partition_origin_x + $k * $partition_step}]
+  place_macro -macro_name [$partition getName] -location [list $x $partition_origin_y] -orientation R0 -exact
+  puts "\[flow\] [$partition getName] at $x $partition_origin_y"
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pin each hit stream under its partition, below the partition's own hit pins
+for {set k 0} {$k < 4} {incr k} {
+  set x [expr {$partition_origin_x + $k * $partition_step}]
+  set_io_pin_constraint -pin_names [port_names "hit${k}_*"] -region bottom:[expr {$x + 256.8}]-[expr {$x + 880.0}]
+}
+
+# Pin commands under the channel between the middle partitions
+set_io_pin_constraint -pin_names [port_names {cmd_*}] -region bottom:$channel_west-$channel_east
+
+# Pin readout, trigger, clocks and resets at the north centre
+set_io_pin_constraint -pin_names [port_names {ro_* trg_* clk_* rst_*}] -region top:[expr {$centre - 150}]-[expr {$centre + 150}]
+
+# Pin test inputs west and scan outputs east, level with the partitions' scan pins
+set scan_low [expr {$partition_origin_y + 211.34}]
+set scan_high [expr {$partition_origin_y + 809.26}]
+set_io_pin_constraint -pin_names [port_names {scan_en test_mode scan_in*}] -region left:$scan_low-$scan_high
+set_io_pin_constraint -pin_names [port_names {scan_out*}] -region right:$scan_low-$scan_high
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.96
+
+# Swap flops for scan flops before the grid exists
+replace_scan_flops scan_en
+
+save_stage floorplan

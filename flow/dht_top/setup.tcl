@@ -1,0 +1,61 @@
+# Top settings
+set design dht_top
+set build build/dht_top
+source flow/lib/kit.tcl
+source flow/lib/scan.tcl
+set_thread_count 4
+
+# Views and constraints
+set hard_blocks {dht_part}
+set clock_period 8.3167
+set sdc_file [constraints_file $design $clock_period]
+
+# Floorplan. Partitions repeat every 1,800 um, a multiple of the TopMetal1
+# strap pitch, so that every copy sees the same grid.
+set strap_pitch 36.0
+set partition_origin_x 36.0
+set partition_step 1800.0
+set partition_origin_y 22.68
+set band_height 158.76
+set partition_width 1760.16
+set partition_height 1020.60
+set die_width [expr {$partition_origin_x * 2 + 3 * $partition_step + $partition_width}]
+set die_height [expr {$partition_origin_y + $partition_height + $band_height}]
+set macro_halo 0.0
+
+# Layers
+set signal_layers Metal2-TopMetal1
+set pin_layer_horizontal Metal3
+set pin_layer_vertical {Metal2 Metal4}
+
+# Placement
+set placement_density 0.5
+set placed_utilization_pct {84.0 90.0}
+
+# Scan
+set scan_chain_count 8
+set scan_column_width 40.0
+set block_chain_file build/dht_part/scan_chains.txt
+
+# Floorplan targets held by the floorplan check
+set macro_plan {
+  {dht_part *u_part0 R0 inside inside}
+  {dht_part *u_part1 R0 inside inside}
+  {dht_part *u_part2 R0 inside inside}
+  {dht_part *u_part3 R0 inside inside}
+}
+set channel_west [expr {$partition_origin_x + $partition_step + $partition_width}]
+set channel_east [expr {$partition_origin_x + 2 * $partition_step}]
+set centre [expr {$die_width / 2}]
+set pin_plan {}
+for {set k 0} {$k < 4} {incr k} {
+  set x [expr {$partition_origin_x + $k * $partition_step}]
+  lappend pin_plan [list "hit${k}_*" bottom $x [expr {$x + $partition_width}]]
+}
+lappend pin_plan [list {cmd_*} bottom $channel_west $channel_east]
+lappend pin_plan [list {scan_out*} right 0 $die_height]
+lappend pin_plan [list {scan_*} left 0 $die_height]
+lappend pin_plan [list {test_mode} left 0 $die_height]
+lappend pin_plan [list {*} top [expr {$centre - 150}] [expr {$centre + 150}]]
+set top_signal_layer TopMetal1
+set top_supply_layer TopMetal1
