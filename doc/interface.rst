@@ -603,11 +603,14 @@ Readout
 -------
 
 An accept asks for the hits of one crossing from all four partitions. Accepts
-wait in a queue of eight in the top. The accept at the head of the queue is
-sent to the partitions when every lane's readout FIFO has room for a whole
-record, counting the records already in flight. An accept that finds the
-queue empty and the room free is sent at once. An accept that finds eight
-accepts waiting is dropped and counted in ``accept_drops``.
+wait in a queue of eight in the top. An accept is outstanding from the cycle
+it is sent to the partitions until the transfer of its frame's last word on
+``ro_*``. The accept at the head of the queue is sent when fewer than two
+accepts are outstanding. Each lane's readout FIFO holds two whole records, so
+it never overflows. An accept that finds the queue empty and fewer than two
+accepts outstanding is sent at once. An accept that finds eight accepts
+waiting is dropped and counted in ``accept_drops``. With ``ro_ready`` held
+low from reset, the first two accepts are sent and the next eight wait.
 
 Serving an accept
 ~~~~~~~~~~~~~~~~~
@@ -625,9 +628,10 @@ crossing still in the window, a crossing closed and not yet written, one that
 has been overwritten and one from before a resynchronization.
 
 An accept for crossing C transferred in cycle t is served if t is at least
-``close(C) + 2``, and gives an empty, flagged record if t is at most
-``close(C) - 8``. In between, the order is free, but a served record always
-holds exactly crossing C's hits.
+``close(C) + 2``. If it is sent at once, it gives an empty, flagged record
+when t is at most ``close(C) - 8``. In between, the order is free, but a
+served record always holds exactly crossing C's hits. An accept that waits in
+the queue is judged when it is read, by the same rule.
 
 Record (partition)
 ~~~~~~~~~~~~~~~~~~
@@ -833,7 +837,7 @@ Where requests meet
    * - Full trigger FIFO
      - The whole crossing is dropped and counted in ``candidate_drops``
    * - Lane readout FIFOs
-     - Cannot overflow: an accept is sent only with room for its record
+     - Cannot overflow: at most two accepts are outstanding
    * - Resynchronization and hits in flight
      - Hits of the first D new crossings are dropped and counted; entries
        emptied without a write
