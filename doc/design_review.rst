@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by reading it against the
+requirements and working concrete cases through it. The table keeps each
+fault that was shown with a failing case, what was done about it, and the
+testbench run or flow run that covers it. Bench runs are named as the
+sign-off command names them (``test=lbmap`` is the run with the plusarg
+``+test=lbmap``). A second reading of the plan gave cases S1 to S3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two 32-bit hit words with a valid bit each need 66 bits, but a
+       latency-buffer word has 64, so valid bits and the header's hit counts
+       could not be stored.
+     - high
+     - A slot is stored as 28 bits (valid, pad, toa, tot), since the
+       crossing's low bits are the address. A word holds two slots and
+       crossing bits 11 to 9. The memory map is in the interface
+       specification.
+     - ``test=lbmap`` (0 to 4 hits in a crossing, read back on accept)
+   * - R2
+     - A hit 15 crossings late that reaches the pins in the last cycle of
+       crossing C + 15 spends the hit pipeline's cycles in flight and
+       reaches the window after C has closed, so it is dropped although the
+       requirement keeps it.
+     - high
+     - Lateness is judged at the pins, and the close is delayed by the hit
+       pipeline depth P = 4.
+     - ``test=lateness`` (D - 1 late in the last cycle stored, D late in
+       the first cycle dropped and counted, at the design's depth)
+   * - R3
+     - A crossing-counter reset at crossing 1000 retags the oldest entry as
+       0 while another entry still holds tag 0, so a late hit writes two
+       entries, and buffer addresses restart so that old accepts are
+       misjudged.
+     - high
+     - The reset is a resynchronization at the next crossing start. It
+       empties the window without a write, clears the last-written crossing
+       and the written count, and drops hits for the next D crossings. An
+       accept is served only for a crossing written since.
+     - ``test=resync``
+   * - R4
+     - Accepts one cycle apart make the second bank read overwrite the
+       first record before it has left, and eight accepts leave about 150
+       words with nowhere to wait.
+     - high
+     - The top sends an accept only while fewer than two are outstanding,
+       each lane FIFO holds two records, and an idle queue is bypassed.
+     - ``test=accepts`` (eight back-to-back accepts, ``ro_ready`` held low
+       and released)
+   * - R5
+     - Two crossings in a row with four candidates each need four writes in
+       three core cycles, and a two-word write makes a Gray pointer skip a
+       code.
+     - high
+     - One FIFO entry per crossing, written in one cycle, pointers stepping
+       once per entry. A full FIFO drops and counts the whole crossing.
+     - ``test=trigfull`` (four candidates in every crossing for over 100
+       crossings, then ``trg_ready`` held low until the FIFO fills)
+   * - R6
+     - An accept read between a crossing's close and its buffer write finds
+       crossing C - 512's hits still valid at the same address.
+     - high
+     - The accept is judged against the last-written crossing, which moves
+       with the bank write, never against the crossing number.
+     - ``test=accepts`` (an accept at every cycle from close(C) - 9 to
+       close(C) + 3)
+   * - R7
+     - 52% utilization was computed after the tree and repair, but the
+       floorplan check runs after placement, where the same core reads
+       about 48%.
+     - low
+     - 52% is the routed figure. The floorplan check is held to the placed
+       figure derived in the implementation plan (45 to 50%).
+     - ``make check-floorplan`` in CI, and the routed utilization in the
+       README's table
+   * - S1
+     - A resynchronization clears accepts already sent to the partitions,
+       so no record returns, the frame builder waits for ever, and the
+       reserved FIFO room is never released.
+     - high
+     - Only accepts not yet sent are dropped and counted. Each accept sent
+       is answered with one record, empty and flagged unless its crossing
+       was written since the resynchronization.
+     - ``test=resync``
+   * - S2
+     - With the run enable off, hits still read the walk table and closing
+       crossings still read the time-of-flight table, so a table write
+       either is lost or corrupts a read.
+     - high
+     - Run-off discards hits at the pins and suppresses clusters in flight.
+       A table write is accepted only after eight quiet cycles and has
+       priority over reads.
+     - ``test=runoff``
+   * - S3
+     - A core reset that falls just before a ``clk_link`` edge can clear
+       ``trg_*`` off a link edge, or clear the write pointer first, so that
+       an empty FIFO looks full of stale entries.
+     - high
+     - The core reset is synchronized into ``clk_link``, the link side stops
+       on a link edge, and the core write pointer clears only after that.
+     - ``test=core_reset``

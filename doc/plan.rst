@@ -1,0 +1,332 @@
+Implementation plan
+===================
+
+Alassio-DHT is the trigger path of the endcap timing-layer concentrator. It is
+built on IHP SG13G2 as one hardened partition ``dht_part``, placed four times
+(``u_part0`` in the west to ``u_part3`` in the east), under the top level
+``dht_top``, which holds the shared logic. What is seen at the ports of both
+levels is specified in the interface specification. This document gives the
+clocking, the pipelines with their latency budgets, the memories, the
+floorplan, the power grid, scan, and the sizes and margins they are derived
+from.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (planned)
+     - SRAMs
+   * - partition
+     - ``dht_part``
+     - ``u_part0`` to ``u_part3``
+     - 16,000 each
+     - ``u_walk``, ``u_tof``, ``u_lb0``, ``u_lb1``
+   * - top
+     - ``dht_top``
+     - one
+     - 15,000 of its own
+     - none of its own
+
+The partition is instantiated with no parameter override. Its window depth
+``WINDOW_DEPTH`` (D) may lie between 12 and 16 crossings and is set by its
+default. The measured cell counts and the value chosen are recorded in the
+run records.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - ``clk_core``
+     - 8.3167 ns (120.24 MHz)
+     - 0.2495 ns
+     - 0.05 ns
+   * - ``clk_link``
+     - ``clk_link``
+     - 6.2375 ns (160.32 MHz)
+     - 0.1871 ns
+     - 0.05 ns
+   * - shift
+     - both clock ports
+     - 40 ns (25 MHz)
+     - 1.2 ns
+     - 0.05 ns
+
+The two functional clocks are asynchronous. The crossing clock (40.08 MHz) is
+not a clock of the design. A crossing is three core cycles, counted by a
+modulo-3 phase in the top's crossing timer, and every port is on
+``clk_core`` or ``clk_link`` itself. In shift mode both clock ports carry the
+same tester clock and are timed as one synchronous pair.
+
+Each domain has its own reset port, asserted asynchronously and released
+through a reset synchronizer (``dht_reset_sync``). The core reset reaches the
+partitions through registers, the same number for each, so all four leave
+reset in the same cycle as ``cmd_ready`` rises. The link-domain half of the
+trigger FIFO is never reset by the core reset directly. A core reset is
+synchronized into ``clk_link``, the link side stops on a ``clk_link`` edge,
+and only then is the core write pointer cleared. Synchronized copies of each
+domain's reset hold the other side of the FIFO, so the two pointers always
+agree.
+
+Partition pipeline
+------------------
+
+All four partitions run in lock-step. The top delivers the crossing number to
+their pins in the same cycle as it stands at the hit ports, so a partition
+judges every hit against the crossing number at its pins. P is the depth of
+the hit pipeline from the pins to the window.
+
+.. list-table:: Hit path, for a hit transferred in cycle t
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - t
+     - Hit and crossing number are registered at the pins
+   * - t + 1
+     - Lateness, guard and run-enable rules are judged, the walk-correction
+       table is addressed
+   * - t + 2
+     - Table word is captured
+   * - t + 3
+     - Corrected time is computed, the window entry is selected
+   * - t + 4
+     - Slot is written and the occupancy is updated (P = 4)
+
+.. list-table:: Crossing path, counted from the close of crossing C
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - close(C) = 3 (C + D) + P
+     - Oldest entry is read into the crossing-select register
+   * - close(C) + 1
+     - Both latency-buffer banks are written, clustering starts
+   * - close(C) + 2 to + 4
+     - Neighbour relations, connected clusters, seeds
+   * - close(C) + 5 to + 7
+     - Time-of-flight reads for clusters 0 to 2, one a cycle
+   * - close(C) + 8 to + 10
+     - Clusters 0 to 2 at the partition's ``clu_*`` pins
+
+Because P + 8 = 12 is a whole number of crossings, the clusters of one crossing
+fill the three cycles of one later crossing at the pins. The top gathers them
+by the crossing phase and needs no end marker.
+
+The readout side holds two accepts. With nothing queued, an accept at the
+pins in cycle a reads both banks in cycle a + 1, or a + 2 when a bank write
+takes that cycle, and the record's count word stands on ``rd_*`` in cycle
+a + 4 or a + 5.
+
+Latency budgets
+---------------
+
+Trigger latency runs from the close edge of crossing C to the ``clk_link``
+edge that transfers C's last candidate. The bound is 27 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+     - Total
+   * - crossing-select register to last cluster at the partition pins
+     - 10
+     - 10
+   * - lane band register, vertex test, centre register
+     - 3
+     - 13
+   * - merge and candidate select
+     - 2
+     - 15
+   * - FIFO entry write
+     - 1
+     - 16
+   * - pointer synchronization and read (3 link cycles)
+     - 2.25
+     - 18.25
+   * - link output register and four candidates (5 link cycles)
+     - 3.75
+     - 22
+   * - margin
+     - 5
+     - 27
+
+Readout latency runs from the edge of the accept's transfer on ``cmd_*`` to
+the edge of the header's transfer on ``ro_*``. The bound is 15 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+     - Total
+   * - command register, decode and queue bypass, broadcast register
+     - 2
+     - 2
+   * - partition input register to count word at the partition pins
+     - 4 (5 with a bank write)
+     - 7
+   * - lane band register and centre register
+     - 2
+     - 9
+   * - header build and output register
+     - 2
+     - 11
+   * - margin
+     - 4
+     - 15
+
+The bench measures both figures in its latency run. The floorplan must not
+spend the margins on extra stages without a new budget.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_walk``
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 236.80 x 191.34
+     - walk correction
+   * - ``u_tof``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - prompt time of flight
+   * - ``u_lb0``, ``u_lb1``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - latency buffer, slots 0 and 1, slots 2 and 3
+
+Each macro sits behind a wrapper that ties ``A_DLY`` to 1 and the BIST port
+off. The withdrawn ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` and
+``RM_IHPSG13_1P_2048x64_c2_bm_bist`` are removed from the run-time copy of the
+kit that ``make kit`` writes, and the flow reads macros only from that copy, so
+a netlist or floorplan that names either fails.
+
+At the slow corner clock to ``A_DOUT`` is up to 6.73 ns for the 512x64, so
+read data goes straight into a capture register placed at the macro's pin
+edge and no logic stands before it. The macro clock pins hang on an early
+branch of the partition's tree, which helps the read paths and the 1.38 ns
+address and data hold times alike.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is 1760.16 x 1020.60 um (1.796 mm2), a whole number of
+0.48 x 3.78 um sites. The latency-buffer banks lie along the north edge,
+flush with the west and east corners, in R0 with their pins facing south into
+the logic. The 191.04 um gap between them carries every north-edge pin: the
+crossing and configuration inputs, the accept, the clock and reset, the
+readout record and the cluster stream, in that order from west to east.
+``u_walk`` and ``u_tof`` lie along the south edge in MX with their pins facing
+north, ``u_walk`` at the west corner beside the hit pins and ``u_tof`` at the
+east corner. Hit input and walk correction sit in the south-west, the window
+in the middle, clustering and residuals towards ``u_tof`` and the readout
+under the banks. Scan inputs leave on the west edge and scan outputs on the
+east edge, between the macro rows. Macro halos are 20 um.
+
+Utilization is judged on the routed partition, macros, tree and repair
+buffers included. The macros take 0.439 mm2, so the 52% target leaves
+0.495 mm2 for standard cells after routing. The clock tree and timing repair
+add 15 to 20% of cell area, so placement reads between 0.413 and 0.430 mm2 of
+cells, 47.4 to 48.4% of the partition. The floorplan check holds placed
+utilization to 45 to 50%. The outline is derived again from the measured
+area at RTL freeze.
+
+Top
+~~~
+
+The die is 7232.16 x 1202.04 um, an aspect ratio of 6.0. The four partitions
+stand in a row on a 1800 um pitch from x = 36 um, which leaves channels of
+39.84 um between them, and every partition's west edge lies on a multiple of
+the top's 36 um TopMetal1 strap pitch, so the four copies see the same grid.
+A 22.68 um strip along the south edge holds the hit and command port
+buffers, and a 158.76 um band along the north edge holds the top's logic.
+
+.. list-table:: Top-level pins
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+   * - hit stream k
+     - south, under ``u_partk``
+   * - commands
+     - south, under the channel between ``u_part1`` and ``u_part2``
+   * - readout, trigger, clocks and resets
+     - north, centre
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - west
+   * - ``scan_out``
+     - east
+
+Each lane's band register stands above its partition. The timer, command
+decoder, configuration, accept queue, frame builder, merge and trigger FIFO
+stand at the band's centre, between ``u_part1`` and ``u_part2``. The far
+lanes are about 2.7 mm from the centre, and every path between a partition
+and the centre is registered at both ends, with the same register count for
+all four lanes.
+
+Power grid
+----------
+
+The partition routes signals and power on Metal1 to Metal5. Its grid is
+Metal1 rails, Metal4 straps in the logic on a 50.4 um pitch and Metal5 straps
+on a 30.24 um pitch over everything. The Metal5 pitch lies under the 38.8 um
+height of a memory's ``VDD!`` pins, so every SRAM supply pin on Metal4 is
+crossed by a strap of its net. The Metal5 straps are the partition's power
+pins. The top owns TopMetal1 over the whole die, with vertical straps on a
+36 um pitch from the south edge to the north edge, joined to each partition's
+Metal5 straps. TopMetal2 stays clear for the chip's power.
+
+The static IR-drop limit of 3% per rail is shared out between the levels,
+because their drops add: 1.5% to the partition, fed at the top's TopMetal1
+crossings, and 1.5% to the top, fed from the chip's TopMetal2.
+
+Port budgets
+------------
+
+The top's port budgets are the specification's: 3.3 ns of input delay on the
+hit streams and 3.7 ns on the commands, 3.7 ns of output delay on the
+readout and 2.5 ns on the trigger stream. The hit streams go from the top's
+pins to the partitions' hit pins through port buffers and about 200 um of
+wire, without a register, so a partition's hit inputs get the top's 3.3 ns
+plus about 0.5 ns. Every other partition port is registered at both ends,
+and the wire to the centre can be 2.7 mm long, so the partition leaves about
+60% of the period to the top on its north edge. The constraints give the
+figures.
+
+Scan and clock gating
+---------------------
+
+Each partition has eight scan chains, stitched by location and balanced
+within 5%. Top chain k runs from ``scan_in[k]`` through chain k of
+``u_part0`` to ``u_part3`` and then the top's own segment k to
+``scan_out[k]``. The link-domain flops come last in each chain, behind a
+lockup latch (``sg13g2_dllrq_1``), and no chain ends on a synchronizer's
+first stage.
+
+Clock gates are ``sg13g2_slgcp_1`` behind the ``dht_clock_gate`` wrapper,
+one for each register group with a common load enable, every window slot
+included. In test mode every gate is open and every reset synchronizer is
+bypassed.
