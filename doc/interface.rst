@@ -520,7 +520,13 @@ D - 1). The top counts the resynchronization in ``resyncs``.
 When the resynchronization is decoded, every accept that came before it on
 the command stream and has not yet been sent to the partitions is dropped and
 counted in ``accept_drops``. Accepts already sent are answered, one record
-each.
+each. Each is judged at its bank read by the rule in Serving an accept, so a
+read after the resynchronization takes effect finds only crossings written
+since, and otherwise gives an empty, flagged record.
+
+Crossings of the old numbering that close before s are written and clustered
+as usual. Those that would close at or after s are neither written nor
+clustered.
 
 Configuration
 -------------
@@ -588,7 +594,8 @@ clusters, including clusters of crossings that were being clustered when the
 enable fell.
 
 A partition accepts a table write only when it is quiet, that is when its run
-enable has been 0 for at least eight cycles. A table write whose data word is
+enable has been 0 for at least eight cycles. After a core reset, a table write
+whose data word is transferred in cycle 16 or later is accepted. A table write whose data word is
 transferred at least 16 cycles after the data word of the ``RUN`` write that
 cleared the partition's bit is always accepted. One transferred while the bit
 is 1, or within 4 cycles of the ``RUN`` write that cleared it, is dropped and
@@ -772,7 +779,10 @@ A core reset also stops the link side of the trigger FIFO without resetting
 it asynchronously. ``trg_valid`` falls on a ``clk_link`` edge within four
 ``clk_link`` cycles of the fall of ``rst_core_n``, an entry being sent is cut
 short, and no candidate that was not written before the reset is ever sent.
-The link side stays idle until the core domain has left reset.
+The link side stays idle until the core domain has left reset. The entries
+waiting in the FIFO are lost, a frame partly sent on ``ro_*`` is cut short,
+and a configuration packet whose data word was not transferred before the
+reset is discarded.
 
 Link reset
 ~~~~~~~~~~
