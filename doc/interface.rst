@@ -515,11 +515,13 @@ start s with s at least t + 8. From cycle s the crossing number at the hit
 ports is 0, 1, 2 and so on. At s every partition empties its window without a
 buffer write, clears its last-written crossing and its count of written
 crossings, and drops every hit for the next D crossings (crossings 0 to
-D - 1). The top counts the resynchronization in ``resyncs``.
+D - 1). The top counts the resynchronization in ``resyncs``. Resynchronizations that
+take effect at the same crossing start act as one, and each is counted.
 
 When the resynchronization is decoded, every accept that came before it on
 the command stream and has not yet been sent to the partitions is dropped and
-counted in ``accept_drops``. Accepts already sent are answered, one record
+counted in ``accept_drops``. Accepts already sent, including one sent in the
+cycle in which the resynchronization is decoded, are answered, one record
 each. Each is judged at its bank read by the rule in Serving an accept, so a
 read after the resynchronization takes effect finds only crossings written
 since, and otherwise gives an empty, flagged record.
@@ -616,7 +618,8 @@ it is sent to the partitions until the transfer of its frame's last word on
 accepts are outstanding. Each lane's readout FIFO holds two whole records, so
 it never overflows. An accept that finds the queue empty and fewer than two
 accepts outstanding is sent at once. An accept that finds eight accepts
-waiting is dropped and counted in ``accept_drops``. With ``ro_ready`` held
+waiting is dropped and counted in ``accept_drops``, even when the head is sent
+in the same cycle. With ``ro_ready`` held
 low from reset, the first two accepts are sent and the next eight wait.
 
 Serving an accept
@@ -730,6 +733,10 @@ order the accepts were sent.
      - 7:0
      - ``resyncs``
 
+A frame is three words plus the sum of the header's hit counts long. A hit
+word can carry a header's or a trailer's top bits, so a receiver delimits
+frames by the counts.
+
 ``accept_drops``, ``candidate_drops`` and ``resyncs`` are the top's counters,
 8 bits each, cleared by a core reset and taken when the trailer is built.
 ``ro_data`` is held while ``ro_valid`` is high and ``ro_ready`` is low.
@@ -776,8 +783,8 @@ partitions start as after a resynchronization at crossing 0, with their run
 enables at 0.
 
 A core reset also stops the link side of the trigger FIFO without resetting
-it asynchronously. ``trg_valid`` falls on a ``clk_link`` edge within four
-``clk_link`` cycles of the fall of ``rst_core_n``, an entry being sent is cut
+it asynchronously. ``trg_valid`` falls on a ``clk_link`` edge, at the latest on
+the fourth rising edge of ``clk_link`` after the fall of ``rst_core_n``, an entry being sent is cut
 short, and no candidate that was not written before the reset is ever sent.
 The link side stays idle until the core domain has left reset. The entries
 waiting in the FIFO are lost, a frame partly sent on ``ro_*`` is cut short,
