@@ -144,8 +144,8 @@ four partitions see every broadcast signal in the same cycle.
      - in
      - 1
      - north
-     - High with ``xing_start`` in the first crossing after a
-       resynchronization
+     - High with ``xing_start`` in the first cycle of the first crossing
+       after a resynchronization, and in cycle 0 after a core reset
    * - ``cfg_run``
      - in
      - 1
@@ -313,9 +313,10 @@ transferred in the first cycle of that crossing is written in the same cycle
 as the close, into the entry that the close empties, and becomes that
 crossing's slot 0. No other hit can meet a close.
 
-The closed crossing goes to the latency buffer and to clustering. A crossing
-is written to the latency buffer and clustered only if it started at or after
-the last resynchronization or core reset. Entries emptied by a
+The closed crossing goes to the latency buffer and to clustering. Crossing C
+is written to the latency buffer and clustered only if no resynchronization
+takes effect, and no core reset ends, in cycles 3C + 1 to close(C) of its
+epoch. Entries emptied by a
 resynchronization are neither written nor clustered. Crossings with no hits
 are written (all slots invalid) and give no clusters.
 
@@ -526,8 +527,9 @@ each. Each is judged at its bank read by the rule in Serving an accept, so a
 read after the resynchronization takes effect finds only crossings written
 since, and otherwise gives an empty, flagged record.
 
-Crossings of the old numbering that close before s are written and clustered
-as usual. Those that would close at or after s are neither written nor
+Hits transferred before s are judged by the storing rules against the window
+as it stands before s, overflow included. Crossings of the old numbering that
+close before s are written and clustered as usual. Those that would close at or after s are neither written nor
 clustered.
 
 Configuration

@@ -96,14 +96,24 @@ the hit pipeline from the pins to the window.
    * - t
      - Hit and crossing number are registered at the pins
    * - t + 1
-     - Lateness, guard and run-enable rules are judged, the walk-correction
-       table is addressed
+     - Run-enable, guard and lateness rules are judged, the target entry is
+       found from the ring index and d, the walk-correction table is
+       addressed
    * - t + 2
-     - Table word is captured
+     - Table word is captured straight from the macro
    * - t + 3
-     - Corrected time is computed, the window entry is selected
+     - Walk product and offset difference are formed, the target entry is
+       decoded to one-hot
    * - t + 4
-     - Slot is written and the occupancy is updated (P = 4)
+     - Corrected time is finished, the slot that the occupancy names is
+       written through its clock gate and the occupancy is updated (P = 4)
+
+The window entries hold no crossing tag. They are used in crossing order
+around a ring whose index advances at every crossing start at the pins. The
+entry of a hit's crossing is therefore the ring index minus d, known three
+cycles before the write, and the entry select at the write is a register
+output. The entry that the ring index names at a crossing start is the one
+the next close empties and hands to the new crossing.
 
 .. list-table:: Crossing path, counted from the close of crossing C
    :header-rows: 1
