@@ -11,15 +11,52 @@ CORE_PERIOD_PS := 8316.7
 
 LEVELS := dht_part dht_top
 
-.PHONY: all test lock kit check-withdrawn test-withdrawn \
+.PHONY: all test lock model-check cases-check function check-floorplan-part early kit check-withdrawn test-withdrawn \
         synth-part floorplan-part pdn-part gpl-part place-part abstract-part \
         synth-top floorplan-top pdn-top gpl-top place-top \
         check-floorplan test-check-floorplan
 
 # ---------------------------------------------------------------- lock
 
-# Check the locked limits at both levels
-test: lock
+# Everything that CI runs
+test: lock model-check cases-check function gpl-part check-floorplan-part test-check-floorplan \
+      check-withdrawn test-withdrawn early
+
+# Run the reference model's own checks
+model-check:
+	@python3 model/test_model.py
+
+# Regenerate the bench cases and compare them with the committed ones
+cases-check:
+	@rm -rf build/cases && mkdir -p build/cases
+	@python3 model/gen_cases.py --out build/cases >build/cases/gen.log 2>&1 || { cat build/cases/gen.log; exit 1; }
+	@if diff -r -q -x gen.log build/cases tests/cases | grep -v 'Only in tests/cases: \(floorplan_faults.tcl\|withdrawn_macro.v\)'; then \
+	  echo "[check] FAIL committed cases differ from model/gen_cases.py"; exit 1; \
+	else echo "[check] pass committed cases equal their generator's output"; fi
+
+# Design, bench and mutants at both levels
+function:
+	@for level in $(LEVELS); do \
+	  echo "function: $$level"; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff/$$level.function \
+	    >build/function_$$level.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN|SIGNOFF|figures)|note: survivor' build/function_$$level.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# Floorplan and scan targets of the placed partition
+check-floorplan-part: global-place-part
+	@BLOCK=dht_part $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(PART)/logs/check_floorplan.log | grep '^\[check\]'; \
+	  exit $${PIPESTATUS[0]}
+
+# Constraints and taps before routing: the placed partition, the synthesized top
+early: gpl-part synth-top
+	@signoff run signoff/dht_part.toml --early build/dht_part/global_place.odb --out build/signoff/dht_part.early \
+	  >build/early_dht_part.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|SIGNOFF)' build/early_dht_part.log; \
+	  [ $$status -eq 0 ] || { cat build/early_dht_part.log; exit 1; }
+	@signoff run signoff/dht_top.toml --early build/dht_top/synth.v --out build/signoff/dht_top.early \
+	  >build/early_dht_top.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|SIGNOFF)' build/early_dht_top.log; \
+	  [ $$status -eq 0 ] || { cat build/early_dht_top.log; exit 1; }
 
 lock:
 	@mkdir -p build

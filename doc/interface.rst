@@ -799,10 +799,13 @@ Link reset
 ``rst_link_n`` is asserted asynchronously and released through a reset
 synchronizer. It must stay low for at least four cycles of each clock. A link
 reset alone clears the link side of the trigger FIFO, and ``trg_valid`` is low
-while it is low. The core side drops and counts candidates in
-``candidate_drops`` from at most four cycles after the fall of ``rst_link_n``
-until at most eight cycles after its release, and the entries waiting in the
-FIFO are lost. After that, new entries are sent as usual.
+while it is low. The core side judges crossing C's entry at the end of cycle
+``close(C) + 14``. An entry judged from four cycles after the fall of
+``rst_link_n`` until eight cycles after its release is dropped and its
+candidates are counted in ``candidate_drops``. Entries judged earlier that are
+still waiting in the FIFO are lost. Entries judged later are sent as usual.
+The reset must stay low for at least four cycles of each clock, because a
+shorter pulse may leave stale entries.
 
 Modes
 ~~~~~

@@ -222,14 +222,15 @@ class Case:
         return '\n'.join([HEADER, f'# run {self.name}'] + body) + '\n'
 
 
-def write_case(case, depth=D):
+def write_case(case, depth=D, folder=None):
+    folder = folder or CASE_DIR
     text = case.stim_text()
     model = dm.run_stim(text, depth)
     expected = dm.format_expected(model)
-    os.makedirs(CASE_DIR, exist_ok=True)
-    with open(os.path.join(CASE_DIR, case.name + '.stim'), 'w') as handle:
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, case.name + '.stim'), 'w') as handle:
         handle.write(text)
-    with open(os.path.join(CASE_DIR, case.name + '.exp'), 'w') as handle:
+    with open(os.path.join(folder, case.name + '.exp'), 'w') as handle:
         handle.write('\n'.join([HEADER, f'# run {case.name}'] + expected) + '\n')
 
     entries = model.entries
@@ -861,12 +862,17 @@ CASES = {
 
 
 def main(argv):
-    names = argv[1:] or list(CASES)
+    names = argv[1:]
+    folder = None
+    if names[:1] == ['--out']:
+        folder = names[1]
+        names = names[2:]
+    names = names or list(CASES)
     failed = 0
     for name in names:
         print(f'generating {name}')
         try:
-            write_case(CASES[name]())
+            write_case(CASES[name](), folder=folder)
         except dm.CaseError as error:
             failed += 1
             print(f'{name}: FAILED: {error}')

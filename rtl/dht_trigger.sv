@@ -37,8 +37,8 @@ module dht_trigger (
   logic [3:0][1:0]         entry_last;
   logic [3:0][3:0][31:0]   entry_words;
 
-  // Fold the threshold into each vertex time, so a cluster is late when
-  // every residual is above every limit
+  // Fold the threshold into each vertex time. A cluster is then late when
+  // each residual lies above the four limits of its z.
   for (genvar i = 0; i < 16; i++) begin : g_limit
     logic [12:0] limit;
 

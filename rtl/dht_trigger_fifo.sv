@@ -27,8 +27,8 @@ module dht_trigger_fifo (
   logic       write;
   logic [3:0] entry_clk;
 
-  // Bring the link state across without a reset. A reset here would show a
-  // stopped link side while it may still be reading, and clear the pointer.
+  // Bring the link state across without a reset. A core reset here would
+  // clear the write pointer while the link side may still be reading.
   dht_sync u_link_sync (
     .clk   (clk_core),
     .rst_n (1'b1),
@@ -55,8 +55,9 @@ module dht_trigger_fifo (
   assign write = merge_valid && write_open && link_up && !full;
   assign write_next = write_bin + 3'd1;
 
-  // Write pointer. It has no asynchronous reset and clears only once the
-  // link side has stopped reading, so the read side never sees it jump.
+  // Keep the write pointer off the core reset. It clears only after the link
+  // side has stopped, because a running read side would take the jump as
+  // new entries.
   always_ff @(posedge clk_core) begin
     if (!link_up) begin
       write_bin <= '0;
@@ -67,8 +68,7 @@ module dht_trigger_fifo (
     end
   end
 
-  // Open the write side one cycle after the pointer is clear, and close it
-  // when the link side drops after having joined
+  // Open one cycle after the pointer is clear, close when the link drops
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       write_open <= 1'b0;
