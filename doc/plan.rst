@@ -243,12 +243,14 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is 1760.16 x 1020.60 um (1.796 mm2), a whole number of
-0.48 x 3.78 um sites. The latency-buffer banks lie along the north edge,
-flush with the west and east corners, in R0 with their pins facing south into
-the logic. The 191.04 um gap between them carries every north-edge pin: the
-crossing and configuration inputs, the accept, the clock and reset, the
-readout record and the cluster stream, in that order from west to east.
+The partition is 1688.16 x 899.64 um (1.519 mm2), a whole number of
+0.48 x 3.78 um sites. Its width is set by the two latency-buffer banks, which
+lie side by side along the north edge, flush with the west and east corners,
+in R0 with their pins facing south into the logic. The 119.2 um gap between
+them carries every north-edge pin: the crossing and configuration inputs,
+the accept, the clock and reset, the readout record and the cluster stream,
+in that order from west to east. These are 195 pins, placed on Metal2 and
+Metal4 at 0.96 um on each layer, so they need 94 um of the gap.
 ``u_walk`` and ``u_tof`` lie along the south edge in MX with their pins facing
 north, ``u_walk`` at the west corner beside the hit pins and ``u_tof`` at the
 east corner. Hit input and walk correction sit in the south-west, the window
@@ -257,22 +259,29 @@ under the banks. Scan inputs leave on the west edge and scan outputs on the
 east edge, between the macro rows. Macro halos are 20 um.
 
 Utilization is judged on the routed partition, macros, tree and repair
-buffers included. The macros take 0.439 mm2, so the 52% target leaves
-0.495 mm2 for standard cells after routing. The clock tree and timing repair
-add 15 to 20% of cell area, so placement reads between 0.413 and 0.430 mm2 of
-cells, 47.4 to 48.4% of the partition. The floorplan check holds placed
-utilization to 45 to 50%. The outline is derived again from the measured
-area at RTL freeze.
+buffers included, and the height is derived from it. The macros take
+0.439 mm2. The first placement of the whole partition (run ``place-1`` in the
+run records) read 0.298 mm2 of standard cells, scan flops and placement
+buffers included. The clock tree and timing repair add 15 to 20% of cell
+area, which gives 0.343 to 0.357 mm2 of cells after routing and 0.782 to
+0.796 mm2 in all. At 52% that is 1.50 to 1.53 mm2, or 899.64 um of height
+(238 rows) at the banks' width. Placement then reads 48.2 to 49.0%, and the
+floorplan check holds placed utilization to 46 to 51%. The outline is
+derived again from the measured area at RTL freeze.
 
 Top
 ~~~
 
-The die is 7232.16 x 1202.04 um, an aspect ratio of 6.0. The four partitions
-stand in a row on a 1800 um pitch from x = 36 um, which leaves channels of
-39.84 um between them, and every partition's west edge lies on a multiple of
-the top's 36 um TopMetal1 strap pitch, so the four copies see the same grid.
-A 22.68 um strip along the south edge holds the hit and command port
-buffers, and a 158.76 um band along the north edge holds the top's logic.
+The four partitions stand in a row on a 1728 um pitch from x = 36 um, which
+leaves channels of 39.84 um between them, and every partition's west edge
+lies on a multiple of the top's 36 um TopMetal1 strap pitch, so the four
+copies see the same grid. The die is 6944.16 um wide. Its height is set by
+the aspect ratio of six: 1156.68 um, of which a 22.68 um strip along the
+south edge holds the hit and command port buffers, the partitions take
+899.64 um and a 234.36 um band along the north edge holds the top's logic.
+The partitions cover 75.6% of the die and the top's own cells about 4%, so
+the top's floorplan check holds placed utilization, partitions included, to
+78 to 82%.
 
 .. list-table:: Top-level pins
    :header-rows: 1
@@ -290,10 +299,10 @@ buffers, and a 158.76 um band along the north edge holds the top's logic.
    * - ``scan_out``
      - east
 
-Each lane's band register stands above its partition. The timer, command
+Each lane's band registers stand above its partition. The timer, command
 decoder, configuration, accept queue, frame builder, merge and trigger FIFO
 stand at the band's centre, between ``u_part1`` and ``u_part2``. The far
-lanes are about 2.7 mm from the centre, and every path between a partition
+lanes are about 2.6 mm from the centre, and every path between a partition
 and the centre is registered at both ends, with the same register count for
 all four lanes.
 
@@ -322,7 +331,7 @@ readout and 2.5 ns on the trigger stream. The hit streams go from the top's
 pins to the partitions' hit pins through port buffers and about 200 um of
 wire, without a register, so a partition's hit inputs get the top's 3.3 ns
 plus about 0.5 ns. Every other partition port is registered at both ends,
-and the wire to the centre can be 2.7 mm long, so the partition leaves about
+and the wire to the centre can be 2.6 mm long, so the partition leaves about
 60% of the period to the top on its north edge. The constraints give the
 figures.
 

@@ -26,8 +26,15 @@ module dht_frame (
 
   frame_state_t    state;
   logic            load;
+  logic            word_valid;
+  logic            word_final;
+  logic [31:0]     word_data;
+  logic            pin_free;
+  logic            ro_final;
+  logic            skid_valid;
+  logic            skid_final;
+  logic [31:0]     skid_data;
   logic            word_load;
-  logic            final_word;
   logic            header_ready;
   logic            hit_ready;
   logic            hit_last;
@@ -51,8 +58,10 @@ module dht_frame (
   logic [7:0]      overflow_total;
   logic [7:0]      other_total;
 
-  // Load the output register whenever it is free or being taken
-  assign load = !ro_valid || ro_ready;
+  // Step the frame whenever the skid register is empty. The skid register
+  // catches the word when the pin register stalls, so ro_ready drives only
+  // the two output registers and never the lane pops.
+  assign load = !skid_valid;
 
   // Build the header from the four count words
   assign header_ready = (state == HEADER) && (&lane_filled);
@@ -99,23 +108,18 @@ module dht_frame (
   end
 
   assign frame_start = load && header_ready;
-  assign frame_done  = ro_valid && ro_ready && final_word;
+  assign frame_done  = ro_valid && ro_ready && ro_final;
 
   // Step through header, hit words and trailers
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      state      <= HEADER;
-      lane       <= '0;
-      remaining  <= '0;
-      ro_valid   <= 1'b0;
-      final_word <= 1'b0;
+      state     <= HEADER;
+      lane      <= '0;
+      remaining <= '0;
     end else if (load) begin
-      ro_valid   <= 1'b0;
-      final_word <= 1'b0;
       case (state)
         HEADER: begin
           if (header_ready) begin
-            ro_valid  <= 1'b1;
             remaining <= records_with_hits;
             lane      <= first_lane;
             if (records_with_hits != 4'd0) begin
@@ -127,7 +131,6 @@ module dht_frame (
         end
         HITS: begin
           if (hit_ready) begin
-            ro_valid <= 1'b1;
             if (hit_last) begin
               remaining <= remaining_after;
               lane      <= next_lane;
@@ -138,13 +141,10 @@ module dht_frame (
           end
         end
         TRAILER0: begin
-          ro_valid <= 1'b1;
-          state    <= TRAILER1;
+          state <= TRAILER1;
         end
         default: begin
-          ro_valid   <= 1'b1;
-          final_word <= 1'b1;
-          state      <= HEADER;
+          state <= HEADER;
         end
       endcase
     end
@@ -159,19 +159,51 @@ module dht_frame (
     end
   end
 
-  // Load the output word
-  assign word_load = load && (header_ready || hit_ready || (state == TRAILER0) || (state == TRAILER1));
+  // Form the next output word
+  assign word_valid = header_ready || hit_ready || (state == TRAILER0) || (state == TRAILER1);
+  assign word_final = (state == TRAILER1);
+  assign word_load  = load && word_valid;
+
+  always_comb begin
+    case (state)
+      HEADER:   word_data = header;
+      HITS:     word_data = hit_word[31:0];
+      TRAILER0: word_data = {3'b110, 5'd0, late_total, overflow_total, other_total};
+      default:  word_data = {3'b111, 5'd0, accept_drops, candidate_drops, resyncs};
+    endcase
+  end
+
+  // Fill the pin register, or the skid register while the pin stalls
+  assign pin_free = !ro_valid || ro_ready;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      ro_data <= '0;
+      ro_valid   <= 1'b0;
+      ro_final   <= 1'b0;
+      ro_data    <= '0;
+      skid_valid <= 1'b0;
+    end else if (pin_free) begin
+      if (skid_valid) begin
+        ro_valid   <= 1'b1;
+        ro_final   <= skid_final;
+        ro_data    <= skid_data;
+        skid_valid <= 1'b0;
+      end else begin
+        ro_valid <= word_load;
+        if (word_load) begin
+          ro_final <= word_final;
+          ro_data  <= word_data;
+        end
+      end
     end else if (word_load) begin
-      case (state)
-        HEADER:   ro_data <= header;
-        HITS:     ro_data <= hit_word[31:0];
-        TRAILER0: ro_data <= {3'b110, 5'd0, late_total, overflow_total, other_total};
-        default:  ro_data <= {3'b111, 5'd0, accept_drops, candidate_drops, resyncs};
-      endcase
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!pin_free && word_load) begin
+      skid_final <= word_final;
+      skid_data  <= word_data;
     end
   end
 

@@ -10,9 +10,10 @@ set hard_blocks {}
 set clock_period 8.3167
 set sdc_file [constraints_file $design $clock_period]
 
-# Floorplan, on the site grid of 0.48 by 3.78
-set die_width 1760.16
-set die_height 1020.60
+# Floorplan, on the site grid of 0.48 by 3.78. The width is the two buffer
+# banks and a 119 um pin gap, the height gives 52% routed utilization.
+set die_width 1688.16
+set die_height 899.64
 set macro_halo 20.0
 set gap_margin 4.0
 
@@ -23,7 +24,7 @@ set pin_layer_vertical {Metal2 Metal4}
 
 # Placement, derived from 52% routed and 15 to 20% growth in tree and repair
 set placement_density 0.55
-set placed_utilization_pct {45.0 50.0}
+set placed_utilization_pct {46.0 51.0}
 
 # Scan
 set scan_chain_count 8

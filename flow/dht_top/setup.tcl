@@ -10,15 +10,16 @@ set hard_blocks {dht_part}
 set clock_period 8.3167
 set sdc_file [constraints_file $design $clock_period]
 
-# Floorplan. Partitions repeat every 1,800 um, a multiple of the TopMetal1
-# strap pitch, so that every copy sees the same grid.
+# Floorplan. Partitions repeat every 1,728 um, a multiple of the TopMetal1
+# strap pitch, so that every copy sees the same grid. The band takes the
+# height that an aspect ratio of six leaves above the partitions.
 set strap_pitch 36.0
 set partition_origin_x 36.0
-set partition_step 1800.0
+set partition_step 1728.0
 set partition_origin_y 22.68
-set band_height 158.76
-set partition_width 1760.16
-set partition_height 1020.60
+set band_height 234.36
+set partition_width 1688.16
+set partition_height 899.64
 set die_width [expr {$partition_origin_x * 2 + 3 * $partition_step + $partition_width}]
 set die_height [expr {$partition_origin_y + $partition_height + $band_height}]
 set macro_halo 0.0
@@ -30,7 +31,7 @@ set pin_layer_vertical {Metal2 Metal4}
 
 # Placement
 set placement_density 0.5
-set placed_utilization_pct {84.0 90.0}
+set placed_utilization_pct {78.0 82.0}
 
 # Scan
 set scan_chain_count 8
