@@ -14,7 +14,7 @@ LEVELS := dht_part dht_top
 .PHONY: all test lock model-check cases-check function check-floorplan-part early kit check-withdrawn test-withdrawn \
         synth-part floorplan-part pdn-part gpl-part place-part abstract-part \
         synth-top floorplan-top pdn-top gpl-top place-top \
-        check-floorplan test-check-floorplan
+        check-floorplan test-check-floorplan picture
 
 # ---------------------------------------------------------------- lock
 
@@ -188,3 +188,15 @@ test-check-floorplan: global-place-part
 	@if BLOCK=dht_part DB=$(PART)/cases/floorplan_faults.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep '^\[check\]'; \
 	  [ $${PIPESTATUS[0]} -eq 0 ]; then echo "[check] FAIL the faults were not found"; exit 1; \
 	else echo "[check] pass the faults were found"; fi
+
+# ---------------------------------------------------------------- pictures
+
+# Layout pictures of the placed levels, committed under runs/
+picture: place-part
+	@mkdir -p runs
+	@ODB=$(PART)/detail_place.odb BOXES=$(PART)/picture.boxes $(OPENROAD) flow/picture.tcl | grep '^\[flow\]'
+	@$(PYTHON_EXE) flow/picture.py $(PART)/picture.boxes runs/dht_part_placed.png
+	@if [ -f $(TOP)/detail_place.odb ]; then \
+	  ODB=$(TOP)/detail_place.odb BOXES=$(TOP)/picture.boxes $(OPENROAD) flow/picture.tcl | grep '^\[flow\]'; \
+	  $(PYTHON_EXE) flow/picture.py $(TOP)/picture.boxes runs/dht_top_placed.png; \
+	fi

@@ -10,14 +10,36 @@ if {[catch {load_stage global_place} message]} {
 }
 puts "\[check\] pass constraints match the design"
 
-# Stop on unconstrained endpoints and unclocked registers
-tee -variable setup_transcript -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+# Stop on unclocked registers, loops and stray generated clocks
+tee -variable setup_transcript -quiet {check_setup -verbose -no_clock -loops -generated_clocks}
 if {[string trim $setup_transcript] != ""} {
   puts $setup_transcript
   puts "\[check\] FAIL check_setup reports problems"
   incr failures
 } else {
   puts "\[check\] pass check_setup clean"
+}
+
+# Stop on unconstrained endpoints. check_setup also lists the endpoints of an
+# asynchronous input that only a set_max_delay bounds, so accept an endpoint
+# whose slack is finite.
+tee -variable endpoint_transcript -quiet {check_setup -verbose -unconstrained_endpoints}
+set unconstrained 0
+foreach line [split $endpoint_transcript "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set object [expr {[llength [get_pins -quiet $pattern]] ? [get_pins $pattern] : [get_ports -quiet $pattern]}]
+  if {[llength $object] == 0 || [get_property $object slack_max] > 1e20} {
+    puts "\[check\] FAIL unconstrained endpoint $name"
+    incr unconstrained
+  }
+}
+if {$unconstrained > 0} {
+  incr failures
+} else {
+  puts "\[check\] pass every endpoint constrained"
 }
 
 # Check macros: inside the die, on the manufacturing grid, fixed, apart

@@ -47,12 +47,12 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
     set link_chain [move_first_stage_off_end $link_chain $sync_first]
     set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] "scan_lockup_$k"]
     set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "scan_lockup_tie_$k"]
-    set tie_net [odb::dbNet_create $block "scan_lockup_tie_$k"]
+    set tie_net [odb::dbNet_create $block "scan_lockup_high_$k"]
     [$tie findITerm L_HI] connect $tie_net
     [$latch findITerm RESET_B] connect $tie_net
     [$latch findITerm GATE_N] connect $clock_net
     [$latch findITerm D] connect $net
-    set net [odb::dbNet_create $block "scan_lockup_$k"]
+    set net [odb::dbNet_create $block "scan_lockup_q_$k"]
     [$latch findITerm Q] connect $net
     set box [[lindex $link_chain 0] getBBox]
     foreach cell [list $latch $tie] {

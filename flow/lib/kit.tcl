@@ -133,3 +133,24 @@ proc report_stage_timing {stage} {
   set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
   puts "\[flow\] $stage at slow corner: worst slack [format %.3f $worst] ns, TNS [format %.3f $tns] ns, report in $file"
 }
+
+# Remove the chains of rebuffer cells that repair_timing strings along side
+# paths. Names are passed explicitly, because remove_buffers without an
+# argument strips every buffer in the block.
+proc remove_rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set driver [driver_instance [[$inst findITerm A] getNet]]
+    if {$driver != "" && [string match rebuffer* [$driver getName]]} {
+      dict set chained [$inst getName] 1
+      dict set chained [$driver getName] 1
+    }
+  }
+  puts "\[flow\] removing [dict size $chained] chained rebuffer cells"
+  if {[dict size $chained] > 0} {
+    remove_buffers {*}[dict keys $chained]
+  }
+}

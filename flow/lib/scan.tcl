@@ -195,8 +195,12 @@ proc connect_output_port {port net} {
     set driver [driver_instance $old]
     if {$loads == 0} {
       odb::dbNet_destroy $old
-      if {$driver != "" && [string match sg13g2_tie* [[$driver getMaster] getName]] && [llength [[[$driver findITerm L_LO] getNet] getITerms]] == 0} {
-        odb::dbInst_destroy $driver
+      # Remove the tie cell once nothing is left on its output
+      if {$driver != "" && [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        set tie_net [[$driver findITerm L_LO] getNet]
+        if {$tie_net == "NULL" || [llength [$tie_net getITerms]] <= 1} {
+          odb::dbInst_destroy $driver
+        }
       }
     }
   }
