@@ -103,7 +103,8 @@ Partition ports
 ---------------
 
 Every partition port is registered inside the partition, inputs and outputs
-alike. The top drives all four copies from the same registers' copies, so the
+alike, except ``rd_ready``, which the top holds high. The partition holds
+``rd_*`` while ``rd_ready`` is low. The top drives all four copies from the same registers' copies, so the
 four partitions see every broadcast signal in the same cycle.
 
 .. list-table::

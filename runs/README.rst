@@ -1,0 +1,90 @@
+Runs
+====
+
+Each row is a flow run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with 5% OCV and the specification's uncertainty, on
+placement parasitics with ideal clocks unless the stage says otherwise.
+Area is the standard-cell area of the level, macros and partitions left out.
+Hold, overflow and DRC count are given from the clock tree and routing
+stages on, which these runs did not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - synth-1
+     - partition
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 11,287
+     - 249,360
+     - `synth-1 <synth-1.rst>`_
+   * - synth-1
+     - top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 15,727
+     - 293,986
+     - `synth-1 <synth-1.rst>`_
+   * - place-1
+     - partition
+     - detailed placement
+     - +0.002
+     - 0
+     -
+     -
+     -
+     - 12,938
+     -
+     - `place-1 <place-1.rst>`_
+   * - place-1
+     - top
+     - detailed placement
+     - -0.088
+     - -0.425
+     -
+     -
+     -
+     - 17,088
+     -
+     - `place-1 <place-1.rst>`_
+   * - place-2
+     - partition
+     - detailed placement
+     - -0.007
+     - -0.007
+     -
+     -
+     -
+     - 12,832
+     -
+     - `place-2 <place-2.rst>`_
+   * - place-2
+     - top
+     - detailed placement
+     - -0.042
+     - -0.152
+     -
+     -
+     -
+     - 17,178
+     -
+     - `place-2 <place-2.rst>`_
