@@ -846,6 +846,156 @@ def config_case():
     return case
 
 
+WALK_FLAT = (0, 0)
+WALK_HIGH = (-32, -512)
+WALK_LOW = (31, 511)
+
+
+def boundaries_case():
+    case = Case('boundaries', 41)
+    cycle = case.packet(16, 0x0003, 256)
+
+    def quarters(z, value, others):
+        return [value if index == z else others for index in range(4)]
+
+    # Give each group of tests its own pad, TOF word and walk entries
+    groups = [('pos_all', pad_of(0, 8, 0), [-1100, -1150, -1200, -1250], True),
+              ('tol_a', pad_of(0, 6, 2), [-300] * 4, False),
+              ('tol_b', pad_of(1, 7, 3), [-300] * 4, False)]
+    for z in range(4):
+        groups.append((f'pos{z}', pad_of(0, 4 * (z // 2), 4 * (z % 2)), quarters(z, -1047, -1100), True))
+        groups.append((f'neg{z}', pad_of(1, 4 * (z // 2), 4 * (z % 2)), quarters(z, 1400, 0), False))
+        groups.append((f'vertex{z}', pad_of(z // 2, 12 - 4 * (z // 2), 4 * (z % 2)), quarters(z, 0, -600), False))
+    for index, limit in enumerate((-2, -1, 0, 1534)):
+        groups.append((f'slot{index}', pad_of(index // 2, 14 + index % 2, 6 * (index % 2)),
+                       quarters(index, limit, limit - 50), limit > 1023))
+
+    pads = {}
+    for name, pad, times, high in groups:
+        pads[name] = pad
+        for part in range(dm.PARTS):
+            cycle = case.set_walk(cycle, part, pad, 0, *WALK_FLAT)
+            cycle = case.set_walk(cycle, part, pad, 1, *(WALK_HIGH if high else WALK_LOW))
+            cycle = case.set_tof(cycle, part, pad, times)
+    cycle = case.packet(cycle, 0x0000, 0xF)
+
+    def timed_hit(part, pad, time, tag, tot=None):
+        """Find a tot that reaches the wanted corrected time with the pad's walk entries."""
+        choices = [tot] if tot is not None else list(range(40, 256, 43)) + list(range(260, 512, 25)) + [511]
+        for choice in choices:
+            segment = 1 if choice >= case.regs['TOT_BREAK'] else 0
+            entry = case.walk[(part, pad, segment)]
+            toa = time + signed(entry, 10) + (signed(entry >> 10, 6) * choice) // 32
+            if 0 <= toa <= 1023:
+                return case.design_hit(part, pad, choice, time, tag)
+        raise dm.CaseError(f'boundaries: time {time} out of reach for pad {pad:#x}')
+
+    def write_vertex(cycle, late_thr, vertex):
+        cycle = case.packet(cycle, 0x0001, late_thr & 0xFFF)
+        for z in range(4):
+            for v in range(4):
+                cycle = case.packet(cycle, 0x0010 + 4 * z + v, vertex[z][v] & 0xFFF)
+        return cycle
+
+    # Send each test in its own crossing, in all four partitions unless told
+    crossings = {}
+
+    def run_tests(cycle, name, tests, groups_of_parts=(range(dm.PARTS),)):
+        crossing = cycle // 3 + 2
+        crossings[name] = []
+        for hits in tests:
+            for parts in groups_of_parts:
+                start = crossing_start(crossing)
+                for part in parts:
+                    when = start
+                    for pad, time, tot in hits:
+                        word = timed_hit(part, pads[pad], time, crossing, tot)
+                        when = case.place_hit(part, word, when, start + 3 * (D - 1) + 2) + 1
+                crossings[name].append(crossing)
+                crossing += 2
+        return dm.close_cycle(0, crossing) + 30
+
+    zero = [[0] * 4 for _ in range(4)]
+
+    # Saturate high with a limit of 2046, so that only a residual of 2047 is late
+    cycle = write_vertex(cycle, 2046, zero)
+    tests = [[(f'pos{z}', time, None)] for z in range(4) for time in (999, 1000, 1001, 1023)]
+    tests += [[('pos_all', time, None)] for time in (1000, 2046)]
+    cycle = run_tests(cycle, 'high', tests)
+
+    # Saturate low with a limit of -2047, so that a residual of -2048 is not late
+    cycle = case.packet(cycle, 0x0001, (-2047) & 0xFFF)
+    tests = [[(f'neg{z}', time, None)] for z in range(4) for time in (-646, -647, -648, -649, -1000)]
+    cycle = run_tests(cycle, 'low', tests)
+
+    # Join and split pairs at each tolerance and one above it, two partitions at a time
+    cycle = case.packet(cycle, 0x0001, 0)
+    for tolerance in (0xFF, 0xAA, 0x55, 0x40, 0x80):
+        cycle = case.packet(cycle, 0x0002, tolerance)
+        tests = []
+        for gap in (tolerance, tolerance + 1):
+            tests.append([('tol_a', 40, 100), ('tol_b', 40 + gap, 200)])
+            tests.append([('tol_a', 330, 200), ('tol_b', 330 - gap, 100)])
+        cycle = run_tests(cycle, f'tolerance {tolerance:#x}', tests, ((0, 1), (2, 3)))
+
+    # Put the seed in every slot, with the cluster time on either side of the limit
+    cycle = case.packet(cycle, 0x0002, 8)
+    tests = []
+    for slot in range(4):
+        for pad, time in (('slot0', -1), ('slot1', -1), ('slot2', 0), ('slot3', 1535)):
+            fillers = [(pad, time - 1 - number, 260 + 10 * number) for number in range(slot)]
+            tests.append(fillers + [(pad, time, 300)])
+    cycle = run_tests(cycle, 'slots', tests)
+
+    # Read back two at once, then more while ro_ready toggles every cycle
+    reads = crossings['slots'][-4:] + crossings['tolerance 0xff'][:2] + crossings['high'][:2]
+    case.accept(cycle, reads[0])
+    case.accept(cycle + 1, reads[1])
+    for step in range(160):
+        case.ro(cycle + 4 + step, step % 2)
+    case.ro(cycle + 164, 1)
+    for number, target in enumerate(reads[2:]):
+        case.accept(cycle + 10 + 7 * number, target)
+    cycle += 60
+
+    # Make each vertex time the largest of its z in turn, with even and odd limits
+    for top in range(4):
+        for parity in (0, 1):
+            late_thr = case.random.randint(-150, 150)
+            vertex = [[0] * 4 for _ in range(4)]
+            limits = []
+            for z in range(4):
+                largest = case.random.randint(-100, 100)
+                if (largest + late_thr) % 2 != parity:
+                    largest += 1
+                for v in range(4):
+                    vertex[z][v] = largest if v == top else largest - case.random.randint(1, 100)
+                limits.append(largest + late_thr)
+            cycle = write_vertex(cycle, late_thr, vertex)
+            tests = [[(f'vertex{z}', limits[z] + above, None)] for z in range(4) for above in (0, 1)]
+            cycle = run_tests(cycle, f'vertex {top} parity {parity}', tests)
+
+    # Write crossing 4095, read it back, then resynchronize
+    wrap = 4095
+    for part in range(dm.PARTS):
+        case.hit(crossing_start(wrap), part, timed_hit(part, pads['tol_a'], 40 + part, wrap))
+    cycle = dm.close_cycle(0, wrap) + 20
+    case.accept(cycle, wrap)
+    case.resync(cycle + 30)
+    start = dm.resync_start(cycle + 30)
+
+    # Ask for crossing 4095 again while the new count is small, once in each
+    # phase of the crossing, so that one read waits behind a bank write.
+    # Crossing 4095 lies just outside the written range and its words still
+    # carry its bits 11:9, so only the count and the last written crossing
+    # make the record empty.
+    cycle = dm.close_cycle(start, 2)
+    for number in range(3):
+        case.accept(cycle + 22 * number, wrap)
+    case.end(cycle + 140)
+    return case
+
+
 CASES = {
     'latency': latency_case,
     'lbmap': lbmap_case,
@@ -858,6 +1008,7 @@ CASES = {
     'core_reset': core_reset_case,
     'link_reset': link_reset_case,
     'config': config_case,
+    'boundaries': boundaries_case,
 }
 
 

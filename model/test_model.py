@@ -54,6 +54,15 @@ check('residual saturates low', dm.residuals(-1006, 1500)[0], -2048)
 vertex = [[0] * 4 for _ in range(4)]
 check('equal to the threshold is not late', dm.is_late([30, 40, 40, 40], vertex, 30), False)
 check('one above the threshold is late', dm.is_late([31, 40, 40, 40], vertex, 30), True)
+check('difference of 2047 is not saturated', dm.residuals(1000, (-1047) & 0xFFF)[0], 2047)
+check('difference of 2048 saturates to 2047', dm.residuals(1001, (-1047) & 0xFFF)[0], 2047)
+check('difference of -2048 is not saturated', dm.residuals(-648, 1400)[0], -2048)
+check('difference of -2049 saturates to -2048', dm.residuals(-649, 1400)[0], -2048)
+check('saturated 2047 is late against 2046', dm.is_late([2047] * 4, vertex, 2046), True)
+check('saturated -2048 is not late against -2047', dm.is_late([-2048, 0, 0, 0], vertex, -2047), False)
+uneven = [[-5, 12, 3, 7], [0] * 4, [0] * 4, [0] * 4]
+check('largest vertex time of a z decides', dm.is_late([12 + 21, 40, 40, 40], uneven, 20), True)
+check('largest vertex time, equal sum is not late', dm.is_late([12 + 20, 40, 40, 40], uneven, 20), False)
 
 # Candidate word
 check('candidate word', dm.candidate_word(0x123, 2, 1, 0xA5, -17), 0x1239A5FE)
@@ -118,6 +127,22 @@ case.end(dm.close_cycle(0, crossing + 512) + 200)
 model = dm.run_stim(case.stim_text())
 check('crossing still among the last 512', model.frames[0]['alternatives'][0][0][0] >> 24, 0x80)
 check('crossing overwritten after 512 more', model.frames[1]['alternatives'][0][0][0] >> 24, 0x8F)
+
+# Crossing 4095 after a resynchronization, just outside the written range
+case, pad = small_case()
+wrap = 4095
+case.hit(3 * wrap, 0, hit_word(wrap, pad, 400, 50))
+cycle = dm.close_cycle(0, wrap) + 20
+case.accept(cycle, wrap)
+case.resync(cycle + 30)
+start = dm.resync_start(cycle + 30)
+case.accept(dm.close_cycle(start, 2), wrap)
+case.end(dm.close_cycle(start, 2) + 100)
+model = dm.run_stim(case.stim_text())
+check('crossing 4095 served before the resynchronization', model.frames[0]['alternatives'][0][0][0],
+      0x80000000 | (wrap << 12) | 1)
+check('crossing 4095 empty after it', [alt[0][0] for alt in model.frames[1]['alternatives']],
+      [0x8F000000 | (wrap << 12)])
 
 # Table write in run state
 case, pad = small_case()

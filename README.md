@@ -1,38 +1,79 @@
 # Alassio-DHT
 
 Alassio-DHT is the delayed-hit cluster trigger core of an endcap timing-layer
-concentrator, on IHP SG13G2 at 120.24 MHz. It takes four 32-bit hit streams,
-one per sensor module, and returns a trigger stream of delayed-hit candidates
-and a readout stream of accepted crossings. It is built as one hardened
-partition `dht_part`, placed four times, under the top `dht_top`.
+concentrator, on IHP SG13G2 at 120.24 MHz. It takes a 32-bit hit stream from
+each of four sensor modules, corrects and reorders the hits, clusters each
+crossing across the module's two sensors, and sends late clusters as trigger
+candidates on a 32-bit stream into a 160.32 MHz link. It keeps every
+crossing's hits for 512 crossings and reads them out on accept. The design is
+one hardened partition `dht_part` with four SRAMs, placed four times, under
+the top level `dht_top`.
 
-## State
+![Placed partition](runs/dht_part_placed.png)
 
-Only the specification of the ports, formats and behaviour
-(`doc/interface.rst`, a first version) and the wrappers for the SRAMs, clock
-gates and synchronizers (`rtl/`) exist. There is no RTL of the units yet, no
-testbench, no constraints and no layout, so there is no layout picture and no
-measured result.
+The picture shows the placed partition: the two latency-buffer banks on the
+north edge with the pin gap between them, the walk-correction and
+time-of-flight tables on the south edge, the window in blue, clustering in
+green and the hit path in cyan.
 
-| Target | Specification | Measured |
-|---|---|---|
-| core clock | 120.24 MHz | not yet run |
-| trigger link clock | 160.32 MHz | not yet run |
-| hit rate | 100% | not yet run |
-| trigger latency | 27 cycles | not yet run |
-| readout latency | 15 cycles | not yet run |
-| utilization | 52% routed | not yet run |
-| static IR drop | 3% per rail | not yet run |
+The design is not signed off. It has been placed at both levels. Clock
+trees, routing and the sign-off run are open.
+
+## Targets
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Core clock, setup at slow with OCV | 8.3167 ns | WNS -0.007 ns (partition), -0.042 ns (top), placed, ideal clocks | place-2, e27e429 |
+| Link clock | 6.2375 ns | included in the top's figure | place-2, e27e429 |
+| Hold at slow and fast | met | not run | |
+| Throughput | one hit per cycle per partition | 100% | bench `test=workload`, 2a935f1 |
+| Trigger latency | at most 27 cycles | 20 cycles | bench `test=latency`, 2a935f1 |
+| Readout latency | at most 15 cycles | 11 cycles | bench `test=latency`, 2a935f1 |
+| Partition cells | about 16,000 | 11,287 at depth 16 | synth-1 |
+| Top cells of its own | about 15,000 | 15,727 | synth-1 |
+| Partition utilization | 52% routed | 48.4% placed, derived for 52% routed | place-2, e27e429 |
+| Aspect ratio | about 6 | 6.00 (6944.16 x 1156.68 um) | place-2, e27e429 |
+| Channels between partitions | at most 40 um | 39.84 um | place-2, e27e429 |
+| Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 of 2,329 to 2,331 (top) | place-2, e27e429 |
+| Pin edges, layers | as specified | floorplan check passed | place-2, e27e429 |
+| Static IR drop | 3% per rail | not run | |
+| Withdrawn macros | none anywhere | none in netlists and databases | `make check-withdrawn` |
+
+## Layout
+
+| Path | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | self-checking top-level testbench |
+| `model/` | reference model and the generator of the bench's cases |
+| `tests/cases/` | generated bench cases and the flow checks' failure cases |
+| `constraints/` | SDC by mode, one file per level |
+| `flow/` | Tcl flow, one folder per level, driven by make |
+| `signoff/` | sign-off configurations and the locked limits |
+| `designs/` | design files that the sign-off configurations name |
+| `doc/` | interface specification, implementation plan, design review |
+| `runs/` | run table, run records and layout pictures |
 
 ## Tools
 
-The project needs the `signoff` command (the project's sign-off), OpenROAD,
-Yosys, Verilator, Icarus Verilog, KLayout and the ihp-sg13g2 kit in
-`$PDK_ROOT`.
+The project needs the installed sign-off command `signoff`, and Yosys,
+OpenROAD, Verilator, KLayout (its Python module, for the pictures) and
+Python 3. The IHP SG13G2 kit is read from `$PDK_ROOT`. `make kit` writes a
+run-time copy of the kit's SRAM views without the withdrawn
+`RM_IHPSG13_1P_1024x64_c2_bm_bist` and `RM_IHPSG13_1P_2048x64_c2_bm_bist`,
+and the flow reads macros only from it.
 
 ## Test
 
     make test
 
-This compares the locked sign-off limits in `signoff/` with the locked copies
-at both levels. It is the only check that can run today.
+This runs what CI runs: the locked-limit check, the model's own checks, a
+check that the committed bench cases equal their generator's output, the
+sign-off command's design, bench and mutant checks at both levels, the flow
+through global placement of the partition with its gate on unconstrained
+endpoints, unmatched constraints, illegal macros and open supplies, the
+floorplan check and its failure case, the withdrawn-macro check and its
+failure case, and `signoff run --early` at both levels.
+
+`make place-part abstract-part place-top` places both levels, and
+`make picture` draws the pictures under `runs/`.
