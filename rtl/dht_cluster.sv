@@ -21,51 +21,61 @@ module dht_cluster (
 );
 
   localparam int PAIRS = 6;
-  localparam int PAIR_LOW  [PAIRS] = '{0, 0, 0, 1, 1, 2};
-  localparam int PAIR_HIGH [PAIRS] = '{1, 2, 3, 2, 3, 3};
 
-  logic [3:0]             hit_valid;
-  logic [PAIRS-1:0]       near;
-  logic [PAIRS-1:0]       tot_wins;
-  logic                   pairs_valid;
-  logic [3:0]             pairs_hits;
-  logic [PAIRS-1:0]       pairs_near;
-  logic [PAIRS-1:0]       pairs_tot_wins;
-  logic                   slot_clk;
-  logic [11:0]            slot_xing;
-  logic [3:0][7:0]        slot_pad;
-  logic [3:0][11:0]       slot_time;
-  logic [3:0][3:0]        link;
-  logic [3:0][3:0]        reach_two;
-  logic [3:0][3:0]        reach;
-  logic [3:0][3:0]        beats;
-  logic [3:0]             leader;
-  logic [3:0]             seed;
-  logic                   groups_valid;
-  logic [PAIRS-1:0]       groups_joined;
-  logic [3:0]             groups_leader;
-  logic [3:0]             groups_seed;
-  logic [3:0][3:0]        joined;
-  logic [2:0][3:0]        pick;
-  logic [2:0][3:0]        select;
-  logic                   order_valid;
-  logic [2:0][3:0]        order_select;
-  logic [2:0]             order_last;
-  logic [2:0]             list_valid;
-  logic [2:0]             list_last;
-  logic                   list_clk;
-  logic [2:0][7:0]        list_pad;
-  logic [2:0][11:0]       list_time;
-  logic [2:0][7:0]        chosen_pad;
-  logic [2:0][11:0]       chosen_time;
+  // Number the pairs 01, 02, 03, 12, 13, 23
+  function automatic int pair_of(input int first, input int second);
+    int low;
+    int high;
+    low  = (first < second) ? first : second;
+    high = (first < second) ? second : first;
+    return low * (7 - low) / 2 + high - low - 1;
+  endfunction
+
+  logic [3:0]       hit_valid;
+  logic [PAIRS-1:0] near;
+  logic [PAIRS-1:0] tot_wins;
+  logic             pairs_valid;
+  logic [3:0]       pairs_hits;
+  logic [PAIRS-1:0] pairs_near;
+  logic [PAIRS-1:0] pairs_tot_wins;
+  logic             slot_clk;
+  logic [11:0]      slot_xing;
+  logic [3:0][7:0]  slot_pad;
+  logic [3:0][11:0] slot_time;
+  logic [3:0][3:0]  link;
+  logic [3:0][3:0]  beats;
+  logic [3:0][3:0]  reach_two;
+  logic [3:0][3:0]  reach;
+  logic [PAIRS-1:0] joined_now;
+  logic [3:0]       leader;
+  logic [3:0]       seed;
+  logic             groups_valid;
+  logic [PAIRS-1:0] groups_joined;
+  logic [3:0]       groups_leader;
+  logic [3:0]       groups_seed;
+  logic [3:0][3:0]  joined;
+  logic [2:0][3:0]  pick;
+  logic [2:0][3:0]  select;
+  logic             order_valid;
+  logic [2:0][3:0]  order_select;
+  logic [2:0]       order_last;
+  logic [2:0]       list_valid;
+  logic [2:0]       list_last;
+  logic             list_clk;
+  logic [2:0][7:0]  list_pad;
+  logic [2:0][11:0] list_time;
+  logic [2:0][7:0]  chosen_pad;
+  logic [2:0][11:0] chosen_time;
 
   // Compare every pair of slots
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      hit_valid[slot] = close_count > 3'(slot);
-    end
+  for (genvar slot = 0; slot < 4; slot++) begin : g_hit
+    assign hit_valid[slot] = close_count > 3'(slot);
+  end
 
-    for (int pair = 0; pair < PAIRS; pair++) begin
+  for (genvar low = 0; low < 3; low++) begin : g_low
+    for (genvar high = low + 1; high < 4; high++) begin : g_high
+      localparam int PAIR = pair_of(low, high);
+
       logic [4:0]  row_step;
       logic [3:0]  column_step;
       logic [12:0] time_step;
@@ -73,17 +83,16 @@ module dht_cluster (
       logic        columns_near;
       logic        times_near;
 
-      row_step     = {1'b0, close_pad[PAIR_LOW[pair]][6:3]} - {1'b0, close_pad[PAIR_HIGH[pair]][6:3]};
-      column_step  = {1'b0, close_pad[PAIR_LOW[pair]][2:0]} - {1'b0, close_pad[PAIR_HIGH[pair]][2:0]};
-      time_step    = {close_time[PAIR_LOW[pair]][11], close_time[PAIR_LOW[pair]]}
-                   - {close_time[PAIR_HIGH[pair]][11], close_time[PAIR_HIGH[pair]]};
-      rows_near    = (row_step == 5'd0) || (row_step == 5'd1) || (row_step == 5'h1f);
-      columns_near = (column_step == 4'd0) || (column_step == 4'd1) || (column_step == 4'hf);
-      times_near   = ($signed(time_step) <= $signed({5'b0, clu_tol}))
-                  && ($signed(time_step) >= -$signed({5'b0, clu_tol}));
+      assign row_step     = {1'b0, close_pad[low][6:3]} - {1'b0, close_pad[high][6:3]};
+      assign column_step  = {1'b0, close_pad[low][2:0]} - {1'b0, close_pad[high][2:0]};
+      assign time_step    = {close_time[low][11], close_time[low]} - {close_time[high][11], close_time[high]};
+      assign rows_near    = (row_step == 5'd0) || (row_step == 5'd1) || (row_step == 5'h1f);
+      assign columns_near = (column_step == 4'd0) || (column_step == 4'd1) || (column_step == 4'hf);
+      assign times_near   = ($signed(time_step) <= $signed({5'b0, clu_tol}))
+                         && ($signed(time_step) >= -$signed({5'b0, clu_tol}));
 
-      near[pair]     = hit_valid[PAIR_LOW[pair]] && hit_valid[PAIR_HIGH[pair]] && rows_near && columns_near && times_near;
-      tot_wins[pair] = close_tot[PAIR_LOW[pair]] >= close_tot[PAIR_HIGH[pair]];
+      assign near[PAIR]     = hit_valid[low] && hit_valid[high] && rows_near && columns_near && times_near;
+      assign tot_wins[PAIR] = close_tot[low] >= close_tot[high];
     end
   end
 
@@ -117,49 +126,37 @@ module dht_cluster (
     slot_time <= close_time;
   end
 
-  // Expand the pairs into a link matrix
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      link[slot][slot]  = pairs_hits[slot];
-      beats[slot][slot] = 1'b1;
-    end
-
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      link[PAIR_LOW[pair]][PAIR_HIGH[pair]]  = pairs_near[pair];
-      link[PAIR_HIGH[pair]][PAIR_LOW[pair]]  = pairs_near[pair];
-      beats[PAIR_LOW[pair]][PAIR_HIGH[pair]] = pairs_tot_wins[pair];
-      beats[PAIR_HIGH[pair]][PAIR_LOW[pair]] = !pairs_tot_wins[pair];
-    end
-  end
-
-  // Close the links over paths of up to three steps
-  always_comb begin
-    for (int from = 0; from < 4; from++) begin
-      for (int to = 0; to < 4; to++) begin
-        reach_two[from][to] = |(link[from] & {link[3][to], link[2][to], link[1][to], link[0][to]});
+  // Expand the pairs into symmetric link and tot matrices
+  for (genvar row = 0; row < 4; row++) begin : g_row
+    for (genvar column = 0; column < 4; column++) begin : g_column
+      if (row == column) begin : g_self
+        assign link[row][column]  = pairs_hits[row];
+        assign beats[row][column] = 1'b1;
+      end else if (row < column) begin : g_upper
+        assign link[row][column]  = pairs_near[pair_of(row, column)];
+        assign beats[row][column] = pairs_tot_wins[pair_of(row, column)];
+      end else begin : g_lower
+        assign link[row][column]  = pairs_near[pair_of(row, column)];
+        assign beats[row][column] = !pairs_tot_wins[pair_of(row, column)];
       end
-    end
 
-    for (int from = 0; from < 4; from++) begin
-      for (int to = 0; to < 4; to++) begin
-        reach[from][to] = |(reach_two[from] & {reach_two[3][to], reach_two[2][to], reach_two[1][to], reach_two[0][to]});
-      end
+      // Square the matrix twice to join paths of up to four links
+      assign reach_two[row][column] = |(link[row] & link[column]);
+      assign reach[row][column]     = |(reach_two[row] & reach_two[column]);
     end
   end
 
   // Find each cluster's lowest slot and its seed
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      leader[slot] = pairs_hits[slot];
-      seed[slot]   = pairs_hits[slot];
-      for (int other = 0; other < 4; other++) begin
-        if (other < slot && reach[slot][other]) begin
-          leader[slot] = 1'b0;
-        end
-        if (reach[slot][other] && !beats[slot][other]) begin
-          seed[slot] = 1'b0;
-        end
-      end
+  for (genvar slot = 0; slot < 4; slot++) begin : g_seed
+    localparam logic [3:0] BELOW = 4'((1 << slot) - 1);
+
+    assign leader[slot] = pairs_hits[slot] && ((reach[slot] & BELOW) == 4'd0);
+    assign seed[slot]   = pairs_hits[slot] && ((reach[slot] & ~beats[slot]) == 4'd0);
+  end
+
+  for (genvar low = 0; low < 3; low++) begin : g_join
+    for (genvar high = low + 1; high < 4; high++) begin : g_high
+      assign joined_now[pair_of(low, high)] = reach[low][high];
     end
   end
 
@@ -173,9 +170,7 @@ module dht_cluster (
 
   always_ff @(posedge clk) begin
     if (pairs_valid) begin
-      for (int pair = 0; pair < PAIRS; pair++) begin
-        groups_joined[pair] <= reach[PAIR_LOW[pair]][PAIR_HIGH[pair]];
-      end
+      groups_joined <= joined_now;
       groups_leader <= leader;
       groups_seed   <= seed;
     end
@@ -185,24 +180,23 @@ module dht_cluster (
   assign cluster_drop = groups_valid && (groups_leader == 4'b1111);
 
   // Order the clusters by their lowest slot
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      joined[slot][slot] = 1'b1;
-    end
-
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      joined[PAIR_LOW[pair]][PAIR_HIGH[pair]] = groups_joined[pair];
-      joined[PAIR_HIGH[pair]][PAIR_LOW[pair]] = groups_joined[pair];
-    end
-
-    pick[0] = groups_leader & (~groups_leader + 4'd1);
-    pick[1] = (groups_leader & ~pick[0]) & (~(groups_leader & ~pick[0]) + 4'd1);
-    pick[2] = (groups_leader & ~pick[0] & ~pick[1]) & (~(groups_leader & ~pick[0] & ~pick[1]) + 4'd1);
-
-    for (int cluster = 0; cluster < 3; cluster++) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        select[cluster][slot] = groups_seed[slot] && ((pick[cluster] & joined[slot]) != 4'd0);
+  for (genvar row = 0; row < 4; row++) begin : g_joined_row
+    for (genvar column = 0; column < 4; column++) begin : g_column
+      if (row == column) begin : g_self
+        assign joined[row][column] = 1'b1;
+      end else begin : g_other
+        assign joined[row][column] = groups_joined[pair_of(row, column)];
       end
+    end
+  end
+
+  assign pick[0] = groups_leader & (~groups_leader + 4'd1);
+  assign pick[1] = (groups_leader & ~pick[0]) & (~(groups_leader & ~pick[0]) + 4'd1);
+  assign pick[2] = (groups_leader & ~pick[0] & ~pick[1]) & (~(groups_leader & ~pick[0] & ~pick[1]) + 4'd1);
+
+  for (genvar cluster = 0; cluster < 3; cluster++) begin : g_cluster
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      assign select[cluster][slot] = groups_seed[slot] && ((pick[cluster] & joined[slot]) != 4'd0);
     end
   end
 
@@ -224,15 +218,15 @@ module dht_cluster (
   end
 
   // Take each seed's pad and time
-  always_comb begin
-    for (int cluster = 0; cluster < 3; cluster++) begin
-      chosen_pad[cluster]  = '0;
-      chosen_time[cluster] = '0;
-      for (int slot = 0; slot < 4; slot++) begin
-        chosen_pad[cluster]  = chosen_pad[cluster] | ({8{order_select[cluster][slot]}} & slot_pad[slot]);
-        chosen_time[cluster] = chosen_time[cluster] | ({12{order_select[cluster][slot]}} & slot_time[slot]);
-      end
-    end
+  for (genvar cluster = 0; cluster < 3; cluster++) begin : g_chosen
+    assign chosen_pad[cluster]  = ({8{order_select[cluster][0]}} & slot_pad[0])
+                                | ({8{order_select[cluster][1]}} & slot_pad[1])
+                                | ({8{order_select[cluster][2]}} & slot_pad[2])
+                                | ({8{order_select[cluster][3]}} & slot_pad[3]);
+    assign chosen_time[cluster] = ({12{order_select[cluster][0]}} & slot_time[0])
+                                | ({12{order_select[cluster][1]}} & slot_time[1])
+                                | ({12{order_select[cluster][2]}} & slot_time[2])
+                                | ({12{order_select[cluster][3]}} & slot_time[3]);
   end
 
   // Load the cluster list, then shift one cluster out per cycle
@@ -241,10 +235,8 @@ module dht_cluster (
       list_valid <= '0;
       list_last  <= '0;
     end else if (order_valid && run) begin
-      for (int cluster = 0; cluster < 3; cluster++) begin
-        list_valid[cluster] <= order_select[cluster] != 4'd0;
-      end
-      list_last <= order_last;
+      list_valid <= {order_select[2] != 4'd0, order_select[1] != 4'd0, order_select[0] != 4'd0};
+      list_last  <= order_last;
     end else begin
       list_valid <= {1'b0, list_valid[2:1]} & {3{run}};
       list_last  <= {1'b0, list_last[2:1]};

@@ -9,6 +9,7 @@ module dht_lb_readout (
   input  logic        bank_write,
   input  logic [11:0] last_xing,
   input  logic [9:0]  written,
+  input  logic        resync_start,
   input  logic [7:0]  late_hits,
   input  logic [7:0]  overflow_hits,
   input  logic [7:0]  other_drops,
@@ -122,7 +123,7 @@ module dht_lb_readout (
   always_ff @(posedge read_clk) begin
     record_high <= head_xing[11:9];
     record_low  <= head_xing[4:0];
-    in_window   <= distance < {2'b0, written};
+    in_window   <= (distance < {2'b0, written}) && !resync_start;
     counts      <= {late_hits, overflow_hits, other_drops};
   end
 

@@ -16,25 +16,13 @@ module dht_lb_write (
   output logic [63:0]      bank0_wdata,
   output logic [63:0]      bank1_wdata,
   output logic [11:0]      last_xing,
-  output logic [9:0]       written
+  output logic [9:0]       written,
+  output logic             resync_start
 );
 
   localparam logic [9:0] RETAINED = 10'd512;
 
-  logic             start_seen;
-  logic             resync_seen;
   logic [3:0][27:0] slot_word;
-
-  // Register a copy of the crossing strobes at the pins
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      start_seen  <= 1'b0;
-      resync_seen <= 1'b0;
-    end else begin
-      start_seen  <= xing_start;
-      resync_seen <= xing_resync;
-    end
-  end
 
   // Pack each slot as valid, pad, toa and tot, zero when empty
   always_comb begin
@@ -53,13 +41,17 @@ module dht_lb_write (
   assign bank0_wdata = {5'b0, close_xing[11:9], slot_word[1], slot_word[0]};
   assign bank1_wdata = {5'b0, close_xing[11:9], slot_word[3], slot_word[2]};
 
+  // Take the strobes straight from the pins, so that a read in the first
+  // cycle of the new crossing already sees the cleared state
+  assign resync_start = xing_start && xing_resync;
+
   // Track the last written crossing and the written count
   // A resynchronization never meets a write, because writes fall on the third cycle of a crossing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_xing <= '0;
       written   <= '0;
-    end else if (start_seen && resync_seen) begin
+    end else if (resync_start) begin
       last_xing <= '0;
       written   <= '0;
     end else if (close_valid) begin

@@ -64,6 +64,7 @@ module dht_part #(
   logic [63:0]       bank1_wdata;
   logic [11:0]       last_xing;
   logic [9:0]        written;
+  logic              resync_start;
   logic              bank_read;
   logic [8:0]        read_addr;
   logic              bank_enable;
@@ -157,8 +158,9 @@ module dht_part #(
     .write_addr  (write_addr),
     .bank0_wdata (bank0_wdata),
     .bank1_wdata (bank1_wdata),
-    .last_xing   (last_xing),
-    .written     (written)
+    .last_xing    (last_xing),
+    .written      (written),
+    .resync_start (resync_start)
   );
 
   // Share the bank port, write first
@@ -195,6 +197,7 @@ module dht_part #(
     .bank_write    (bank_write),
     .last_xing     (last_xing),
     .written       (written),
+    .resync_start  (resync_start),
     .late_hits     (late_hits),
     .overflow_hits (overflow_hits),
     .other_drops   (other_drops),

@@ -19,7 +19,10 @@ module dht_tof (
   output logic [7:0]  table_addr,
   output logic [63:0] table_wdata,
   output logic [63:0] table_wmask,
+  // Bits 16z+15 to 16z+12 of a table word are stored and not used
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] table_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        clu_valid,
   output logic        clu_last,
   output logic [79:0] clu_data
@@ -89,9 +92,7 @@ module dht_tof (
   );
 
   always_ff @(posedge word_clk) begin
-    for (int z = 0; z < 4; z++) begin
-      expected[z] <= table_rdata[16*z +: 12];
-    end
+    expected  <= {table_rdata[59:48], table_rdata[43:32], table_rdata[27:16], table_rdata[11:0]};
     word_last <= read_last;
     word_pad  <= read_pad;
     word_time <= read_time;
@@ -99,16 +100,13 @@ module dht_tof (
   end
 
   // Saturate each residual to twelve bits
-  always_comb begin
-    for (int z = 0; z < 4; z++) begin
-      logic [12:0] difference;
-      difference = {word_time[11], word_time} - {expected[z][11], expected[z]};
-      if (difference[12] != difference[11]) begin
-        residual[z] = difference[12] ? 12'h800 : 12'h7ff;
-      end else begin
-        residual[z] = difference[11:0];
-      end
-    end
+  for (genvar z = 0; z < 4; z++) begin : g_residual
+    logic [12:0] difference;
+
+    assign difference  = {word_time[11], word_time} - {expected[z][11], expected[z]};
+    assign residual[z] = (difference[12] == difference[11]) ? difference[11:0]
+                       : difference[12] ? 12'h800
+                       : 12'h7ff;
   end
 
   // Register the cluster word at the pins
