@@ -35,7 +35,7 @@ cases-check:
 	else echo "[check] pass committed cases equal their generator's output"; fi
 
 # Design, bench and mutants at both levels
-function:
+function: kit
 	@for level in $(LEVELS); do \
 	  echo "function: $$level"; \
 	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff/$$level.function \
@@ -144,7 +144,7 @@ TOP_FLOW = flow/dht_top/setup.tcl $(FLOW_LIB) $(wildcard constraints/dht_top*.sd
 
 synth-top: kit
 	@$(STAGE) synth $(TOP)/synth.v "$(RTL) flow/synth.tcl flow/abc_delay.script $(KIT)" \
-	  env DESIGN=dht_top BLACKBOXES=dht_part CLOCK_PERIOD_PS=$(CORE_PERIOD_PS) yosys -c flow/synth.tcl
+	  env DESIGN=dht_top BLACKBOXES=dht_part KEEP_MODULES=dht_top_lane CLOCK_PERIOD_PS=$(CORE_PERIOD_PS) yosys -c flow/synth.tcl
 	@cat $(TOP)/synth_cells.txt
 
 floorplan-top: synth-top abstract-part
