@@ -525,8 +525,8 @@ the command stream and has not yet been sent to the partitions is dropped and
 counted in ``accept_drops``. Accepts already sent, including one sent in the
 cycle in which the resynchronization is decoded, are answered, one record
 each. Each is judged at its bank read by the rule in Serving an accept, so a
-read after the resynchronization takes effect finds only crossings written
-since, and otherwise gives an empty, flagged record.
+read in or after cycle s finds only crossings written since, and otherwise
+gives an empty, flagged record.
 
 Hits transferred before s are judged by the storing rules against the window
 as it stands before s, overflow included. Crossings of the old numbering that
