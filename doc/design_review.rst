@@ -8,6 +8,10 @@ testbench run or flow run that covers it. Bench runs are named as the
 sign-off command names them (``test=lbmap`` is the run with the plusarg
 ``+test=lbmap``). A second reading of the plan gave cases S1 to S3.
 
+Every bench run named below passes on commit 5435a0e, where all twelve runs
+of the top-level testbench pass, and the floorplan check passes on run
+place-2. The limits of this coverage are listed after the table.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 32 25
@@ -109,3 +113,18 @@ sign-off command names them (``test=lbmap`` is the run with the plusarg
      - The core reset is synchronized into ``clk_link``, the link side stops
        on a link edge, and the core write pointer clears only after that.
      - ``test=core_reset``
+
+Limits of the coverage
+----------------------
+
+- R2 is tested only at the design's window depth of 16. The review asked for
+  depth 12 as well, but the partition is always built at its default and the
+  testbench does not override parameters, so depth 12 is not run.
+- S3 is run with one phase of ``clk_link`` against ``clk_core``, in a
+  simulation without delays. The order that matters (the link side stops
+  before the core write pointer clears) is built into the design by a
+  handshake that is synchronized back into the core domain, but a delay on
+  the reset tree is not simulated.
+- The crossing number's wrap at 4096 is reached only in the ``boundaries``
+  run, through crossing 4095 across a resynchronization. A free-running wrap
+  needs more than 12,288 cycles and is not run.
