@@ -125,6 +125,6 @@ Limits of the coverage
   before the core write pointer clears) is built into the design by a
   handshake that is synchronized back into the core domain, but a delay on
   the reset tree is not simulated.
-- The crossing number's wrap at 4096 is reached only in the ``boundaries``
-  run, through crossing 4095 across a resynchronization. A free-running wrap
-  needs more than 12,288 cycles and is not run.
+- The crossing number's free-running wrap at 4096 is reached only in the
+  ``boundaries`` run (12,594 cycles), with one accept for crossing 4095
+  after the wrap.
