@@ -37,6 +37,8 @@ trees, routing and the sign-off run are open.
 | Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 of 2,329 to 2,331 (top) | place-2, e27e429 |
 | Pin edges, layers | as specified | floorplan check passed | place-2, e27e429 |
 | Static IR drop | 3% per rail | not run | |
+| Mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20, top 30 of 30 and 17 of 20 | `signoff run --only mutants`, a4004ce |
+| Coverage | 90% of lines and branches | partition 99.3% and 96.5%, top 99.7% and 98.2% | `signoff run --only coverage`, 5435a0e |
 | Withdrawn macros | none anywhere | none in netlists and databases | `make check-withdrawn` |
 
 ## Layout
@@ -69,7 +71,7 @@ and the flow reads macros only from it.
 
 This runs what CI runs: the locked-limit check, the model's own checks, a
 check that the committed bench cases equal their generator's output, the
-sign-off command's design, bench and mutant checks at both levels, the flow
+sign-off command's design, bench, mutant and coverage checks at both levels, the flow
 through global placement of the partition with its gate on unconstrained
 endpoints, unmatched constraints, illegal macros and open supplies, the
 floorplan check and its failure case, the withdrawn-macro check and its
