@@ -34,11 +34,11 @@ cases-check:
 	  echo "[check] FAIL committed cases differ from model/gen_cases.py"; exit 1; \
 	else echo "[check] pass committed cases equal their generator's output"; fi
 
-# Design, bench and mutants at both levels
+# Design, bench, mutants and coverage at both levels
 function: kit
 	@for level in $(LEVELS); do \
 	  echo "function: $$level"; \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff/$$level.function \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out build/signoff/$$level.function \
 	    >build/function_$$level.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN|SIGNOFF|figures)|note: survivor' build/function_$$level.log; \
 	  [ $$status -eq 0 ] || exit 1; \
@@ -157,7 +157,7 @@ pdn-top: floorplan-top
 
 global-place-top: pdn-top
 	@$(STAGE) global_place $(TOP)/global_place.odb \
-	  "$(TOP)/pdn.odb $(TOP)/sync_flops.txt flow/dht_top/global_place.tcl flow/dht_top/scan.tcl $(TOP_FLOW)" \
+	  "$(TOP)/pdn.odb $(TOP)/sync_flops.txt flow/dht_top/global_place.tcl flow/dht_top/regions.tcl flow/dht_top/scan.tcl $(TOP_FLOW)" \
 	  $(OPENROAD) flow/dht_top/global_place.tcl
 
 gpl-top: global-place-top
@@ -180,14 +180,19 @@ check-floorplan: global-place-part
 	  exit $${PIPESTATUS[0]}; \
 	else echo "[check] FAIL dht_top is not placed yet"; exit 1; fi
 
-# Show the check failing on a partition with one macro turned and one pin moved
-test-check-floorplan: global-place-part
+# Show the check failing on a partition with one macro turned and one pin
+# moved, and on a top with one lane moved
+test-check-floorplan: global-place-part global-place-top
 	@mkdir -p $(PART)/cases
 	@$(OPENROAD) tests/cases/floorplan_faults.tcl 2>&1 | grep '^\[flow\]'
 	@echo "[check] expecting failures on $(PART)/cases/floorplan_faults.odb"
 	@if BLOCK=dht_part DB=$(PART)/cases/floorplan_faults.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep '^\[check\]'; \
 	  [ $${PIPESTATUS[0]} -eq 0 ]; then echo "[check] FAIL the faults were not found"; exit 1; \
 	else echo "[check] pass the faults were found"; fi
+	@echo "[check] expecting a failure on $(TOP)/cases/floorplan_faults.odb"
+	@if BLOCK=dht_top DB=$(TOP)/cases/floorplan_faults.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep '^\[check\]'; \
+	  [ $${PIPESTATUS[0]} -eq 0 ]; then echo "[check] FAIL the moved lane was not found"; exit 1; \
+	else echo "[check] pass the moved lane was found"; fi
 
 # ---------------------------------------------------------------- pictures
 
@@ -200,3 +205,134 @@ picture: place-part
 	  ODB=$(TOP)/detail_place.odb BOXES=$(TOP)/picture.boxes $(OPENROAD) flow/picture.tcl | grep '^\[flow\]'; \
 	  $(PYTHON_EXE) flow/picture.py $(TOP)/picture.boxes runs/dht_top_placed.png; \
 	fi
+
+# ---- partition routing
+
+.PHONY: cts-part grt-part route-part final-part
+
+# Routing stages run on 8 threads of their own
+OPENROAD_ROUTE := openroad -no_init -exit -threads 8
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+PART_MACROS := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+cts-part: place-part
+	@$(STAGE) cts $(PART)/cts.odb "$(PART)/detail_place.odb flow/dht_part/cts.tcl $(PART_FLOW)" \
+	  $(OPENROAD_ROUTE) flow/dht_part/cts.tcl
+
+grt-part: cts-part
+	@$(STAGE) grt $(PART)/grt.odb "$(PART)/cts.odb flow/dht_part/route.tcl $(PART_FLOW)" \
+	  env ROUTE_STEP=global $(OPENROAD_ROUTE) flow/dht_part/route.tcl
+
+route-part: grt-part
+	@$(STAGE) route $(PART)/route.odb "$(PART)/grt.odb flow/dht_part/route.tcl $(PART_FLOW)" \
+	  env ROUTE_STEP=detail $(OPENROAD_ROUTE) flow/dht_part/route.tcl
+
+# The layer file names its LEFs relative to the DEF's folder, because a DEF
+# streamed against LEFs found elsewhere loses its vias with only a warning
+final-part: route-part
+	@$(STAGE) final $(PART)/final.odb "$(PART)/route.odb flow/dht_part/final.tcl $(PART_FLOW)" \
+	  $(OPENROAD_ROUTE) flow/dht_part/final.tcl
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	  --output $(PART)/klayout.lyt --reference-dir $(PART) \
+	  --lef-files $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(PART_MACROS:%=build/kit/lef/%.lef) \
+	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+	@$(STAGE) gds $(PART)/final.gds "$(PART)/final.def $(PART)/klayout.lyt" \
+	  env GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' klayout -zz -rd design_name=dht_part \
+	  -rd in_def=$(PART)/final.def -rd tech_file=$(PART)/klayout.lyt -rd layer_map= -rd seal_file= \
+	  -rd in_files="$(KIT_CELLS)/gds/sg13g2_stdcell.gds $(PART_MACROS:%=build/kit/gds/%.gds)" \
+	  -rd out_file=$(PART)/final.gds -r $(FLOW_HOME)/util/def2stream.py
+
+# ---- own simulation checks
+
+.PHONY: xcheck test-xcheck scan-netlist-part scan-netlist-top scan-sim-part scan-sim-top test-scan-sim
+
+SIM := build/s
+SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS := $(foreach model, \
+  sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_stdcell/verilog/sg13g2_udp.v, -l $(SIM_KIT)/$(model))
+ICARUS := iverilog -g2012 -DFUNCTIONAL
+
+# Four-state simulation of the RTL after reset. XCHECK_REPLACE names copies
+# that stand in for the RTL files of the same names.
+XCHECK_REPLACE ?=
+XCHECK_OUT ?= $(SIM)/xcheck
+XCHECK_RTL = $(filter-out $(addprefix rtl/,$(notdir $(XCHECK_REPLACE))),$(RTL)) $(XCHECK_REPLACE)
+
+xcheck:
+	@rm -rf $(XCHECK_OUT) && mkdir -p $(XCHECK_OUT)
+	@echo "[xcheck] building dht_top from $(words $(XCHECK_RTL)) files$(if $(XCHECK_REPLACE), with $(XCHECK_REPLACE))"
+	@$(ICARUS) -s dht_xcheck_tb -o $(XCHECK_OUT)/xcheck.vvp tests/xcheck/dht_xcheck_tb.sv $(XCHECK_RTL) $(SIM_MODELS) \
+	  >$(XCHECK_OUT)/build.log 2>&1 || { grep -v 'sorry: ifnone' $(XCHECK_OUT)/build.log; \
+	  echo "[xcheck] FAIL Icarus could not build the design"; exit 1; }
+	@vvp -n $(XCHECK_OUT)/xcheck.vvp | tee $(XCHECK_OUT)/xcheck.log | grep --line-buffered '^XCHECK'
+	@grep -q '^XCHECK PASS$$' $(XCHECK_OUT)/xcheck.log
+
+# Show the check failing on a frame builder whose state register has no reset
+test-xcheck:
+	@rm -rf $(SIM)/xcheck_fault
+	@python3 tests/xcheck/drop_reset.py rtl/dht_frame.sv state $(SIM)/xcheck_fault/rtl/dht_frame.sv
+	@echo "[check] expecting XCHECK FAIL on the frame builder without its state reset"
+	@$(MAKE) --no-print-directory xcheck XCHECK_REPLACE=$(SIM)/xcheck_fault/rtl/dht_frame.sv \
+	  XCHECK_OUT=$(SIM)/xcheck_fault/run 2>&1 | grep -v '^make.*\*\*\*' || true
+	@if grep -q '^XCHECK FAIL' $(SIM)/xcheck_fault/run/xcheck.log 2>/dev/null; then \
+	  echo "[check] pass the unknown frame state was found"; \
+	else echo "[check] FAIL the unknown frame state was not found"; exit 1; fi
+
+# Scan shift through every chain of the placed netlists. SCAN_PART_NETLIST
+# can name a damaged copy of the partition's netlist.
+SCAN := $(SIM)/scan
+SCAN_OUT ?= $(SCAN)
+SCAN_PART_NETLIST ?= $(SCAN)/dht_part.v
+
+scan-netlist-part:
+	@test -f $(PART)/detail_place.odb || { echo "[scan] FAIL $(PART)/detail_place.odb is missing, run make place-part"; exit 1; }
+	@mkdir -p $(SCAN)
+	@DB=$(PART)/detail_place.odb NETLIST=$(SCAN)/dht_part.v openroad -no_init -exit -threads 1 flow/scan_sim.tcl \
+	  >$(SCAN)/dht_part_netlist.log 2>&1 && test -s $(SCAN)/dht_part.v || \
+	  { cat $(SCAN)/dht_part_netlist.log; echo "[scan] FAIL no netlist from $(PART)/detail_place.odb"; exit 1; }
+	@echo "[scan] wrote $(SCAN)/dht_part.v from $(PART)/detail_place.odb"
+
+scan-netlist-top:
+	@test -f $(TOP)/detail_place.odb || { echo "[scan] FAIL $(TOP)/detail_place.odb is missing, run make place-top"; exit 1; }
+	@mkdir -p $(SCAN)
+	@DB=$(TOP)/detail_place.odb NETLIST=$(SCAN)/dht_top.v openroad -no_init -exit -threads 1 flow/scan_sim.tcl \
+	  >$(SCAN)/dht_top_netlist.log 2>&1 && test -s $(SCAN)/dht_top.v || \
+	  { cat $(SCAN)/dht_top_netlist.log; echo "[scan] FAIL no netlist from $(TOP)/detail_place.odb"; exit 1; }
+	@echo "[scan] wrote $(SCAN)/dht_top.v from $(TOP)/detail_place.odb"
+
+scan-sim-part: scan-netlist-part
+	@mkdir -p $(SCAN_OUT)
+	@echo "[scan] building dht_part from $(SCAN_PART_NETLIST)"
+	@$(ICARUS) -s dht_scan_tb -o $(SCAN_OUT)/dht_part.vvp tests/scan/dht_scan_tb.sv $(SCAN_PART_NETLIST) $(SIM_MODELS) \
+	  >$(SCAN_OUT)/dht_part_build.log 2>&1 || { grep -v 'sorry: ifnone' $(SCAN_OUT)/dht_part_build.log; \
+	  echo "[scan] FAIL Icarus could not build the netlist"; exit 1; }
+	@lengths=$$(python3 tests/scan/chains.py lengths $(PART)/scan_chains.txt) || exit 1; \
+	  vvp -n $(SCAN_OUT)/dht_part.vvp $$lengths | tee $(SCAN_OUT)/dht_part.log | grep --line-buffered '^SCAN'
+	@grep -q '^SCAN PASS$$' $(SCAN_OUT)/dht_part.log
+
+# The partitions' chains run inside the top's, so the top is simulated with
+# the partition's netlist in place of its four instances
+scan-sim-top: scan-netlist-part scan-netlist-top
+	@mkdir -p $(SCAN)
+	@echo "[scan] building dht_top from $(SCAN)/dht_top.v and $(SCAN)/dht_part.v"
+	@$(ICARUS) -s dht_scan_tb -Pdht_scan_tb.TOP_LEVEL=1 -o $(SCAN)/dht_top.vvp tests/scan/dht_scan_tb.sv \
+	  $(SCAN)/dht_top.v $(SCAN)/dht_part.v $(SIM_MODELS) >$(SCAN)/dht_top_build.log 2>&1 || \
+	  { grep -v 'sorry: ifnone' $(SCAN)/dht_top_build.log; echo "[scan] FAIL Icarus could not build the netlists"; exit 1; }
+	@lengths=$$(python3 tests/scan/chains.py lengths $(PART)/scan_chains.txt $(TOP)/scan_chains.txt) || exit 1; \
+	  vvp -n $(SCAN)/dht_top.vvp $$lengths | tee $(SCAN)/dht_top.log | grep --line-buffered '^SCAN'
+	@grep -q '^SCAN PASS$$' $(SCAN)/dht_top.log
+
+# Show the check failing on a partition with one chain cut and on one with
+# the scan inputs of two cells in different chains swapped
+test-scan-sim: scan-netlist-part
+	@for fault in cut swap; do \
+	  rm -rf $(SCAN)/$$fault && mkdir -p $(SCAN)/$$fault; \
+	  python3 tests/scan/chains.py $$fault $(PART)/scan_chains.txt $(SCAN)/dht_part.v $(SCAN)/$$fault/dht_part.v || exit 1; \
+	  echo "[check] expecting SCAN FAIL on $(SCAN)/$$fault/dht_part.v"; \
+	  $(MAKE) --no-print-directory scan-sim-part SCAN_PART_NETLIST=$(SCAN)/$$fault/dht_part.v SCAN_OUT=$(SCAN)/$$fault 2>&1 | grep -v '^make.*\*\*\*'; \
+	  if grep -q '^SCAN FAIL' $(SCAN)/$$fault/dht_part.log 2>/dev/null; then \
+	    echo "[check] pass the $$fault fault was found"; \
+	  else echo "[check] FAIL the $$fault fault was not found"; exit 1; fi; \
+	done

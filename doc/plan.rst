@@ -299,12 +299,24 @@ the top's floorplan check holds placed utilization, partitions included, to
    * - ``scan_out``
      - east
 
-Each lane's band registers stand above its partition. The timer, command
-decoder, configuration, accept queue, frame builder, merge and trigger FIFO
-stand at the band's centre, between ``u_part1`` and ``u_part2``. The far
-lanes are about 2.6 mm from the centre, and every path between a partition
-and the centre is registered at both ends, with the same register count for
-all four lanes.
+Each lane's band registers stand above its partition. Lanes 0 and 3 stand
+over their partitions' north pin gaps, and lanes 1 and 2 over the outer ends
+of theirs, because the shared logic (about 0.27 mm2) needs more of the band's
+length than the 1.7 mm between the two inner pin gaps. The band between
+lanes 1 and 2 (x from 2064 to 4880 um) holds the timer, command decoder,
+configuration, merge and trigger FIFO in its west half, and the accept
+queue, lane readout FIFOs and frame builder in its east half. The far lanes
+are about 2.6 mm from the centre, and every path between a partition and the
+centre is registered at both ends, with the same register count for all
+four lanes.
+
+The flow fences each unit's registers, and the logic that feeds only them,
+in its window for global placement. The fences are removed before timing
+repair and legalization, which move cells by a few microns. Synthesis keeps
+the registers of every ``dht_top_lane`` copy, because flat synthesis would
+merge the four lanes' broadcast registers into one set. The floorplan check
+holds every lane register over its own partition and every shared register
+inside the centre window.
 
 Power grid
 ----------

@@ -240,6 +240,52 @@ if {$longest == 0 || ($longest - $shortest) > 0.05 * $longest} {
   pass "$scan_chain_count scan chains of [join $lengths {, }] cells"
 }
 
+# Check that each lane's band registers stand over their own partition and
+# the trigger and readout registers in the centre window
+if {[info exists lane_window_centres]} {
+  set unit_spans [dict create]
+  set unit_misses [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm CLK] == "NULL"} {
+      continue
+    }
+    set unit [register_unit [$inst getName]]
+    if {[regexp {^lane(\d)$} $unit -> k]} {
+      set west [expr {$partition_origin_x + $k * $partition_step}]
+      set east [expr {$west + $partition_width}]
+    } else {
+      set west $centre_west
+      set east $centre_east
+    }
+    set box [$inst getBBox]
+    set x1 [microns [$box xMin]]
+    set x2 [microns [$box xMax]]
+    if {$x1 < $west || $x2 > $east || [microns [$box yMin]] < $band_bottom} {
+      dict incr unit_misses $unit
+    }
+    if {![dict exists $unit_spans $unit]} {
+      dict set unit_spans $unit [list $x1 $x2 0]
+    }
+    lassign [dict get $unit_spans $unit] low high count
+    dict set unit_spans $unit [list [expr {min($low, $x1)}] [expr {max($high, $x2)}] [incr count]]
+  }
+  foreach unit {lane0 lane1 lane2 lane3 trigger readout} {
+    if {![dict exists $unit_spans $unit]} {
+      fail "unit $unit has no registers"
+      continue
+    }
+    lassign [dict get $unit_spans $unit] low high count
+    set place [expr {[string match lane* $unit] ? "over u_part[string index $unit end]" : "in the centre window"}]
+    set span "x [format %.1f $low] to [format %.1f $high] um"
+    if {[dict exists $unit_misses $unit]} {
+      fail "unit $unit: [dict get $unit_misses $unit] of $count registers not $place ($span)"
+    } else {
+      pass "unit $unit: $count registers $place ($span)"
+    }
+  }
+}
+
 if {$failures > 0} {
   puts "\[check\] $block_name floorplan check FAILED with $failures errors"
   exit 1

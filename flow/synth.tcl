@@ -32,6 +32,14 @@ foreach module $blackboxes {
 read_slang {*}$slang_args {*}[lsort [glob $rtl_dir/*.sv]]
 hierarchy -check -top $design
 
+# Mark the registers of the listed modules to be kept. Flat synthesis merges
+# equal registers of different copies, so the four lanes' broadcast registers
+# would otherwise collapse into one flop that drives every partition.
+set kept_modules [expr {[info exists ::env(KEEP_MODULES)] ? $::env(KEEP_MODULES) : ""}]
+foreach module $kept_modules {
+  setattr -set keep 1 {t:$*dff*} a:src=*/$module.sv* %i
+}
+
 # Flatten and keep register names
 puts "\[flow\] generic synthesis"
 synth -top $design -flatten -noabc

@@ -88,3 +88,25 @@ stages on, which these runs did not reach.
      - 17,178
      -
      - `place-2 <place-2.rst>`_
+   * - place-3
+     - partition
+     - detailed placement
+     - -0.007
+     - -0.007
+     -
+     -
+     -
+     -
+     -
+     - `place-3 <place-3.rst>`_
+   * - place-3
+     - top
+     - detailed placement
+     - -0.052
+     - -0.126
+     -
+     -
+     -
+     - 15,965 synthesized
+     -
+     - `place-3 <place-3.rst>`_

@@ -60,3 +60,26 @@ lappend pin_plan [list {test_mode} left 0 $die_height]
 lappend pin_plan [list {*} top [expr {$centre - 150}] [expr {$centre + 150}]]
 set top_signal_layer TopMetal1
 set top_supply_layer TopMetal1
+
+# Unit placement. Lanes 0 and 3 stand over their partitions' north pin gaps,
+# lanes 1 and 2 over the outer ends of theirs, and the trigger and readout
+# units share the band between lanes 1 and 2, trigger to the west.
+set band_bottom [expr {$partition_origin_y + $partition_height}]
+set lane_window_width 300.0
+set lane_window_centres [list \
+  [expr {$partition_origin_x + 844.08}] \
+  [expr {$partition_origin_x + $partition_step + $lane_window_width / 2}] \
+  [expr {$partition_origin_x + 2 * $partition_step + $partition_width - $lane_window_width / 2}] \
+  [expr {$partition_origin_x + 3 * $partition_step + 844.08}]]
+set centre_west [expr {[lindex $lane_window_centres 1] + $lane_window_width / 2}]
+set centre_east [expr {[lindex $lane_window_centres 2] - $lane_window_width / 2}]
+set centre_split [expr {0.48 * round(($centre_west + $centre_east) / 2 / 0.48)}]
+proc register_unit {name} {
+  if {[regexp {^(u_trigger\.)?u_lane([0-3])\.} $name -> unused lane]} {
+    return lane$lane
+  }
+  if {[regexp {^u_(fifo[0-3]|frame|accept|counters)\.} $name]} {
+    return readout
+  }
+  return trigger
+}

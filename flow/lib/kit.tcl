@@ -154,3 +154,81 @@ proc remove_rebuffer_chains {} {
     remove_buffers {*}[dict keys $chained]
   }
 }
+
+# Read the slow and fast views into two timing corners of one session
+proc read_corner_libraries {corners} {
+  global pdk_ref kit_dir corner_names macro_corner_names
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $pdk_ref/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib
+    foreach lib [lsort [glob $kit_dir/lib/*_[dict get $macro_corner_names $corner].lib]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Read a stage database after the tree, timed at the slow and fast corners
+proc load_stage_corners {stage} {
+  global build sdc_file
+  read_lefs
+  read_corner_libraries {slow fast}
+  read_db $build/$stage.odb
+  set ::clock_tree_built 1
+  read_constraints $sdc_file
+  set_parasitics_model
+}
+
+# Write setup and hold slack at each corner, with the worst paths of each
+proc report_corner_timing {stage} {
+  global build
+  set file $build/${stage}_timing.rpt
+  set channel [open $file w]
+  close $channel
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {check min_max} {setup max hold min} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]
+      set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]
+      set line "$stage $corner $check: worst slack [format %.3f $worst] ns, TNS [format %.3f $tns] ns"
+      puts "\[flow\] $line"
+      set channel [open $file a]
+      puts $channel $line
+      close $channel
+      report_checks -scenes $corner -path_delay $min_max -group_path_count 3 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3 >> $file
+    }
+  }
+  report_design_area >> $file
+  puts "\[flow\] report in $file"
+}
+
+# Mean clock arrival at the registers, memories and clock gates left out
+proc register_clock_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set master [[[sta::sta_to_db_inst [$pin instance]] getMaster] getType]
+    if {$master eq "BLOCK"} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Extract the routed wires with the platform's rules and annotate each
+# corner with its own SPEF. The rules are nominal, and sign-off extracts
+# maximum and minimum RC about 11% either side, so each corner is scaled.
+proc extract_corner_parasitics {prefix} {
+  define_process_corner -ext_model_index 0 nominal
+  foreach {corner factor} {slow 1.11 fast 0.89} {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    write_spef ${prefix}_$corner.spef
+    puts "\[flow\] wrote ${prefix}_$corner.spef"
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}

@@ -23,3 +23,19 @@ puts "\[flow\] moved clk_core to the west edge"
 file mkdir $build/cases
 write_db $build/cases/floorplan_faults.odb
 puts "\[flow\] wrote $build/cases/floorplan_faults.odb"
+
+# Move lane 2's band registers over u_part1 in a copy of the placed top
+set top_db [odb::dbDatabase_create]
+odb::read_db $top_db build/dht_top/global_place.odb
+set moved 0
+foreach inst [[[$top_db getChip] getBlock] getInsts] {
+  if {[regexp {^(u_trigger\.)?u_lane2\.} [$inst getName]] && [[$inst getMaster] findMTerm CLK] != "NULL"} {
+    set box [$inst getBBox]
+    $inst setLocation [expr {[$box xMin] - 1728000}] [$box yMin]
+    incr moved
+  }
+}
+puts "\[flow\] moved $moved lane 2 registers over u_part1"
+file mkdir build/dht_top/cases
+odb::write_db $top_db build/dht_top/cases/floorplan_faults.odb
+puts "\[flow\] wrote build/dht_top/cases/floorplan_faults.odb"
