@@ -23,19 +23,19 @@ trees, routing and the sign-off run are open.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow with OCV | 8.3167 ns | WNS -0.007 ns (partition), -0.042 ns (top), placed, ideal clocks | place-2, e27e429 |
-| Link clock | 6.2375 ns | included in the top's figure | place-2, e27e429 |
+| Core clock, setup at slow with OCV | 8.3167 ns | WNS -0.007 ns (partition), -0.052 ns (top), placed, ideal clocks | place-3, 6217400 |
+| Link clock | 6.2375 ns | included in the top's figure | place-3, 6217400 |
 | Hold at slow and fast | met | not run | |
 | Throughput | one hit per cycle per partition | 100% | bench `test=workload`, 2a935f1 |
 | Trigger latency | at most 27 cycles | 20 cycles | bench `test=latency`, 2a935f1 |
 | Readout latency | at most 15 cycles | 11 cycles | bench `test=latency`, 2a935f1 |
 | Partition cells | about 16,000 | 11,287 at depth 16 | synth-1 |
-| Top cells of its own | about 15,000 | 15,727 | synth-1 |
+| Top cells of its own | about 15,000 | 15,965 | place-3, 6217400 |
 | Partition utilization | 52% routed | 48.4% placed, derived for 52% routed | place-2, e27e429 |
 | Aspect ratio | about 6 | 6.00 (6944.16 x 1156.68 um) | place-2, e27e429 |
 | Channels between partitions | at most 40 um | 39.84 um | place-2, e27e429 |
-| Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 of 2,329 to 2,331 (top) | place-2, e27e429 |
-| Pin edges, layers | as specified | floorplan check passed | place-2, e27e429 |
+| Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 of 2,356 to 2,358 (top) | place-3, 6217400 |
+| Pin edges, layers, unit places | as specified | floorplan check passed | place-3, 6217400 |
 | Static IR drop | 3% per rail | not run | |
 | Mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20, top 30 of 30 and 17 of 20 | `signoff run --only mutants`, a4004ce |
 | Coverage | 90% of lines and branches | partition 99.3% and 96.5%, top 99.7% and 98.2% | `signoff run --only coverage`, 5435a0e |
