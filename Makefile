@@ -19,8 +19,8 @@ LEVELS := dht_part dht_top
 # ---------------------------------------------------------------- lock
 
 # Everything that CI runs
-test: lock model-check cases-check function gpl-part check-floorplan-part test-check-floorplan \
-      check-withdrawn test-withdrawn early
+test: lock model-check cases-check function xcheck test-xcheck gpl-part check-floorplan-part \
+      test-check-floorplan place-part scan-sim-part test-scan-sim check-withdrawn test-withdrawn early
 
 # Run the reference model's own checks
 model-check:
