@@ -39,6 +39,8 @@ trees, routing and the sign-off run are open.
 | Static IR drop | 3% per rail | not run | |
 | Mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20, top 30 of 30 and 17 of 20 | `signoff run --only mutants`, a4004ce |
 | Coverage | 90% of lines and branches | partition 99.3% and 96.5%, top 99.7% and 98.2% | `signoff run --only coverage`, 5435a0e |
+| Scan shift | every chain shifts | 8 of 8 chains at each level, lengths as listed | `make scan-sim-part scan-sim-top`, 6217400 |
+| No unknown control output after reset | none | none in 400 cycles (Icarus, four states) | `make xcheck`, 38447d8 |
 | Withdrawn macros | none anywhere | none in netlists and databases | `make check-withdrawn` |
 
 ## Layout
@@ -74,8 +76,12 @@ check that the committed bench cases equal their generator's output, the
 sign-off command's design, bench, mutant and coverage checks at both levels, the flow
 through global placement of the partition with its gate on unconstrained
 endpoints, unmatched constraints, illegal macros and open supplies, the
-floorplan check and its failure case, the withdrawn-macro check and its
-failure case, and `signoff run --early` at both levels.
+floorplan check and its failure case, the four-state check and the
+partition's scan-shift simulation with their failure cases, the
+withdrawn-macro check and its failure case, and `signoff run --early` at
+both levels. `make scan-sim-top` shifts every chain of the top, with the
+partitions' chains inside, in about two and a half minutes, and is left out
+of CI.
 
 `make place-part abstract-part place-top` places both levels, and
 `make picture` draws the pictures under `runs/`.
