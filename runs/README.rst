@@ -6,7 +6,8 @@ Each row is a flow run that decided something. Timing is at the slow corner
 placement parasitics with ideal clocks unless the stage says otherwise.
 Area is the standard-cell area of the level, macros and partitions left out.
 Hold, overflow and DRC count are given from the clock tree and routing
-stages on, which these runs did not reach.
+stages on. Run route-1 is timed on extracted parasitics with propagated
+clocks.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +111,14 @@ stages on, which these runs did not reach.
      - 15,965 synthesized
      -
      - `place-3 <place-3.rst>`_
+   * - route-1
+     - partition
+     - sign-off
+     - -0.655
+     - -1.653
+     - +0.029
+     - 0
+     - 4
+     - 18,873 placed
+     - 389,782
+     - `route-1 <route-1.rst>`_
