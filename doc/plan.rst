@@ -266,8 +266,11 @@ buffers included. The clock tree and timing repair add 15 to 20% of cell
 area, which gives 0.343 to 0.357 mm2 of cells after routing and 0.782 to
 0.796 mm2 in all. At 52% that is 1.50 to 1.53 mm2, or 899.64 um of height
 (238 rows) at the banks' width. Placement then reads 48.2 to 49.0%, and the
-floorplan check holds placed utilization to 46 to 51%. The outline is
-derived again from the measured area at RTL freeze.
+floorplan check holds placed utilization to 46 to 51%. The first routed
+partition (run ``route-1``) grew by 31%, not 15 to 20%, because every tied
+flop pin got its own tie cell and hold repair added buffers, and it read
+54.6%. The outline is derived again from the measured routed area at RTL
+freeze.
 
 Top
 ~~~
