@@ -336,3 +336,18 @@ test-scan-sim: scan-netlist-part
 	    echo "[check] pass the $$fault fault was found"; \
 	  else echo "[check] FAIL the $$fault fault was not found"; exit 1; fi; \
 	done
+
+# ---- top routing
+
+.PHONY: cts-top grt-top
+
+# The top's routing stages stay on the 4 threads of $(OPENROAD)
+TOP_VIEWS := $(PART)/dht_part_slow.lib $(PART)/dht_part_fast.lib
+
+cts-top: place-top
+	@$(STAGE) cts $(TOP)/cts.odb "$(TOP)/detail_place.odb flow/dht_top/cts.tcl $(TOP_FLOW) $(TOP_VIEWS)" \
+	  $(OPENROAD) flow/dht_top/cts.tcl
+
+grt-top: cts-top
+	@$(STAGE) grt $(TOP)/grt.odb "$(TOP)/cts.odb flow/dht_top/route.tcl $(TOP_FLOW) $(TOP_VIEWS)" \
+	  $(OPENROAD) flow/dht_top/route.tcl
