@@ -122,3 +122,14 @@ clocks.
      - 18,873 placed
      - 389,782
      - `route-1 <route-1.rst>`_
+   * - top-cts-1
+     - top
+     - global route (repair stopped)
+     - -3.033
+     - -236.7
+     - -0.055
+     - 2,426
+     -
+     -
+     -
+     - `top-cts-1 <top-cts-1.rst>`_
