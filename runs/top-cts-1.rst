@@ -3,8 +3,7 @@ top-cts-1: first clock tree and global route of the top
 
 The top went from its placed database (run place-3) through a clock tree and
 global routing, on the partition's placed views from before the partition's
-own tree (commit of the stages: the one after 33a0a48 that adds
-``flow/dht_top/cts.tcl``). Every figure here is an estimate for that reason.
+own tree (commit 24640b6). Every figure here is an estimate for that reason.
 
 The stock tree builder gave the top's registers 3.4 to 8.6 ns of insertion
 delay, so the stage builds the ``clk_core`` trunk itself: two trunks along
