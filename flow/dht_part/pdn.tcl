@@ -16,7 +16,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # that every pin is crossed by at least one strap of its net.
 define_pdn_grid -name core -voltage_domains CORE -pins Metal5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal4 -width 2.2 -pitch 50.4 -offset 12.0
+add_pdn_stripe -grid core -layer Metal4 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 30.24 -offset 6.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 Metal5}

@@ -17,6 +17,11 @@ set die_height 899.64
 set macro_halo 20.0
 set gap_margin 4.0
 
+# Metal4 straps in the logic, alternating VSS and VDD
+set strap_pitch 50.4
+set strap_offset 12.0
+set strap_width 2.2
+
 # Layers
 set signal_layers Metal2-Metal5
 set pin_layer_horizontal Metal3
