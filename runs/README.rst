@@ -133,3 +133,14 @@ clocks.
      -
      -
      - `top-cts-1 <top-cts-1.rst>`_
+   * - route-2
+     - partition
+     - sign-off
+     - -0.249
+     - -1.906
+     - -0.032
+     - 0
+     - 0
+     - 18,839 placed
+     - 388,454
+     - `route-2 <route-2.rst>`_
