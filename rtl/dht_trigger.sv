@@ -23,7 +23,6 @@ module dht_trigger (
   output logic [31:0]       trg_data
 );
 
-  logic [15:0][12:0]       vertex_limit;
   logic [3:0]              late_valid;
   logic [3:0][27:0]        late_fields;
   logic                    merge_valid;
@@ -37,19 +36,9 @@ module dht_trigger (
   logic [3:0][1:0]         entry_last;
   logic [3:0][3:0][31:0]   entry_words;
 
-  // Fold the threshold into each vertex time. A cluster is then late when
-  // each residual lies above the four limits of its z.
-  for (genvar i = 0; i < 16; i++) begin : g_limit
-    logic [12:0] limit;
-
-    always_ff @(posedge clk_core) begin
-      limit <= {vertex[i][11], vertex[i]} + {late_thr[11], late_thr};
-    end
-
-    assign vertex_limit[i] = limit;
-  end
-
-  // Lanes in the band above each partition
+  // Lanes in the band above each partition. Each lane folds the threshold
+  // into the vertex times in registers of its own, so that no register
+  // drives all four lanes across the die.
   dht_vertex_lane u_lane0 (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
@@ -57,7 +46,8 @@ module dht_trigger (
     .clu_valid     (clu_valid[0]),
     .clu_residuals (clu_data[0][47:0]),
     .clu_fields    ({clu_data[0][79:60], clu_data[0][59:52]}),
-    .vertex_limit  (vertex_limit),
+    .late_thr      (late_thr),
+    .vertex        (vertex),
     .late_valid    (late_valid[0]),
     .late_fields   (late_fields[0])
   );
@@ -69,7 +59,8 @@ module dht_trigger (
     .clu_valid     (clu_valid[1]),
     .clu_residuals (clu_data[1][47:0]),
     .clu_fields    ({clu_data[1][79:60], clu_data[1][59:52]}),
-    .vertex_limit  (vertex_limit),
+    .late_thr      (late_thr),
+    .vertex        (vertex),
     .late_valid    (late_valid[1]),
     .late_fields   (late_fields[1])
   );
@@ -81,7 +72,8 @@ module dht_trigger (
     .clu_valid     (clu_valid[2]),
     .clu_residuals (clu_data[2][47:0]),
     .clu_fields    ({clu_data[2][79:60], clu_data[2][59:52]}),
-    .vertex_limit  (vertex_limit),
+    .late_thr      (late_thr),
+    .vertex        (vertex),
     .late_valid    (late_valid[2]),
     .late_fields   (late_fields[2])
   );
@@ -93,7 +85,8 @@ module dht_trigger (
     .clu_valid     (clu_valid[3]),
     .clu_residuals (clu_data[3][47:0]),
     .clu_fields    ({clu_data[3][79:60], clu_data[3][59:52]}),
-    .vertex_limit  (vertex_limit),
+    .late_thr      (late_thr),
+    .vertex        (vertex),
     .late_valid    (late_valid[3]),
     .late_fields   (late_fields[3])
   );

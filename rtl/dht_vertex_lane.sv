@@ -7,7 +7,8 @@ module dht_vertex_lane (
   input  logic              clu_valid,
   input  logic [47:0]       clu_residuals,
   input  logic [27:0]       clu_fields,
-  input  logic [15:0][12:0] vertex_limit,
+  input  logic [11:0]       late_thr,
+  input  logic [15:0][11:0] vertex,
   output logic              late_valid,
   output logic [27:0]       late_fields
 );
@@ -19,6 +20,15 @@ module dht_vertex_lane (
   logic [15:0]       above;
   logic              late_load;
   logic              lane_clk;
+  logic [15:0][12:0] vertex_limit;
+
+  // Fold the threshold into each vertex time. A cluster is then late when
+  // each residual lies above the four limits of its z.
+  for (genvar i = 0; i < 16; i++) begin : g_limit
+    always_ff @(posedge clk_core) begin
+      vertex_limit[i] <= {vertex[i][11], vertex[i]} + {late_thr[11], late_thr};
+    end
+  end
 
   // Band register
   always_ff @(posedge clk_core or negedge rst_core_n) begin
