@@ -11,15 +11,18 @@ CORE_PERIOD_PS := 8316.7
 
 LEVELS := dht_part dht_top
 
-.PHONY: all test lock model-check cases-check function check-floorplan-part early kit check-withdrawn test-withdrawn \
+.PHONY: all test checks views-part lock model-check cases-check function check-floorplan-part early kit check-withdrawn test-withdrawn \
         synth-part floorplan-part pdn-part gpl-part place-part abstract-part \
         synth-top floorplan-top pdn-top gpl-top place-top \
         check-floorplan test-check-floorplan picture
 
 # ---------------------------------------------------------------- lock
 
-# Everything that CI runs
-test: lock model-check cases-check function xcheck test-xcheck gpl-part check-floorplan-part \
+# Everything that CI runs, on the placed partition's early views
+test:
+	@$(MAKE) --no-print-directory PART_VIEWS=placed checks
+
+checks: lock model-check cases-check function xcheck test-xcheck gpl-part check-floorplan-part \
       test-check-floorplan place-part scan-sim-part test-scan-sim check-withdrawn test-withdrawn early
 
 # Run the reference model's own checks
@@ -75,7 +78,7 @@ lock:
 
 # ---------------------------------------------------------------- layout
 
-all: place-part abstract-part place-top
+all: place-part views-part place-top
 
 # ---------------------------------------------------------------- kit
 
@@ -128,26 +131,49 @@ place-part: global-place-part
 	@$(STAGE) detail_place $(PART)/detail_place.odb "$(PART)/global_place.odb flow/dht_part/detail_place.tcl $(PART_FLOW)" \
 	  $(OPENROAD) flow/dht_part/detail_place.tcl
 
-# One session per corner, so that each view keeps its own corner's delays
+# Views of the partition for the top, one session per corner, so that each
+# view keeps its own corner's delays. The early views come from the placed
+# block and serve the checks in CI, the final ones from the routed block.
+PART_VIEWS ?= final
+export BLOCK_VIEWS := $(PART_VIEWS)
+ifeq ($(PART_VIEWS),placed)
+PART_VIEW_DIR := $(PART)/placed
+PART_VIEW_TARGET := abstract-part
+else
+PART_VIEW_DIR := $(PART)
+PART_VIEW_TARGET := views-part
+endif
+
 abstract-part: place-part
 	@for corner in slow typ fast; do \
-	  $(STAGE) abstract_$$corner $(PART)/dht_part_$$corner.lib \
+	  $(STAGE) abstract_$$corner $(PART)/placed/dht_part_$$corner.lib \
 	    "$(PART)/detail_place.odb flow/dht_part/abstract.tcl $(PART_FLOW)" \
-	    env CORNER=$$corner $(OPENROAD) flow/dht_part/abstract.tcl || exit 1; \
+	    env CORNER=$$corner VIEW_STAGE=detail_place $(OPENROAD) flow/dht_part/abstract.tcl || exit 1; \
 	done
+	@$(STAGE) lef $(PART)/placed/dht_part.lef "$(PART)/placed/bloated/dht_part.lef flow/lef_notch.py" \
+	  python3 flow/lef_notch.py $(PART)/placed/bloated/dht_part.lef $(PART)/placed/dht_part.lef
+
+views-part: final-part
+	@for corner in slow typ fast; do \
+	  $(STAGE) views_$$corner $(PART)/dht_part_$$corner.lib \
+	    "$(PART)/final.odb $(PART)/final_$$corner.spef flow/dht_part/abstract.tcl $(PART_FLOW)" \
+	    env CORNER=$$corner VIEW_STAGE=final $(OPENROAD) flow/dht_part/abstract.tcl || exit 1; \
+	done
+	@$(STAGE) lef $(PART)/dht_part.lef "$(PART)/bloated/dht_part.lef flow/lef_notch.py" \
+	  python3 flow/lef_notch.py $(PART)/bloated/dht_part.lef $(PART)/dht_part.lef
 
 # ---------------------------------------------------------------- top
 
 TOP := build/dht_top
 TOP_FLOW = flow/dht_top/setup.tcl $(FLOW_LIB) $(wildcard constraints/dht_top*.sdc) \
-  $(PART)/dht_part.lef $(PART)/dht_part_slow.lib $(PART)/scan_chains.txt
+  $(PART_VIEW_DIR)/dht_part.lef $(PART_VIEW_DIR)/dht_part_slow.lib $(PART)/scan_chains.txt
 
 synth-top: kit
 	@$(STAGE) synth $(TOP)/synth.v "$(RTL) flow/synth.tcl flow/abc_delay.script $(KIT)" \
 	  env DESIGN=dht_top BLACKBOXES=dht_part KEEP_MODULES=dht_top_lane CLOCK_PERIOD_PS=$(CORE_PERIOD_PS) yosys -c flow/synth.tcl
 	@cat $(TOP)/synth_cells.txt
 
-floorplan-top: synth-top abstract-part
+floorplan-top: synth-top $(PART_VIEW_TARGET)
 	@$(STAGE) floorplan $(TOP)/floorplan.odb "$(TOP)/synth.v flow/dht_top/floorplan.tcl $(TOP_FLOW)" \
 	  $(OPENROAD) flow/dht_top/floorplan.tcl
 
@@ -208,7 +234,7 @@ picture: place-part
 
 # ---- partition routing
 
-.PHONY: cts-part grt-part route-part final-part
+.PHONY: cts-part grt-part route-part eco-part final-part
 
 # Routing stages run on 8 threads of their own
 OPENROAD_ROUTE := openroad -no_init -exit -threads 8
@@ -227,10 +253,14 @@ route-part: grt-part
 	@$(STAGE) route $(PART)/route.odb "$(PART)/grt.odb flow/dht_part/route.tcl $(PART_FLOW)" \
 	  env ROUTE_STEP=detail $(OPENROAD_ROUTE) flow/dht_part/route.tcl
 
+eco-part: route-part
+	@$(STAGE) eco $(PART)/eco.odb "$(PART)/route.odb flow/dht_part/eco.tcl $(PART_FLOW)" \
+	  $(OPENROAD_ROUTE) flow/dht_part/eco.tcl
+
 # The layer file names its LEFs relative to the DEF's folder, because a DEF
 # streamed against LEFs found elsewhere loses its vias with only a warning
-final-part: route-part
-	@$(STAGE) final $(PART)/final.odb "$(PART)/route.odb flow/dht_part/final.tcl $(PART_FLOW)" \
+final-part: eco-part
+	@$(STAGE) final $(PART)/final.odb "$(PART)/eco.odb flow/dht_part/final.tcl $(PART_FLOW)" \
 	  $(OPENROAD_ROUTE) flow/dht_part/final.tcl
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 	  --output $(PART)/klayout.lyt --reference-dir $(PART) \
@@ -339,10 +369,10 @@ test-scan-sim: scan-netlist-part
 
 # ---- top routing
 
-.PHONY: cts-top grt-top
+.PHONY: cts-top grt-top route-top final-top
 
 # The top's routing stages stay on the 4 threads of $(OPENROAD)
-TOP_VIEWS := $(PART)/dht_part_slow.lib $(PART)/dht_part_fast.lib
+TOP_VIEWS := $(PART_VIEW_DIR)/dht_part_slow.lib $(PART_VIEW_DIR)/dht_part_fast.lib
 
 cts-top: place-top
 	@$(STAGE) cts $(TOP)/cts.odb "$(TOP)/detail_place.odb flow/dht_top/cts.tcl $(TOP_FLOW) $(TOP_VIEWS)" \
@@ -350,4 +380,165 @@ cts-top: place-top
 
 grt-top: cts-top
 	@$(STAGE) grt $(TOP)/grt.odb "$(TOP)/cts.odb flow/dht_top/route.tcl $(TOP_FLOW) $(TOP_VIEWS)" \
-	  $(OPENROAD) flow/dht_top/route.tcl
+	  env ROUTE_STEP=global $(OPENROAD) flow/dht_top/route.tcl
+
+route-top: grt-top
+	@$(STAGE) route $(TOP)/route.odb "$(TOP)/grt.odb flow/dht_top/route.tcl $(TOP_FLOW) $(TOP_VIEWS)" \
+	  env ROUTE_STEP=detail $(OPENROAD_ROUTE) flow/dht_top/route.tcl
+
+# The top's stream takes the partition's own GDS, which holds its memories
+final-top: route-top
+	@$(STAGE) final $(TOP)/final.odb "$(TOP)/route.odb flow/dht_top/final.tcl $(TOP_FLOW) $(TOP_VIEWS)" \
+	  $(OPENROAD_ROUTE) flow/dht_top/final.tcl
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	  --output $(TOP)/klayout.lyt --reference-dir $(TOP) \
+	  --lef-files $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(PART_VIEW_DIR)/dht_part.lef \
+	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+	@$(STAGE) gds $(TOP)/final.gds "$(TOP)/final.def $(TOP)/klayout.lyt $(PART)/final.gds" \
+	  env GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' klayout -zz -rd design_name=dht_top \
+	  -rd in_def=$(TOP)/final.def -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= -rd seal_file= \
+	  -rd in_files="$(KIT_CELLS)/gds/sg13g2_stdcell.gds $(PART)/final.gds" \
+	  -rd out_file=$(TOP)/final.gds -r $(FLOW_HOME)/util/def2stream.py
+
+# ---- flat timing and target checks
+
+.PHONY: flat-timing test-flat-timing check-targets test-check-targets
+
+# Flat timing of the top with its four partition copies, in one sta
+# session for each mode and corner, so that no latency mixes corners
+FLAT_OUT ?= build/flat
+FLAT_TOP_NETLIST ?= $(TOP)/final.v
+FLAT_TOP_SPEF ?= $(TOP)/final
+FLAT_PART_NETLIST ?= $(PART)/final.v
+FLAT_PART_SPEF ?= $(PART)/final
+FLAT_MODES ?= $(shell sed -n '/^\[\[mode\]\]/{n;s/^name = "\(.*\)"/\1/p}' signoff/dht_top.toml)
+FLAT_CORNERS ?= slow fast
+
+flat-timing:
+	@test -n "$(FLAT_MODES)" || { echo "[flat] FAIL no modes found in signoff/dht_top.toml"; exit 1; }
+	@mkdir -p $(FLAT_OUT) && rm -f $(FLAT_OUT)/*.summary $(FLAT_OUT)/summary.txt
+	@status=0; sessions=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    sessions=$$((sessions + 1)); \
+	    log=$(FLAT_OUT)/$${mode}_$$corner.log; \
+	    MODE=$$mode CORNER=$$corner OUT_DIR=$(FLAT_OUT) \
+	      TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(if $(FLAT_TOP_SPEF),$(FLAT_TOP_SPEF)_$$corner.spef) \
+	      PART_NETLIST=$(FLAT_PART_NETLIST) PART_SPEF=$(FLAT_PART_SPEF)_$$corner.spef \
+	      sta -no_init -no_splash -threads 4 -exit flow/flat_timing.tcl >$$log 2>&1; \
+	    result=$$?; \
+	    grep -E '^\[flat\]|^Error' $$log; \
+	    if [ $$result -eq 2 ]; then echo "inputs missing, see $$log" >$(FLAT_OUT)/summary.txt; exit 1; fi; \
+	    if [ $$result -ne 0 ] || ! grep -q 'check passed$$' $$log; then status=1; fi; \
+	  done; \
+	done; \
+	{ printf '%-6s %-5s %10s %10s %10s %10s %8s\n' mode corner setup_wns setup_tns hold_wns hold_tns unconstr; \
+	  cat $(FLAT_OUT)/*.summary 2>/dev/null; } >$(FLAT_OUT)/summary.txt; \
+	cat $(FLAT_OUT)/summary.txt; \
+	if [ $$(ls $(FLAT_OUT)/*.summary 2>/dev/null | wc -l) -ne $$sessions ]; then \
+	  echo "[flat] FAIL only $$(ls $(FLAT_OUT)/*.summary 2>/dev/null | wc -l) of $$sessions sessions wrote a summary"; status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "[flat] flat timing FAILED, summary in $(FLAT_OUT)/summary.txt"; exit 1; fi; \
+	echo "[flat] flat timing passed, summary in $(FLAT_OUT)/summary.txt"
+
+# Show the check failing on a top netlist without u_part3 and on partition
+# parasitics without 100 of their nets. The top is a stand-in written from
+# its newest database, with parasitics estimated from placement.
+FLAT_TEST := build/f/flat_test
+FLAT_TEST_DB ?= $(firstword $(wildcard $(TOP)/final.odb $(TOP)/grt.odb $(TOP)/cts.odb))
+
+test-flat-timing:
+	@test -n "$(FLAT_TEST_DB)" || { echo "[check] FAIL no top database to write a stand-in from"; exit 1; }
+	@rm -rf $(FLAT_TEST) && mkdir -p $(FLAT_TEST)
+	@DB=$(FLAT_TEST_DB) OUT_DIR=$(FLAT_TEST) $(OPENROAD) tests/flat/top_estimate.tcl >$(FLAT_TEST)/estimate.log 2>&1 \
+	  || { tail -20 $(FLAT_TEST)/estimate.log; echo "[check] FAIL no stand-in top"; exit 1; }
+	@grep '^\[flow\]' $(FLAT_TEST)/estimate.log
+	@python3 tests/flat/faults.py drop-copy $(FLAT_TEST)/dht_top.v u_part3 $(FLAT_TEST)/dht_top_missing.v
+	@python3 tests/flat/faults.py drop-nets $(PART)/final_slow.spef 100 $(FLAT_TEST)/dht_part_slow.spef
+	@echo "[check] expecting a failure on $(FLAT_TEST)/dht_top_missing.v"
+	@$(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_OUT=$(FLAT_TEST)/missing \
+	  FLAT_TOP_NETLIST=$(FLAT_TEST)/dht_top_missing.v FLAT_TOP_SPEF=$(FLAT_TEST)/dht_top 2>&1 | grep -v '^make.*\*\*\*' || true
+	@if grep -q 'FAIL partition copies are {u_part0 u_part1 u_part2}' $(FLAT_TEST)/missing/func_slow.log 2>/dev/null; then \
+	  echo "[check] pass the missing copy was found"; \
+	else echo "[check] FAIL the missing copy was not found"; exit 1; fi
+	@echo "[check] expecting a failure on $(FLAT_TEST)/dht_part_slow.spef"
+	@$(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_OUT=$(FLAT_TEST)/spef \
+	  FLAT_TOP_NETLIST=$(FLAT_TEST)/dht_top.v FLAT_TOP_SPEF=$(FLAT_TEST)/dht_top FLAT_PART_SPEF=$(FLAT_TEST)/dht_part 2>&1 \
+	  | grep -v '^make.*\*\*\*' || true
+	@if grep -q 'FAIL [0-9]* unannotated drivers in u_part3' $(FLAT_TEST)/spef/func_slow.log 2>/dev/null \
+	  && grep -q 'pass every connected driver in top annotated' $(FLAT_TEST)/spef/func_slow.log; then \
+	  echo "[check] pass the unannotated partition nets were found"; \
+	else echo "[check] FAIL the unannotated partition nets were not found"; exit 1; fi
+
+# Targets that sign-off does not judge: outline, pins, clock arrivals, the
+# IR-drop split and withdrawn cells. The sign-off runs to read are make
+# variables, because a run folder is named when the run is started.
+TARGETS_OUT ?= build/f/targets
+TARGET_PART_DB ?= $(PART)/final.odb
+TARGET_TOP_DB ?= $(TOP)/final.odb
+TARGET_PART_SPEF ?= $(PART)/final_slow.spef
+TARGET_TOP_SPEF ?= $(TOP)/final_slow.spef
+SIGNOFF_PART_RUN ?= build/signoff/dht_part
+SIGNOFF_TOP_RUN ?= build/signoff/dht_top
+TARGET_FILES ?= $(foreach level,$(PART) $(TOP),$(level)/final.v $(level)/final.def $(level)/final.gds)
+
+check-targets:
+	@mkdir -p $(TARGETS_OUT) && rm -f $(TARGETS_OUT)/dht_part_insertion.txt
+	@failed=0; \
+	LEVEL=dht_part DB=$(TARGET_PART_DB) SPEF=$(TARGET_PART_SPEF) FIGURES=$(TARGETS_OUT) \
+	  $(OPENROAD) flow/check_targets.tcl >$(TARGETS_OUT)/dht_part.log 2>&1 || failed=1; \
+	grep -E '^\[check\]|^Error' $(TARGETS_OUT)/dht_part.log; \
+	LEVEL=dht_top DB=$(TARGET_TOP_DB) SPEF=$(TARGET_TOP_SPEF) FIGURES=$(TARGETS_OUT) \
+	  $(OPENROAD) flow/check_targets.tcl >$(TARGETS_OUT)/dht_top.log 2>&1 || failed=1; \
+	grep -E '^\[check\]|^Error' $(TARGETS_OUT)/dht_top.log; \
+	python3 flow/check_targets.py $(SIGNOFF_PART_RUN) $(SIGNOFF_TOP_RUN) || failed=1; \
+	flow/check_withdrawn.sh $(TARGET_FILES) || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "[check] target checks FAILED"; exit 1; fi; \
+	echo "[check] target checks passed"
+
+# Show the check failing on a partition thinned below 45%, a top with
+# u_part2 moved 20 um east, a GDS that holds a withdrawn macro and a
+# partition run whose VDD drop is raised over its share
+TARGET_TEST := build/f/target_test
+TARGET_TEST_TOP_DB ?= $(firstword $(wildcard $(TOP)/final.odb $(TOP)/grt.odb $(TOP)/cts.odb))
+
+test-check-targets:
+	@test -n "$(TARGET_TEST_TOP_DB)" || { echo "[check] FAIL no top database to damage"; exit 1; }
+	@rm -rf $(TARGET_TEST) && mkdir -p $(TARGET_TEST)
+	@OUT_DIR=$(TARGET_TEST) TOP_DB=$(TARGET_TEST_TOP_DB) PART_DB=$(PART)/final.odb \
+	  $(OPENROAD) tests/targets/faults.tcl 2>&1 | grep '^\[flow\]'; exit $${PIPESTATUS[0]}
+	@$(PYTHON_EXE) tests/targets/faults.py withdrawn-gds $(TARGET_TEST)/withdrawn.gds
+	@python3 tests/targets/faults.py ir-over $(SIGNOFF_PART_RUN) $(TARGET_TEST)/ir_run 1.6
+	@echo "[check] expecting failures on the faults in $(TARGET_TEST)"
+	@$(MAKE) --no-print-directory check-targets TARGETS_OUT=$(TARGET_TEST) TARGET_PART_DB=$(TARGET_TEST)/dht_part_thin.odb \
+	  TARGET_TOP_DB=$(TARGET_TEST)/dht_top_moved.odb SIGNOFF_PART_RUN=$(TARGET_TEST)/ir_run \
+	  TARGET_FILES=$(TARGET_TEST)/withdrawn.gds >$(TARGET_TEST)/check.log 2>&1 || true
+	@grep '^\[check\]' $(TARGET_TEST)/check.log
+	@missed=0; \
+	for expected in "FAIL dht_part routed utilization $$(cat $(TARGET_TEST)/dht_part_thin.txt)%" \
+	                "FAIL dht_top channel between u_part1 and u_part2" \
+	                "FAIL $(TARGET_TEST)/withdrawn.gds has the cell" \
+	                "FAIL dht_part IR drop on VDD 1.600%"; do \
+	  if grep -q -F "$$expected" $(TARGET_TEST)/check.log; then echo "[check] pass found: $$expected"; \
+	  else echo "[check] FAIL not found: $$expected"; missed=1; fi; \
+	done; \
+	exit $$missed
+
+# ---- sign-off of both levels
+
+.PHONY: signoff
+
+# Rebuild both levels to GDS, run the sign-off command on each, then the
+# project's own checks. Every step runs, and any failure fails the target.
+signoff: views-part final-top
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  echo "[signoff] $$level"; \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level >build/signoff_$$level.log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/signoff_$$level.log; \
+	done; \
+	for check in flat-timing check-targets scan-sim-part scan-sim-top xcheck; do \
+	  echo "[signoff] make $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "[signoff] FAILED, see the lines above"; exit 1; fi; \
+	echo "[signoff] every level and check passed"

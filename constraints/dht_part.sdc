@@ -57,12 +57,20 @@ set_output_delay {*}$outside -min 0.0 [get_ports hit_ready]
 # The top gets 60% of the core period (4.99 ns) for up to 2.7 mm of wire
 # between these pins and its centre registers. The partition keeps 40%.
 set north_budget [expr {0.6 * 8.3167}]
-set north_inputs [get_ports {xing_* cfg_* acc_* rd_ready}]
+set north_inputs [get_ports {xing_* cfg_* acc_*}]
 set north_outputs [get_ports {clu_* rd_valid rd_data[*] rd_last}]
 set_input_delay {*}$outside -max $north_budget $north_inputs
 set_input_delay {*}$outside -min 0.0 $north_inputs
 set_output_delay {*}$outside -max $north_budget $north_outputs
 set_output_delay {*}$outside -min 0.0 $north_outputs
+
+# Readout flow control
+# The top ties rd_ready high beside the pin, so its port buffer needs only
+# 20% of the period, and the partition keeps 80% for the record logic that
+# rd_ready steps. Shift mode keeps the north edge's budget.
+set ready_budget [expr {$mode eq "shift" ? $north_budget : 0.2 * 8.3167}]
+set_input_delay {*}$outside -max $ready_budget [get_ports rd_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports rd_ready]
 
 # Core reset
 # The release comes from a register in the band right above the partition,

@@ -6,9 +6,11 @@ requirements and working concrete cases through it. The table keeps each
 fault that was shown with a failing case, what was done about it, and the
 testbench run or flow run that covers it. Bench runs are named as the
 sign-off command names them (``test=lbmap`` is the run with the plusarg
-``+test=lbmap``). A second reading of the plan gave cases S1 to S3.
+``+test=lbmap``). A second reading of the plan gave cases S1 to S3, and
+the first layout runs of the top gave cases T1 and T2, which changed the
+plan's floorplan and one register placement.
 
-Every bench run named below passes on commit 5435a0e, where all twelve runs
+Every bench run named below passes on commit d4d19c2, where all twelve runs
 of the top-level testbench pass, and the floorplan check passes on run
 place-2. The limits of this coverage are listed after the table.
 
@@ -113,6 +115,30 @@ place-2. The limits of this coverage are listed after the table.
      - The core reset is synchronized into ``clk_link``, the link side stops
        on a link edge, and the core write pointer clears only after that.
      - ``test=core_reset``
+
+   * - T1
+     - One set of vertex-limit registers at the centre drove the
+       comparators of all four lanes, up to 2.7 mm away with no register
+       between, and the path missed setup by 3.03 ns at global route
+       (run ``top-cts-1``).
+     - high
+     - Each lane folds the threshold into the vertex times in limit
+       registers of its own. Only the static vertex and threshold
+       registers cross the band, and a register write still takes effect
+       within four cycles.
+     - ``test=lateness`` and ``test=config`` (vertex test and register
+       writes), top global route (run ``top-route-1``)
+   * - T2
+     - Lanes 1 and 2 stood about 700 um from their partitions' pin gaps,
+       so every partition wire of those lanes ran along the band through
+       the centre, where the top's global route overflowed by 2,426 (run
+       ``top-cts-1``). Only Metal3 and Metal5 run east to west over the
+       234 um band.
+     - high
+     - Lanes 1 and 2 stand beside their pin gaps, and the outline was
+       derived again: partitions 1760.16 um wide at 52%, an 1800 um step
+       and a 283.5 um band at an aspect ratio of six.
+     - top global route with no overflow (run ``top-route-1``)
 
 Limits of the coverage
 ----------------------

@@ -243,14 +243,15 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is 1688.16 x 899.64 um (1.519 mm2), a whole number of
-0.48 x 3.78 um sites. Its width is set by the two latency-buffer banks, which
-lie side by side along the north edge, flush with the west and east corners,
-in R0 with their pins facing south into the logic. The 119.2 um gap between
-them carries every north-edge pin: the crossing and configuration inputs,
-the accept, the clock and reset, the readout record and the cluster stream,
-in that order from west to east. These are 195 pins, placed on Metal2 and
-Metal4 at 0.96 um on each layer, so they need 94 um of the gap.
+The partition is 1760.16 x 899.64 um (1.584 mm2), a whole number of
+0.48 x 3.78 um sites. The two latency-buffer banks lie side by side along
+the north edge, flush with the west and east corners, in R0 with their pins
+facing south into the logic. The 191.2 um gap between them carries every
+north-edge pin: the crossing and configuration inputs, the accept, the clock
+and reset, the readout record and the cluster stream, in that order from
+west to east. These are 195 pins, placed on Metal2 and Metal4 at 0.96 um on
+each layer, so they need 94 um of the gap, and every pin keeps 0.3 um from
+the Metal4 straps that run up the gap to the top rail.
 ``u_walk`` and ``u_tof`` lie along the south edge in MX with their pins facing
 north, ``u_walk`` at the west corner beside the hit pins and ``u_tof`` at the
 east corner. Hit input and walk correction sit in the south-west, the window
@@ -259,32 +260,32 @@ under the banks. Scan inputs leave on the west edge and scan outputs on the
 east edge, between the macro rows. Macro halos are 20 um.
 
 Utilization is judged on the routed partition, macros, tree and repair
-buffers included, and the height is derived from it. The macros take
-0.439 mm2. The first placement of the whole partition (run ``place-1`` in the
-run records) read 0.298 mm2 of standard cells, scan flops and placement
-buffers included. The clock tree and timing repair add 15 to 20% of cell
-area, which gives 0.343 to 0.357 mm2 of cells after routing and 0.782 to
-0.796 mm2 in all. At 52% that is 1.50 to 1.53 mm2, or 899.64 um of height
-(238 rows) at the banks' width. Placement then reads 48.2 to 49.0%, and the
-floorplan check holds placed utilization to 46 to 51%. The first routed
-partition (run ``route-1``) grew by 31%, not 15 to 20%, because every tied
-flop pin got its own tie cell and hold repair added buffers, and it read
-54.6%. The outline is derived again from the measured routed area at RTL
-freeze.
+buffers included, fill left out. The outline was derived again at RTL freeze
+from the routed area of run ``route-2``: 0.828 mm2 of cells and macros, of
+which the macros take 0.439 mm2. The height stays at 899.64 um (238 rows),
+because the strip's height is set by its neighbours, and the width follows
+from 52%, rounded to the site grid and to a partition step that is a whole
+number of top straps. The routed partition on this outline (run ``route-3``)
+reads 52.1%. Utilization grew by 12.6% from placement to routing in run
+``route-2``, so placement should read about 46%, and the floorplan check
+holds placed utilization to 44 to 48.5%.
 
 Top
 ~~~
 
-The four partitions stand in a row on a 1728 um pitch from x = 36 um, which
-leaves channels of 39.84 um between them, and every partition's west edge
-lies on a multiple of the top's 36 um TopMetal1 strap pitch, so the four
-copies see the same grid. The die is 6944.16 um wide. Its height is set by
-the aspect ratio of six: 1156.68 um, of which a 22.68 um strip along the
-south edge holds the hit and command port buffers, the partitions take
-899.64 um and a 234.36 um band along the north edge holds the top's logic.
-The partitions cover 75.6% of the die and the top's own cells about 4%, so
-the top's floorplan check holds placed utilization, partitions included, to
-78 to 82%.
+The four partitions stand in a row on an 1800 um pitch from x = 36 um,
+which leaves channels of 39.84 um between them, and every partition's west
+edge lies on a multiple of the top's 36 um TopMetal1 strap pitch, so the
+four copies see the same grid. The die is 7232.16 um wide. Its height is
+set by the aspect ratio of six: 1205.82 um, of which a 22.68 um strip along
+the south edge holds the hit and command port buffers, the partitions take
+899.64 um and a 283.5 um band (75 rows) along the north edge holds the
+top's logic. The band took 234.36 um in the first outline, and the top's
+first global route (run ``top-cts-1``) overflowed there, because only
+Metal3 and Metal5 run east to west over the band and the partitions block
+Metal1 to Metal5. The partitions cover 72.6% of the die and the top's own
+cells about 4%, so the top's floorplan check holds placed utilization,
+partitions included, to 74 to 79%.
 
 .. list-table:: Top-level pins
    :header-rows: 1
@@ -303,14 +304,16 @@ the top's floorplan check holds placed utilization, partitions included, to
      - east
 
 Each lane's band registers stand above its partition. Lanes 0 and 3 stand
-over their partitions' north pin gaps, and lanes 1 and 2 over the outer ends
-of theirs, because the shared logic (about 0.27 mm2) needs more of the band's
-length than the 1.7 mm between the two inner pin gaps. The band between
-lanes 1 and 2 (x from 2064 to 4880 um) holds the timer, command decoder,
-configuration, merge and trigger FIFO in its west half, and the accept
-queue, lane readout FIFOs and frame builder in its east half. The far lanes
-are about 2.6 mm from the centre, and every path between a partition and the
-centre is registered at both ends, with the same register count for all
+over their partitions' north pin gaps, and lanes 1 and 2 beside theirs on
+the outer side, in windows 300 um wide. The band between the two inner pin
+gaps (x from 2716 to 4516 um) holds the timer, command decoder,
+configuration, merge and trigger FIFO in its west part, and the accept
+queue, lane readout FIFOs and frame builder in its east part, split in
+proportion to their cell area. In the first outline lanes 1 and 2 stood
+about 700 um from their pin gaps, and their partition wires ran along the
+band through the centre, where run ``top-cts-1`` overflowed. The far lanes
+are about 2.7 mm from the centre, and every path between a partition and
+the centre is registered at both ends, with the same register count for all
 four lanes.
 
 The flow fences each unit's registers, and the logic that feeds only them,
@@ -364,3 +367,56 @@ Clock gates are ``sg13g2_slgcp_1`` behind the ``dht_clock_gate`` wrapper,
 one for each register group with a common load enable, every window slot
 included. In test mode every gate is open and every reset synchronizer is
 bypassed.
+
+Checks beyond sign-off
+----------------------
+
+The sign-off command times the top with the partition's Liberty views, so
+paths inside a partition and the clock arrival at its registers are not in
+the top's slack. ``make flat-timing`` times the whole design flat in
+OpenSTA. It links the top's final netlist with the partition's netlist,
+annotates the top with its own SPEF and each copy with the partition's
+SPEF, and times every mode of the top's sign-off configuration at the slow
+and the fast corner, one corner per session, because a session with both
+corners mixes their clock latencies. It fails on any negative setup or hold
+slack, on a missing copy or input, and on any connected driver without
+parasitics. Drivers whose output reaches no other pin (the tree's dummy
+loads and the unread memory outputs) are left out. The figures go to
+``build/flat/summary.txt`` and the worst paths to
+``build/flat/MODE_CORNER.rpt``.
+
+``make check-targets`` holds the routed levels to the targets that the
+sign-off command does not judge. You name the sign-off runs that it reads
+with ``SIGNOFF_PART_RUN`` and ``SIGNOFF_TOP_RUN``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Partition routed utilization, fill left out
+     - 52% within 1 point
+   * - Channels between adjacent partitions
+     - at most 40 um
+   * - Die aspect ratio
+     - 5.5 to 6.5
+   * - Partitions
+     - ``u_part0`` to ``u_part3`` west to east, in one row
+   * - Pins of each level
+     - on the edges of its pin plan
+   * - Clock arrival at the registers, slow corner
+     - within 0.5 ns of the clock's mean, memory clocks ahead of the
+       partition's register mean, and each partition's registers within
+       0.5 ns of the top's register mean
+   * - Static IR drop
+     - 1.5% per rail at each level, 3% summed
+   * - Withdrawn macros
+     - none in either level's final netlist, DEF or GDS
+
+The utilization tolerance covers about two rows of height. The clock window
+of 0.5 ns is the sign-off command's window for registers at the ports of a
+block with macros.
+
+``make signoff`` rebuilds both levels to GDS, runs the sign-off command on
+each and then these checks, the scan-shift simulation of both levels and
+the four-state check.

@@ -57,6 +57,12 @@ output_ns = [0.0, 3.8]
 name = ["rst_core_n"]
 input_pct = [0.0, 40.0]
 
+# The top ties rd_ready high beside the pin
+[[timing.port]]
+name = ["rd_ready"]
+modes = ["func"]
+input_pct = [0.0, 20.0]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 input_pct = [0.0, 40.0]

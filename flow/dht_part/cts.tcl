@@ -97,7 +97,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap
 remove_rebuffer_chains
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+# Hold repair may not take setup slack, because it otherwise put a 0.6 ns
+# delay cell on a port input that also starts a long setup path
+repair_timing -hold -hold_margin 0.05
 global_connect
 
 # Legalize and check

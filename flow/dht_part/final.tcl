@@ -1,7 +1,7 @@
 # Partition final views
 source flow/dht_part/setup.tcl
 set_thread_count 8
-load_stage_corners route
+load_stage_corners eco
 
 # Write the database, netlist and DEF ahead of extraction, which drops the
 # router's patches from the block

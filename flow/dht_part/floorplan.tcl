@@ -73,17 +73,21 @@ set east_low [expr {[microns [[$tof getMaster] getHeight]] + $macro_halo}]
 set high [expr {$die_height - $bank_height - $macro_halo}]
 set_io_pin_constraint -pin_names [port_names {scan_in*}] -region left:$west_low-$high
 set_io_pin_constraint -pin_names [port_names {scan_out*}] -region right:$east_low-$high
-# Keep the north pins off the Metal4 straps that run up the gap to the top
-# rail, because a pin there shorts to the strap or to its via stack
+# Keep the north and south pins off the Metal4 straps that run through the
+# logic from rail to rail, because a pin there shorts to the strap or to its
+# via stack
 set exclusions {}
-set strap_low [expr {$bank_width + $macro_halo}]
-set strap_high [expr {$die_width - $bank_width - $macro_halo}]
-for {set centre $strap_offset} {$centre < $die_width} {set centre [expr {$centre + $strap_pitch / 2}]} {
-  if {$centre > $strap_low && $centre < $strap_high} {
-    lappend exclusions -exclude top:[expr {$centre - $strap_width / 2 - 0.3}]-[expr {$centre + $strap_width / 2 + 0.3}]
+set strap_spans [list \
+  top [expr {$bank_width + $macro_halo}] [expr {$die_width - $bank_width - $macro_halo}] \
+  bottom [expr {$walk_width + $macro_halo}] [expr {$die_width - $tof_width - $macro_halo}]]
+foreach {edge strap_low strap_high} $strap_spans {
+  for {set centre $strap_offset} {$centre < $die_width} {set centre [expr {$centre + $strap_pitch / 2}]} {
+    if {$centre > $strap_low && $centre < $strap_high} {
+      lappend exclusions -exclude $edge:[expr {$centre - $strap_width / 2 - 0.3}]-[expr {$centre + $strap_width / 2 + 0.3}]
+    }
   }
 }
-puts "\[flow\] north pins kept off [expr {[llength $exclusions] / 2}] straps"
+puts "\[flow\] pins kept off [expr {[llength $exclusions] / 2}] strap crossings of the north and south edges"
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.96 {*}$exclusions
 
 # Swap flops for scan flops now, because scan replacement fails once the grid exists

@@ -23,7 +23,8 @@ if {$step eq "global"} {
 
   # Repair what the routed wires broke, then route the changes again
   global_route -start_incremental
-  repair_design
+  set_max_fanout 8 [current_design]
+  repair_design -max_wire_length 400
   repair_timing -setup -setup_margin 0.05 -skip_pin_swap
   repair_timing -hold -hold_margin 0.05
   detailed_placement

@@ -10,9 +10,10 @@ set hard_blocks {}
 set clock_period 8.3167
 set sdc_file [constraints_file $design $clock_period]
 
-# Floorplan, on the site grid of 0.48 by 3.78. The width is the two buffer
-# banks and a 119 um pin gap, the height gives 52% routed utilization.
-set die_width 1688.16
+# Floorplan, on the site grid of 0.48 by 3.78. The height is the strip's
+# less the top's band, and the width gives 52% routed utilization at the
+# routed area of run route-2. The banks leave a 191 um pin gap.
+set die_width 1760.16
 set die_height 899.64
 set macro_halo 20.0
 set gap_margin 4.0
@@ -27,9 +28,10 @@ set signal_layers Metal2-Metal5
 set pin_layer_horizontal Metal3
 set pin_layer_vertical {Metal2 Metal4}
 
-# Placement, derived from 52% routed and 15 to 20% growth in tree and repair
+# Placement, derived from 52% routed and the growth of 12.6% from placed to
+# routed utilization in run route-2
 set placement_density 0.55
-set placed_utilization_pct {46.0 51.0}
+set placed_utilization_pct {44.0 48.5}
 
 # Scan
 set scan_chain_count 8

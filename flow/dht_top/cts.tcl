@@ -1,42 +1,23 @@
 # Top clock tree
 source flow/dht_top/setup.tcl
 
-# Fold the partition's clock latency into copies of its views. The views
-# come from the partition with ideal clocks, so their arcs count from the
-# clock pin while their flops sit behind the tree that max_clock_tree_path
-# states. The copies move every arc by that latency, as a view written after
-# the partition's tree would, and keep max_clock_tree_path for the tree builder.
+# Read the partition's clock latency from its views. The views come from
+# the routed partition with its tree, so their arcs already count from the
+# clock pin through the tree, and max_clock_tree_path gives the tree's delay.
 foreach corner {slow fast} {
-  set channel [open build/dht_part/dht_part_$corner.lib]
+  set channel [open build/dht_part/${block_view_dir}dht_part_$corner.lib]
   set text [read $channel]
   close $channel
   regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> latency
-  set shifts [dict create rising_edge $latency setup_rising [expr {-$latency}] hold_rising $latency]
-  set lines {}
-  set arc_type ""
-  set table ""
-  foreach line [split $text "\n"] {
-    regexp {timing_type : (\w+);} $line -> arc_type
-    regexp {^\s*(\w+)\(\w+\) \{} $line -> table
-    if {[dict exists $shifts $arc_type] && $table in {cell_rise cell_fall rise_constraint fall_constraint}
-        && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail]} {
-      set moved [lmap value [split $values ,] {format %.5f [expr {$value + [dict get $shifts $arc_type]}]}]
-      set line $head[join $moved ,]$tail
-    }
-    lappend lines $line
-  }
-  set channel [open $build/dht_part_${corner}_latency.lib w]
-  puts -nonewline $channel [join $lines "\n"]
-  close $channel
   dict set part_latency $corner $latency
-  puts "\[flow\] dht_part $corner view: clock latency $latency ns folded into $build/dht_part_${corner}_latency.lib"
+  puts "\[flow\] dht_part $corner view: clock latency $latency ns"
 }
 
 # Read the placed top at the slow and fast corners
 read_lefs
 read_corner_libraries {slow fast}
 foreach corner {slow fast} {
-  read_liberty -corner $corner $build/dht_part_${corner}_latency.lib
+  read_liberty -corner $corner build/dht_part/${block_view_dir}dht_part_$corner.lib
 }
 read_db $build/detail_place.odb
 read_constraints $sdc_file
@@ -143,11 +124,10 @@ foreach {group pattern} {partition u_part* register tap*} {
 }
 puts "\[flow\] clk_core trunk: $trunk_count buffers, [dict size $tap_places] taps"
 
-# Drive each tap from its trunk buffer. A partition's pin takes 1.9 pF in
-# its view, the whole untreed clock net inside, so it gets the largest buffer.
+# Drive each tap from its trunk buffer
 set tap_nets [dict create]
 dict for {name place} $tap_places {
-  set master [expr {[string match tap* $name] ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+  set master sg13g2_buf_8
   set net [add_clock_buffer clk_tap_$name $master {*}$place [dict get $tap_inputs $name]]
   foreach iterm [dict get $tap_sinks $name] {
     $iterm connect $net
@@ -353,11 +333,14 @@ estimate_parasitics -placement
 # Repair slew and capacitance, then setup at the slow corner and hold at
 # both corners. Setup keeps a margin because it reads worse at global
 # route than here.
+set_max_fanout 8 [current_design]
 repair_design
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap
 remove_rebuffer_chains
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+# Hold repair may not take setup slack, because it otherwise put a 0.6 ns
+# delay cell on a port input that also starts a long setup path
+repair_timing -hold -hold_margin 0.05
 global_connect
 
 # Legalize and check

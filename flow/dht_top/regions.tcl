@@ -82,6 +82,17 @@ for {set k 0} {$k < 4} {incr k} {
   dict set windows lane$k [list [site_box [expr {$x - $lane_window_width / 2}] $fence_bottom \
     [expr {$x + $lane_window_width / 2}] $die_height]]
 }
+set unit_areas [dict create]
+foreach unit {trigger readout} {
+  set cell_area 0.0
+  foreach inst [dict get $unit_members $unit] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  dict set unit_areas $unit $cell_area
+}
+set share [expr {[dict get $unit_areas trigger] / ([dict get $unit_areas trigger] + [dict get $unit_areas readout])}]
+set centre_split [expr {$centre_west + $share * ($centre_east - $centre_west)}]
 dict set windows trigger [list [site_box $centre_west $fence_bottom $centre_split $die_height]]
 dict set windows readout [list [site_box $centre_split $fence_bottom $centre_east $die_height]]
 

@@ -10,15 +10,15 @@ set hard_blocks {dht_part}
 set clock_period 8.3167
 set sdc_file [constraints_file $design $clock_period]
 
-# Floorplan. Partitions repeat every 1,728 um, a multiple of the TopMetal1
+# Floorplan. Partitions repeat every 1,800 um, a multiple of the TopMetal1
 # strap pitch, so that every copy sees the same grid. The band takes the
 # height that an aspect ratio of six leaves above the partitions.
 set strap_pitch 36.0
 set partition_origin_x 36.0
-set partition_step 1728.0
+set partition_step 1800.0
 set partition_origin_y 22.68
-set band_height 234.36
-set partition_width 1688.16
+set band_height 283.5
+set partition_width 1760.16
 set partition_height 899.64
 set die_width [expr {$partition_origin_x * 2 + 3 * $partition_step + $partition_width}]
 set die_height [expr {$partition_origin_y + $partition_height + $band_height}]
@@ -31,7 +31,7 @@ set pin_layer_vertical {Metal2 Metal4}
 
 # Placement
 set placement_density 0.5
-set placed_utilization_pct {78.0 82.0}
+set placed_utilization_pct {74.0 79.0}
 
 # Scan
 set scan_chain_count 8
@@ -61,19 +61,22 @@ lappend pin_plan [list {*} top [expr {$centre - 150}] [expr {$centre + 150}]]
 set top_signal_layer TopMetal1
 set top_supply_layer TopMetal1
 
-# Unit placement. Lanes 0 and 3 stand over their partitions' north pin gaps,
-# lanes 1 and 2 over the outer ends of theirs, and the trigger and readout
-# units share the band between lanes 1 and 2, trigger to the west.
+# Unit placement. Lanes 0 and 3 stand over their partitions' north pin
+# gaps, lanes 1 and 2 beside theirs on the outer side, so that their
+# partition wires stay short and the trigger and readout units get the
+# band between the two inner pin gaps. The trigger takes the west part and
+# the readout the east part, split in proportion to their cell area.
 set band_bottom [expr {$partition_origin_y + $partition_height}]
+set pin_gap_centre [expr {$partition_width / 2}]
 set lane_window_width 300.0
-set lane_window_centres [list \
-  [expr {$partition_origin_x + 844.08}] \
-  [expr {$partition_origin_x + $partition_step + $lane_window_width / 2}] \
-  [expr {$partition_origin_x + 2 * $partition_step + $partition_width - $lane_window_width / 2}] \
-  [expr {$partition_origin_x + 3 * $partition_step + 844.08}]]
+set lane_window_centres {}
+for {set k 0} {$k < 4} {incr k} {
+  set gap [expr {$partition_origin_x + $k * $partition_step + $pin_gap_centre}]
+  set offset [lindex {0 -0.5 0.5 0} $k]
+  lappend lane_window_centres [expr {$gap + $offset * $lane_window_width}]
+}
 set centre_west [expr {[lindex $lane_window_centres 1] + $lane_window_width / 2}]
 set centre_east [expr {[lindex $lane_window_centres 2] - $lane_window_width / 2}]
-set centre_split [expr {0.48 * round(($centre_west + $centre_east) / 2 / 0.48)}]
 proc register_unit {name} {
   if {[regexp {^(u_trigger\.)?u_lane([0-3])\.} $name -> unused lane]} {
     return lane$lane

@@ -5,27 +5,33 @@ set kit_dir build/kit
 set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set macro_corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 
-# Hardened blocks are read from their own build folders
+# Hardened blocks are read from their own build folders. BLOCK_VIEWS=placed
+# takes the early views of the placed block, for checks that need no route.
+set block_view_dir ""
+if {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS) eq "placed"} {
+  set block_view_dir placed/
+}
+
 proc read_lefs {} {
-  global pdk_ref kit_dir hard_blocks
+  global pdk_ref kit_dir hard_blocks block_view_dir
   read_lef $pdk_ref/lef/sg13g2_tech.lef
   read_lef $pdk_ref/lef/sg13g2_stdcell.lef
   foreach lef [lsort [glob $kit_dir/lef/*.lef]] {
     read_lef $lef
   }
   foreach block $hard_blocks {
-    read_lef build/$block/$block.lef
+    read_lef build/$block/$block_view_dir$block.lef
   }
 }
 
 proc read_libraries {corner} {
-  global pdk_ref kit_dir corner_names macro_corner_names hard_blocks
+  global pdk_ref kit_dir corner_names macro_corner_names hard_blocks block_view_dir
   read_liberty $pdk_ref/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib
   foreach lib [lsort [glob $kit_dir/lib/*_[dict get $macro_corner_names $corner].lib]] {
     read_liberty $lib
   }
   foreach block $hard_blocks {
-    read_liberty build/$block/${block}_$corner.lib
+    read_liberty build/$block/$block_view_dir${block}_$corner.lib
   }
 }
 
@@ -222,7 +228,7 @@ proc register_clock_mean {} {
 # maximum and minimum RC about 11% either side, so each corner is scaled.
 proc extract_corner_parasitics {prefix} {
   define_process_corner -ext_model_index 0 nominal
-  foreach {corner factor} {slow 1.11 fast 0.89} {
+  foreach {corner factor} {slow 1.11 typ 1.0 fast 0.89} {
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
     adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
     write_spef ${prefix}_$corner.spef

@@ -31,7 +31,7 @@ set moved 0
 foreach inst [[[$top_db getChip] getBlock] getInsts] {
   if {[regexp {^(u_trigger\.)?u_lane2\.} [$inst getName]] && [[$inst getMaster] findMTerm CLK] != "NULL"} {
     set box [$inst getBBox]
-    $inst setLocation [expr {[$box xMin] - 1728000}] [$box yMin]
+    $inst setLocation [expr {[$box xMin] - 1800000}] [$box yMin]
     incr moved
   }
 }
