@@ -14,7 +14,7 @@ LEVELS := dht_part dht_top
 .PHONY: all test checks views-part lock model-check cases-check function check-floorplan-part early kit check-withdrawn test-withdrawn \
         synth-part floorplan-part pdn-part gpl-part place-part abstract-part \
         synth-top floorplan-top pdn-top gpl-top place-top \
-        check-floorplan test-check-floorplan picture
+        check-floorplan test-check-floorplan picture picture-final
 
 # ---------------------------------------------------------------- lock
 
@@ -231,6 +231,12 @@ picture: place-part
 	  ODB=$(TOP)/detail_place.odb BOXES=$(TOP)/picture.boxes $(OPENROAD) flow/picture.tcl | grep '^\[flow\]'; \
 	  $(PYTHON_EXE) flow/picture.py $(TOP)/picture.boxes runs/dht_top_placed.png; \
 	fi
+
+# Pictures of the routed levels from their GDS, committed under runs/
+picture-final:
+	@mkdir -p runs
+	@$(PYTHON_EXE) flow/render_gds.py $(PART)/final.gds runs/dht_part_layout.png 1600 820
+	@$(PYTHON_EXE) flow/render_gds.py $(TOP)/final.gds runs/dht_top_layout.png 2400 400
 
 # ---- partition routing
 

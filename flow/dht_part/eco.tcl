@@ -4,18 +4,16 @@ set_thread_count 8
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Read the routed block with its extracted wires
+set stage eco
+set drc_report $build/eco_drc.rpt
 load_stage_corners route
 foreach corner {slow fast} {
   read_spef -corner $corner $build/route_$corner.spef
 }
+set block [ord::get_db_block]
 report_corner_timing eco_before_repair
 
-# Note every cell's master, place and pins, to find what the repair touches
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+# Note every cell's master and place and every net's pins
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -23,19 +21,92 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [net_pins $net]
+
+proc take_snapshot {} {
+  global block cells_before pins_before
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Legalize the new and resized cells only, then take the wires off every
+# net whose pins changed or moved
+proc place_changes {} {
+  global block cells_before pins_before
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set old [dict get $cells_before [[$iterm getInst] getName]]
+        if {[lindex $old 0] ne [[[$iterm getInst] getMaster] getName] || [lindex $old 1] ne [[$iterm getInst] getLocation]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+  puts "\[flow\] eco: $added cells added, wires of $touched nets taken off"
+}
+
+# Route what changed, fill, and mend antennas in up to two rounds
+proc route_changes {} {
+  global build fill_cells drc_report
+  global stage
+  global_route -end_incremental -congestion_report_file $build/logs/${stage}_congestion.rpt
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $drc_report -droute_end_iter 20 -drc_report_iter_step 10 -verbose 1
+  for {set pass 1} {$pass <= 2 && [check_antennas -report_file $build/logs/${stage}_antennas.rpt] > 0} {incr pass} {
+    remove_fillers
+    repair_antennas -iterations 1 -ratio_margin 20
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $drc_report -droute_end_iter 10 -drc_report_iter_step 10 -verbose 1
+  }
+  check_antennas -report_file $build/logs/${stage}_antennas.rpt
+  check_placement -verbose
 }
 
 # Repair slew, capacitance and the kit's fanout of 8, then setup at the
 # slow corner and hold at both, on global-route parasitics. With the
 # extracted ones, every net that the repair made had no parasitics at all,
 # and the routed result read 0.4 ns worse in setup and 0.12 ns in hold than
-# the repair had seen. Hold repair may not take setup slack, because with
-# setup left open it put a 0.6 ns delay cell on a port input whose setup
-# path is long.
+# the repair had seen. The global-route parasitics in turn read the window's
+# select fanout about 0.2 ns better than the extraction, hence the setup
+# margin. Hold repair may not take setup slack, because with setup left
+# open it put a 0.6 ns delay cell on a port input whose setup path is long.
 remove_fillers
+take_snapshot
 global_route -start_incremental
 estimate_parasitics -global_routing
 set_max_fanout 8 [current_design]
@@ -73,7 +144,7 @@ foreach net [$block getNets] {
 }
 puts "\[flow\] eco: $split buffers split nets over a fanout of 8"
 
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 
 # Mend the hold misses that repair leaves with a delay cell at the load pin,
@@ -90,78 +161,17 @@ foreach path [find_timing_paths -path_delay min -slack_max 0.05 -group_path_coun
     -location [list [microns $x] [microns $y]] -buffer_name hold_mend_[incr mended] -net_name hold_mend_net_$mended
 }
 puts "\[flow\] eco: $mended hold misses mended at their load pins"
-
-# Legalize the new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Take the wires off every net whose pins changed or moved
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set old [dict get $before [$inst getName]]
-      if {[lindex $old 0] ne [[$inst getMaster] getName] || [lindex $old 1] ne [$inst getLocation]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-}
-set added 0
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    incr added
-  }
-}
-puts "\[flow\] eco: $added cells added, wires of $touched nets taken off"
-global_route -end_incremental -congestion_report_file $build/logs/eco_congestion.rpt
-
-# Route the changed nets, fill and mend antennas
-filler_placement $fill_cells
-global_connect
-set drc_report $build/eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 20 -drc_report_iter_step 10 -verbose 1
-for {set round 1} {$round <= 2 && [check_antennas -report_file $build/logs/eco_antennas.rpt] > 0} {incr round} {
-  remove_fillers
-  repair_antennas -iterations 1 -ratio_margin 20
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $drc_report -droute_end_iter 10 -drc_report_iter_step 10 -verbose 1
-}
-check_antennas -report_file $build/logs/eco_antennas.rpt
-check_placement -verbose
-save_stage eco
+place_changes
+route_changes
+save_stage $stage
 
 # Report slack on extracted wires and the router's markers
-extract_corner_parasitics $build/eco
-report_corner_timing eco
+extract_corner_parasitics $build/$stage
+report_corner_timing $stage
 set markers 0
 if {[file exists $drc_report]} {
   set channel [open $drc_report]
   set markers [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
 }
-puts "\[flow\] eco: $markers router markers, see $drc_report"
+puts "\[flow\] $stage: $markers router markers, see $drc_report"

@@ -100,8 +100,9 @@ if {$step eq "global"} {
   global_route -end_incremental -allow_congestion -congestion_report_file $build/logs/grt_congestion_repair.rpt
   report_overflow grt $build/logs/grt_congestion_repair.rpt
 
-  # Protect long nets with jumpers and diodes while there is room to place them
-  repair_antennas -iterations 5 -ratio_margin 10
+  # Protect long nets with jumpers and diodes while there is room to place
+  # them. A margin of 10 left 63 nets over the ratio after detailed routing.
+  repair_antennas -iterations 5 -ratio_margin 30
   global_connect
   check_antennas -report_file $build/logs/grt_antennas.rpt
 
