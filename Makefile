@@ -170,7 +170,7 @@ TOP_FLOW = flow/dht_top/setup.tcl $(FLOW_LIB) $(wildcard constraints/dht_top*.sd
 
 synth-top: kit
 	@$(STAGE) synth $(TOP)/synth.v "$(RTL) flow/synth.tcl flow/abc_delay.script $(KIT)" \
-	  env DESIGN=dht_top BLACKBOXES=dht_part KEEP_MODULES=dht_top_lane CLOCK_PERIOD_PS=$(CORE_PERIOD_PS) yosys -c flow/synth.tcl
+	  env DESIGN=dht_top BLACKBOXES=dht_part KEEP_MODULES="dht_top_lane dht_vertex_lane" CLOCK_PERIOD_PS=$(CORE_PERIOD_PS) yosys -c flow/synth.tcl
 	@cat $(TOP)/synth_cells.txt
 
 floorplan-top: synth-top $(PART_VIEW_TARGET)

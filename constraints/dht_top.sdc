@@ -109,6 +109,18 @@ if {$mode ne "shift"} {
   set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
 }
 
+# Synchronizer inputs in shift mode
+# Shift mode times the two clocks as one tester clock, but the functional
+# crossings into dht_sync first stages carry nothing while the chains shift,
+# and the clk_link tree is about 3.5 ns shorter than the clk_core trunk, so
+# their hold check is cut. The chains themselves cross the clocks through
+# lockup latches, which stay timed.
+if {$mode eq "shift"} {
+  set sync_inputs [get_pins {*_sync.stage1*/D}]
+  set_false_path -hold -from [get_clocks clk_link] -to $sync_inputs
+  set_false_path -hold -from [get_clocks clk_core] -to $sync_inputs
+}
+
 # Reset ports
 # rst_core_n and rst_link_n are asynchronous. Each goes to its own reset
 # synchronizer, and rst_core_n also to a dht_sync that stops the link side.

@@ -39,10 +39,10 @@ model = ["build/kit/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v", "build/kit/veril
 
 # Scan, stitched after global placement
 [[inserted]]
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
 hold = { scan_en = 0 }
 stage = "layout"
-reason = "the flow swaps in scan flops at the floorplan and stitches the chains through the partitions after global placement"
+reason = "the flow swaps in scan flops at the floorplan and stitches the chains through the partitions after global placement, so each partition's scan inputs are rewired"
 
 # Lock-up latches between the core and link parts of each chain
 [[allow]]
@@ -65,8 +65,8 @@ reason = "in test mode the reset synchronizers are bypassed, so the tester drive
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_trigger.u_fifo.write_gray*", "u_trigger.u_link.read_gray*", "u_trigger.u_link.read_bin[2]", "u_trigger.u_link.link_active*", "u_trigger.u_fifo.write_open*"]
-reason = "trigger FIFO Gray pointers and the open and active handshakes, one dht_sync per bit. The read pointer's top Gray bit equals its binary bit, and synthesis keeps the binary register"
+from = ["u_trigger.u_fifo.write_gray*", "u_trigger.u_fifo.write_bin[2]", "u_trigger.u_link.read_gray*", "u_trigger.u_link.read_bin[2]", "u_trigger.u_link.link_active*", "u_trigger.u_fifo.write_open*"]
+reason = "trigger FIFO Gray pointers and the open and active handshakes, one dht_sync per bit. Each pointer's top Gray bit equals its binary bit, and synthesis keeps the binary register"
 
 [[crossing]]
 scheme = "qualified"

@@ -6,10 +6,14 @@ load_stage global_place
 set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_lgcp_1 sg13g2_slgcp_1}
 
 # Buffer the ports and repair slew, capacitance and fanout, which the scan
-# enable, the resets and the 7 mm broadcast nets break first
+# enable, the resets and the 7 mm broadcast nets break first. test_mode is
+# freed from its case analysis for this, because repair leaves constant
+# nets alone and its unbuffered net read 16.6 ns of slew in sign-off.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+unset_case_analysis [get_ports test_mode]
+repair_design -max_wire_length 400
+read_constraints $sdc_file
 
 # Repair setup at the slow corner, ahead of the clock tree's own repair.
 # The second pass follows the removal of rebuffer chains, which the first

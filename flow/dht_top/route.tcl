@@ -89,11 +89,13 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_corner_timing grt_before_repair
 
-  # Repair what the routed wires broke, then route the changes again
+  # Repair what the routed wires broke, then route the changes again. Setup
+  # keeps 0.3 ns, because the routed top read up to 0.76 ns worse than its
+  # global route on the readout's FIFO read mux (run top-route-2).
   global_route -start_incremental
   set_max_fanout 8 [current_design]
-  repair_design
-  repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+  repair_design -max_wire_length 400
+  repair_timing -setup -setup_margin 0.3 -skip_pin_swap
   repair_timing -hold -hold_margin 0.05
   detailed_placement
   check_placement -verbose
