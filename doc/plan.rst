@@ -319,8 +319,9 @@ four lanes.
 The flow fences each unit's registers, and the logic that feeds only them,
 in its window for global placement. The fences are removed before timing
 repair and legalization, which move cells by a few microns. Synthesis keeps
-the registers of every ``dht_top_lane`` copy, because flat synthesis would
-merge the four lanes' broadcast registers into one set. The floorplan check
+the registers of every ``dht_top_lane`` and ``dht_vertex_lane`` copy,
+because flat synthesis would merge the four lanes' broadcast and
+vertex-limit registers into one set (it did so in run ``top-route-2``). The floorplan check
 holds every lane register over its own partition and every shared register
 inside the centre window.
 

@@ -6,8 +6,12 @@ Each row is a flow run that decided something. Timing is at the slow corner
 placement parasitics with ideal clocks unless the stage says otherwise.
 Area is the standard-cell area of the level, macros and partitions left out.
 Hold, overflow and DRC count are given from the clock tree and routing
-stages on. Run route-1 is timed on extracted parasitics with propagated
-clocks.
+stages on. Runs from route-1 on are timed on extracted parasitics with
+propagated clocks, and the sign-off runs with the sign-off command's own
+extraction.
+
+RTL freeze is declared at commit d4d19c2. The runs from route-3 on are on
+the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +148,47 @@ clocks.
      - 18,839 placed
      - 388,454
      - `route-2 <route-2.rst>`_
+   * - eco-1
+     - partition
+     - repair after detailed routing
+     - -0.039
+     - -0.065
+     - +0.052
+     - 0
+     - 0
+     -
+     -
+     - `eco-1 <eco-1.rst>`_
+   * - route-3
+     - partition
+     - repair after detailed routing (five runs)
+     - -0.284
+     - -1.347
+     - +0.027
+     - 0
+     - 0
+     -
+     -
+     - `route-3 <route-3.rst>`_
+   * - route-4
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +0.186
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 20,303 placed
+     - 409,447
+     - `route-4 <route-4.rst>`_
+   * - top-route-1
+     - top
+     - detailed route (stopped in the antenna rounds)
+     - -0.016 (global route)
+     - 0
+     - +0.051
+     - 0
+     - 36
+     -
+     -
+     - `top-route-1 <top-route-1.rst>`_

@@ -37,5 +37,5 @@ pin, from the pin's inner end to beyond the edge and 0.3 um to either side
 
 The global-route stage read its overflow from a congestion report that an
 earlier run had left behind (2,426); the stage now deletes the report
-before it routes. The antenna margin at global route went from 10 to 30,
-so that more nets get their diodes before detailed routing.
+before it routes. A larger antenna margin at global route (30 in place of
+10) was tried in run top-route-3 and stopped global routing on congestion.

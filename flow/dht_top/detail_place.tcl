@@ -12,7 +12,7 @@ set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg1
 estimate_parasitics -placement
 buffer_ports
 unset_case_analysis [get_ports test_mode]
-repair_design -max_wire_length 400
+repair_design
 read_constraints $sdc_file
 
 # Repair setup at the slow corner, ahead of the clock tree's own repair.

@@ -38,10 +38,14 @@ set_io_pin_constraint -pin_names [port_names {cmd_*}] -region bottom:$channel_we
 # Pin readout, trigger, clocks and resets at the north centre
 set_io_pin_constraint -pin_names [port_names {ro_* trg_* clk_* rst_*}] -region top:[expr {$centre - 150}]-[expr {$centre + 150}]
 
-# Pin test inputs west and scan outputs east, level with the partitions' scan pins
+# Pin scan inputs west and scan outputs east, level with the partitions'
+# scan pins. scan_en and test_mode enter on the west edge of the band,
+# because their nets reach every partition's north edge, and from level
+# with the partitions their repeaters ended up crossing a partition.
 set scan_low [expr {$partition_origin_y + 211.34}]
 set scan_high [expr {$partition_origin_y + 809.26}]
-set_io_pin_constraint -pin_names [port_names {scan_en test_mode scan_in*}] -region left:$scan_low-$scan_high
+set_io_pin_constraint -pin_names [port_names {scan_in*}] -region left:$scan_low-$scan_high
+set_io_pin_constraint -pin_names [port_names {scan_en test_mode}] -region left:[expr {$band_bottom + 20}]-[expr {$die_height - 20}]
 set_io_pin_constraint -pin_names [port_names {scan_out*}] -region right:$scan_low-$scan_high
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.96
 

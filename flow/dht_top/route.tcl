@@ -42,7 +42,7 @@ if {$step eq "global"} {
   set_routing_layers -signal $signal_layers -clock $signal_layers
   set_global_routing_layer_adjustment Metal2 0.5
   set_global_routing_layer_adjustment Metal3 0.15
-  set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
+  set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
 
   # Put a diode beside each partition input and beside each gate that a
   # partition drives. The partition's abstract carries no antenna areas, so
@@ -94,23 +94,25 @@ if {$step eq "global"} {
   # global route on the readout's FIFO read mux (run top-route-2).
   global_route -start_incremental
   set_max_fanout 8 [current_design]
-  repair_design -max_wire_length 400
+  repair_design
   repair_timing -setup -setup_margin 0.3 -skip_pin_swap
   repair_timing -hold -hold_margin 0.05
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -allow_congestion -congestion_report_file $build/logs/grt_congestion_repair.rpt
   report_overflow grt $build/logs/grt_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_corner_timing grt
 
-  # Protect long nets with jumpers and diodes while there is room to place
-  # them. A margin of 10 left 63 nets over the ratio after detailed routing.
-  repair_antennas -iterations 5 -ratio_margin 30
+  # Protect long nets with diodes while there is room to place them. A
+  # margin of 30, or repeaters on every wire over 400 um ahead of this step,
+  # stopped the router on congestion (GRT-0232), and jumpers left guides
+  # that the detailed router refused as congested (DRT-0352, run top-route-3).
+  repair_antennas -iterations 5 -ratio_margin 10 -diode_only
   global_connect
   check_antennas -report_file $build/logs/grt_antennas.rpt
 
   save_stage grt
-  estimate_parasitics -global_routing
-  report_corner_timing grt
   exit
 }
 
