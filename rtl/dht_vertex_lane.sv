@@ -20,13 +20,23 @@ module dht_vertex_lane (
   logic [15:0]       above;
   logic              late_load;
   logic              lane_clk;
+  logic [15:0][11:0] vertex_copy;
+  logic [11:0]       late_thr_copy;
   logic [15:0][12:0] vertex_limit;
+
+  // Copy the vertex times and the threshold into the lane first. The adders
+  // then take the lane's own registers, so synthesis cannot share one set of
+  // adders at the centre and send their sums across the band.
+  always_ff @(posedge clk_core) begin
+    vertex_copy   <= vertex;
+    late_thr_copy <= late_thr;
+  end
 
   // Fold the threshold into each vertex time. A cluster is then late when
   // each residual lies above the four limits of its z.
   for (genvar i = 0; i < 16; i++) begin : g_limit
     always_ff @(posedge clk_core) begin
-      vertex_limit[i] <= {vertex[i][11], vertex[i]} + {late_thr[11], late_thr};
+      vertex_limit[i] <= {vertex_copy[i][11], vertex_copy[i]} + {late_thr_copy[11], late_thr_copy};
     end
   end
 
