@@ -122,12 +122,14 @@ place-2. The limits of this coverage are listed after the table.
        between, and the path missed setup by 3.03 ns at global route
        (run ``top-cts-1``).
      - high
-     - Each lane folds the threshold into the vertex times in limit
-       registers of its own. Only the static vertex and threshold
-       registers cross the band, and a register write still takes effect
-       within four cycles.
+     - Each lane copies the vertex times and the threshold into registers
+       of its own and folds them into limit registers of its own. Only the
+       static configuration registers cross the band, and a register write
+       takes effect two cycles later, within the four that the
+       specification allows. Without the copies, synthesis shared one set
+       of adders at the centre (run ``top-route-4``, -1.57 ns).
      - ``test=lateness`` and ``test=config`` (vertex test and register
-       writes), top global route (run ``top-route-1``)
+       writes). The top has not been laid out on the copies yet.
    * - T2
      - Lanes 1 and 2 stood about 700 um from their partitions' pin gaps,
        so every partition wire of those lanes ran along the band through

@@ -192,3 +192,36 @@ the frozen RTL.
      -
      -
      - `top-route-1 <top-route-1.rst>`_
+   * - top-route-2
+     - top
+     - GDS, sign-off checks stopped part-way
+     - -1.719
+     - -26.88
+     - +0.049
+     - 0
+     - 0
+     -
+     -
+     - `top-route-2 <top-route-2.rst>`_
+   * - top-route-3
+     - top
+     - global route (four attempts stopped)
+     - +0.301 (global route)
+     -
+     - +0.010
+     - 0
+     -
+     -
+     -
+     - `top-route-3 <top-route-3.rst>`_
+   * - top-route-4
+     - top
+     - sign-off (stopped during DRC)
+     - -1.570
+     - -40.06
+     - met
+     - 0
+     - not finished
+     - 16,632 synthesized
+     -
+     - `top-route-4 <top-route-4.rst>`_
