@@ -12,8 +12,8 @@ set sdc_file [constraints_file $design $clock_period]
 
 # Floorplan, on the site grid of 0.48 by 3.78. The height is the strip's
 # less the top's band, and the width gives 52% routed utilization at the
-# routed area of run route-2. The banks leave a 191 um pin gap.
-set die_width 1760.16
+# routed area of run route-4. The banks leave a 245 um pin gap.
+set die_width 1814.40
 set die_height 899.64
 set macro_halo 20.0
 set gap_margin 4.0

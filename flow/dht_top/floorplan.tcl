@@ -29,7 +29,7 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # Pin each hit stream under its partition, below the partition's own hit pins
 for {set k 0} {$k < 4} {incr k} {
   set x [expr {$partition_origin_x + $k * $partition_step}]
-  set_io_pin_constraint -pin_names [port_names "hit${k}_*"] -region bottom:[expr {$x + 256.8}]-[expr {$x + 880.0}]
+  set_io_pin_constraint -pin_names [port_names "hit${k}_*"] -region bottom:[expr {$x + 256.8}]-[expr {$x + $partition_width / 2}]
 }
 
 # Pin commands under the channel between the middle partitions

@@ -10,15 +10,15 @@ set hard_blocks {dht_part}
 set clock_period 8.3167
 set sdc_file [constraints_file $design $clock_period]
 
-# Floorplan. Partitions repeat every 1,800 um, a multiple of the TopMetal1
+# Floorplan. Partitions repeat every 1,836 um, a multiple of the TopMetal1
 # strap pitch, so that every copy sees the same grid. The band takes the
 # height that an aspect ratio of six leaves above the partitions.
 set strap_pitch 36.0
 set partition_origin_x 36.0
-set partition_step 1800.0
+set partition_step 1836.0
 set partition_origin_y 22.68
 set band_height 283.5
-set partition_width 1760.16
+set partition_width 1814.40
 set partition_height 899.64
 set die_width [expr {$partition_origin_x * 2 + 3 * $partition_step + $partition_width}]
 set die_height [expr {$partition_origin_y + $partition_height + $band_height}]
