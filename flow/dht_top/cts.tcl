@@ -157,6 +157,147 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] -root_buf sg13g2_buf_8 -buf
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Add one delay cell ahead of a buffer or clock gate, sized to the deficit
+set pad_count 0
+proc pad_buffer {buffer deficit} {
+  global pad_count
+  if {$deficit > 0.5} {
+    set master sg13g2_dlygate4sd3_1
+  } elseif {$deficit > 0.22} {
+    set master sg13g2_dlygate4sd1_1
+  } elseif {$deficit > 0.08} {
+    set master sg13g2_buf_2
+  } else {
+    return 0
+  }
+  set clock_input [$buffer findITerm A]
+  if {$clock_input eq "NULL"} {
+    set clock_input [$buffer findITerm CLK]
+  }
+  set input [$clock_input getNet]
+  $clock_input disconnect
+  lassign [$buffer getLocation] x y
+  $clock_input connect [add_clock_buffer clk_pad_[incr pad_count] $master [microns $x] [microns $y] $input]
+  return 1
+}
+
+# Split every clock net that the builder left over a fanout of 8, such as
+# the clk_link root at 16, into groups of 8 behind buffers of their own, so
+# that every group gains the same stage
+set split_count 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ([$net getSigType] ne "CLOCK" && ![string match clkbuf_* [[$driver getInst] getName]])} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [$iterm getInst] [$iterm getMTerm] $x $y]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  puts "\[flow\] clock net [$net getName] drives [llength $loads] pins, split into groups of 8"
+  set loads [lsort -integer -index 2 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    set group [lrange $loads $first [expr {$first + 7}]]
+    foreach load $group {
+      lassign $load inst mterm x y
+      lappend pins [get_pins [$inst getName]/[$mterm getName]]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [microns [expr {$sum_x / [llength $group]}]] [microns [expr {$sum_y / [llength $group]}]]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins -location $location \
+      -buffer_name clock_split_[incr split_count] -net_name clock_split_net_$split_count
+  }
+}
+puts "\[flow\] $split_count buffers split clock nets over a fanout of 8"
+estimate_parasitics -placement
+
+# Clock stages below a net: buffers, delay cells and clock gates, each with
+# its output net, and the register clock pins that the net drives
+proc clock_children {net} {
+  set stages {}
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      lappend stages [list $inst [[$inst findITerm X] getNet]]
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      lappend stages [list $inst [[$inst findITerm GCLK] getNet]]
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return [list $stages $pins]
+}
+
+# Latest register arrival behind a net
+proc latest_below {net} {
+  lassign [clock_children $net] stages pins
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
+  }
+  foreach stage $stages {
+    set latest [expr {max($latest, [latest_below [lindex $stage 1]])}]
+  }
+  return $latest
+}
+
+# Pad the highest stages whose registers all run early against the tap's
+# latest, and look further down where only some of them do
+proc pad_early_stages {net target} {
+  set padded 0
+  foreach stage [lindex [clock_children $net] 0] {
+    lassign $stage inst output
+    set latest [latest_below $output]
+    if {$latest == 0.0} {
+      continue
+    }
+    set deficit [expr {$target - $latest}]
+    if {$deficit > 0.15} {
+      incr padded [pad_buffer $inst $deficit]
+    } else {
+      incr padded [pad_early_stages $output $target]
+    }
+  }
+  return $padded
+}
+
+# Balance the stages inside each register tap. Gated branches run three to
+# five stages deeper than the plain registers beside them, and the builder
+# leaves them unbalanced, which spread one tap over 0.9 ns in run
+# top-route-4.
+set tap_latest [dict create]
+dict for {name net} $tap_nets {
+  if {[string match tap* $name]} {
+    dict set tap_latest $name [latest_below $net]
+  }
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+  set padded 0
+  dict for {name latest} $tap_latest {
+    incr padded [pad_early_stages [dict get $tap_nets $name] $latest]
+  }
+  if {$padded == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "\[flow\] clk_core taps balanced inside with $pad_count delay cells"
+
 # Collect the sink pins behind a net, through tree buffers and gates
 proc leaf_clock_pins {net} {
   set pins {}
@@ -205,27 +346,6 @@ dict for {name net} $tap_nets {
 }
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 puts "\[flow\] clk_core taps before padding: [format %.3f [tcl::mathfunc::min {*}[dict values $arrivals]]] to [format %.3f $target] ns"
-set pad_count 0
-
-# Add one delay cell ahead of a buffer, sized to the deficit
-proc pad_buffer {buffer deficit} {
-  global pad_count
-  if {$deficit > 0.5} {
-    set master sg13g2_dlygate4sd3_1
-  } elseif {$deficit > 0.22} {
-    set master sg13g2_dlygate4sd1_1
-  } elseif {$deficit > 0.08} {
-    set master sg13g2_buf_2
-  } else {
-    return 0
-  }
-  set input [[$buffer findITerm A] getNet]
-  [$buffer findITerm A] disconnect
-  lassign [$buffer getLocation] x y
-  [$buffer findITerm A] connect [add_clock_buffer clk_pad_[incr pad_count] $master [microns $x] [microns $y] $input]
-  return 1
-}
-
 # Put the delay that every register tap needs ahead of the register trunk,
 # where it is common to both ends of a path and costs no derate
 set register_root [find_instance * clk_register_root]
@@ -244,7 +364,7 @@ for {set pass 0} {$pass < 12} {incr pass} {
     dict set arrivals $name [tap_arrival $name $net]
   }
 }
-puts "\[flow\] clk_core register trunk: $pad_count delay cells ahead of its split"
+puts "\[flow\] clk_core register trunk: $pad_count delay cells in all"
 
 # Pad each tap for the rest
 for {set pass 0} {$pass < 12} {incr pass} {

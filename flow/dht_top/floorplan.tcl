@@ -24,7 +24,12 @@ for {set k 0} {$k < 4} {incr k} {
   place_macro -macro_name [$partition getName] -location [list $x $partition_origin_y] -orientation R0 -exact
   puts "\[flow\] [$partition getName] at $x $partition_origin_y"
 }
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Stop the rows one row short of each partition's north and south edges and
+# two sites short of its sides. The partition's edge rails reach 0.22 um
+# beyond its outline, and the top's own rails beside them shorted to them
+# (run top-route-4).
+cut_rows -halo_width_x 0.96 -halo_width_y 3.78
 
 # Pin each hit stream under its partition, below the partition's own hit pins
 for {set k 0} {$k < 4} {incr k} {
