@@ -243,10 +243,10 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is 1760.16 x 899.64 um (1.584 mm2), a whole number of
+The partition is 1814.40 x 899.64 um (1.632 mm2), a whole number of
 0.48 x 3.78 um sites. The two latency-buffer banks lie side by side along
 the north edge, flush with the west and east corners, in R0 with their pins
-facing south into the logic. The 191.2 um gap between them carries every
+facing south into the logic. The 245.4 um gap between them carries every
 north-edge pin: the crossing and configuration inputs, the accept, the clock
 and reset, the readout record and the cluster stream, in that order from
 west to east. These are 195 pins, placed on Metal2 and Metal4 at 0.96 um on
@@ -260,30 +260,36 @@ under the banks. Scan inputs leave on the west edge and scan outputs on the
 east edge, between the macro rows. Macro halos are 20 um.
 
 Utilization is judged on the routed partition, macros, tree and repair
-buffers included, fill left out. The outline was derived again at RTL freeze
-from the routed area of run ``route-2``: 0.828 mm2 of cells and macros, of
-which the macros take 0.439 mm2. The height stays at 899.64 um (238 rows),
+buffers included, fill left out. The outline was derived at RTL freeze from
+the routed area of run ``route-2`` and derived again from run ``route-4``:
+0.848 mm2 of cells and macros, of which the macros take 0.439 mm2. The height stays at 899.64 um (238 rows),
 because the strip's height is set by its neighbours, and the width follows
 from 52%, rounded to the site grid and to a partition step that is a whole
-number of top straps. The routed partition on this outline (run ``route-3``)
-reads 52.1%. Utilization grew by 12.6% from placement to routing in run
+number of top straps. The first derived outline, 1760.16 um wide, read
+52.1% in run ``route-3`` and 53.6% in run ``route-4``, once the repair after
+routing had added its buffers. Utilization grew by 12.6% from placement to routing in run
 ``route-2``, so placement should read about 46%, and the floorplan check
 holds placed utilization to 44 to 48.5%.
 
 Top
 ~~~
 
-The four partitions stand in a row on an 1800 um pitch from x = 36 um,
-which leaves channels of 39.84 um between them, and every partition's west
+The four partitions stand in a row on an 1836 um pitch from x = 36 um,
+which leaves channels of 21.6 um between them, and every partition's west
 edge lies on a multiple of the top's 36 um TopMetal1 strap pitch, so the
-four copies see the same grid. The die is 7232.16 um wide. Its height is
-set by the aspect ratio of six: 1205.82 um, of which a 22.68 um strip along
-the south edge holds the hit and command port buffers, the partitions take
-899.64 um and a 283.5 um band (75 rows) along the north edge holds the
-top's logic. The band took 234.36 um in the first outline, and the top's
+four copies see the same grid. The die is 7394.40 um wide and
+1205.82 um high, an aspect ratio of 6.13. The height was set by an aspect
+ratio of six on the first derived outline and is kept, because the strip's
+height is set by its neighbours. A 22.68 um strip along the south edge
+holds the hit and command port buffers, the partitions take 899.64 um, and
+a 283.5 um band (75 rows) along the north edge holds the top's logic. The
+top's rows stop one row short of each partition's north and south edges
+and two sites short of its sides, because the partition's edge rails reach
+0.22 um beyond its outline and shorted to the top's own rails beside them
+in run ``top-route-4``. The band took 234.36 um in the first outline, and the top's
 first global route (run ``top-cts-1``) overflowed there, because only
 Metal3 and Metal5 run east to west over the band and the partitions block
-Metal1 to Metal5. The partitions cover 72.6% of the die and the top's own
+Metal1 to Metal5. The partitions cover 73.2% of the die and the top's own
 cells about 4%, so the top's floorplan check holds placed utilization,
 partitions included, to 74 to 79%.
 
@@ -306,7 +312,7 @@ partitions included, to 74 to 79%.
 Each lane's band registers stand above its partition. Lanes 0 and 3 stand
 over their partitions' north pin gaps, and lanes 1 and 2 beside theirs on
 the outer side, in windows 300 um wide. The band between the two inner pin
-gaps (x from 2716 to 4516 um) holds the timer, command decoder,
+gaps (x from 2779 to 4615 um) holds the timer, command decoder,
 configuration, merge and trigger FIFO in its west part, and the accept
 queue, lane readout FIFOs and frame builder in its east part, split in
 proportion to their cell area. In the first outline lanes 1 and 2 stood

@@ -181,6 +181,28 @@ the frozen RTL.
      - 20,303 placed
      - 409,447
      - `route-4 <route-4.rst>`_
+   * - route-5
+     - partition
+     - sign-off, one slew miss
+     - +0.519
+     - 0
+     - +0.043
+     - 0
+     - 0
+     -
+     - 410,270
+     - `route-5 <route-5.rst>`_
+   * - route-6
+     - partition
+     - sign-off, SIGNOFF PASS
+     - +0.531
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 20,171 placed
+     - 410,483
+     - `route-6 <route-6.rst>`_
    * - top-route-1
      - top
      - detailed route (stopped in the antenna rounds)

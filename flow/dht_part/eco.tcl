@@ -144,6 +144,36 @@ foreach net [$block getNets] {
 }
 puts "\[flow\] eco: $split buffers split nets over a fanout of 8"
 
+# Give every memory input that runs near the memories' slew limit of
+# 0.595 ns a strong driver. The global-route estimate read a buf_1 on a
+# read enable inside the limit, and sign-off put it 0.025 ns over (run
+# route-5). A weak buffer is sized up and any other driver gets a buffer
+# at the pin.
+set strengthened 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] < 0.4} {
+      continue
+    }
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      replace_cell [$driver getName] sg13g2_buf_4
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [list [microns $x] [microns $y]] -buffer_name memory_drive_[incr strengthened] -net_name memory_drive_net_$strengthened
+    }
+    puts "\[flow\] eco: [get_full_name $pin] at [format %.3f [get_property $pin slew_max]] ns, driver [$driver getName] strengthened"
+  }
+}
+
 repair_timing -setup -setup_margin 0.3 -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 
