@@ -375,7 +375,7 @@ test-scan-sim: scan-netlist-part
 
 # ---- top routing
 
-.PHONY: cts-top grt-top route-top eco-top final-top
+.PHONY: cts-top grt-top route-top eco-top fix-top final-top
 
 # The top's routing stages stay on the 4 threads of $(OPENROAD)
 TOP_VIEWS := $(PART_VIEW_DIR)/dht_part_slow.lib $(PART_VIEW_DIR)/dht_part_fast.lib
@@ -396,9 +396,14 @@ eco-top: route-top
 	@$(STAGE) eco $(TOP)/eco.odb "$(TOP)/route.odb flow/dht_top/eco.tcl $(TOP_FLOW) $(TOP_VIEWS)" \
 	  $(OPENROAD_ROUTE) flow/dht_top/eco.tcl
 
+# Fix the last setup misses on the extracted wires of the repaired top
+fix-top: eco-top
+	@$(STAGE) fix $(TOP)/fix.odb "$(TOP)/eco.odb flow/dht_top/fix.tcl $(TOP_FLOW) $(TOP_VIEWS)" \
+	  $(OPENROAD_ROUTE) flow/dht_top/fix.tcl
+
 # The top's stream takes the partition's own GDS, which holds its memories
-final-top: eco-top
-	@$(STAGE) final $(TOP)/final.odb "$(TOP)/eco.odb flow/dht_top/final.tcl $(TOP_FLOW) $(TOP_VIEWS)" \
+final-top: fix-top
+	@$(STAGE) final $(TOP)/final.odb "$(TOP)/fix.odb flow/dht_top/final.tcl $(TOP_FLOW) $(TOP_VIEWS)" \
 	  $(OPENROAD_ROUTE) flow/dht_top/final.tcl
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 	  --output $(TOP)/klayout.lyt --reference-dir $(TOP) \

@@ -34,24 +34,33 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+remove_fillers
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-
-# Repair on global-route parasitics, because every net that the repair
-# makes has no extracted wires. The band's long wires read about 11% more
-# resistance and capacitance at the slow corner in extraction than in the
-# global-route estimate, hence the slew and capacitance margins (run
-# top-route-4 left 112 slew and 59 capacitance misses after the repair at
-# global route).
-remove_fillers
 set pins_before [dict create]
 foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
+
+# Size cells up on the extracted wires first. The lanes' limit adders
+# read -1.37 ns extracted and met timing on global-route parasitics (run
+# top-route-5), so only the extracted wires show those paths. Sizing keeps
+# every net, so the extracted parasitics stay valid. The incremental
+# global route must be open, because each swap marks its nets for it.
 global_route -start_incremental
-estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+report_corner_timing eco_sized
+
+# Repair the rest on placement parasitics, because every net that the
+# repair makes has no extracted wires, and the global-route estimate stops
+# on the routed top (RSZ-0074, on nets whose global routes the antenna
+# rounds left open). The band's long wires read more resistance and
+# capacitance in extraction than in either estimate, hence the slew and
+# capacitance margins (run top-route-4 left 112 slew and 59 capacitance
+# misses after the repair at global route).
+estimate_parasitics -placement
 set_max_fanout 8 [current_design]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1}
 repair_design -slew_margin 20 -cap_margin 20

@@ -43,19 +43,19 @@ from run top-route-4 (commit ff871d2).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition setup, routed, slow, OCV | 8.3167 ns | WNS +0.186 ns | route-4, 796f86e |
-| Partition hold, fast | met | +0.052 ns | route-4, 796f86e |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, DRC 0, LVS pass | route-4, 796f86e |
+| Core clock, partition setup, routed, slow, OCV | 8.3167 ns | WNS +0.531 ns | route-6, 78f102f |
+| Partition hold, fast | met | +0.043 ns | route-6, 78f102f |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, DRC 0, LVS pass | route-6, 78f102f |
 | Top setup, routed, slow, OCV | 8.3167 ns (core), 6.2375 ns (link) | WNS -1.570 ns, 98 endpoints, on the shared limit adders (missed) | top-route-4, ff871d2 |
 | Top hold, fast | met | met in both modes (flat: +0.016 ns at func/fast) | top-route-4, ff871d2 |
 | Top sign-off | SIGNOFF PASS | fails on slack, electrical, clocks (port skew), routing and LVS at the partitions' edges; DRC, equivalence, RTL comparison and levels not finished when the run was stopped; see `signoff/pending` | top-route-4, ff871d2 |
 | Flat timing, both levels, both modes | met | setup -1.708 ns at func/slow (the same adders), hold met at both corners in both modes | `make flat-timing`, top-route-4 |
-| Throughput | one hit per cycle per partition | 100% | bench `test=workload`, route-4 |
-| Trigger latency | at most 27 cycles | 20 cycles | bench `test=latency`, route-4 |
-| Readout latency | at most 15 cycles | 11 cycles | bench `test=latency`, route-4 |
-| Partition cells | about 16,000 | 11,258 synthesized, 20,303 placed with tree, repair and fill-free cells | route-4, 796f86e |
+| Throughput | one hit per cycle per partition | 100% | bench `test=workload`, route-6 |
+| Trigger latency | at most 27 cycles | 20 cycles | bench `test=latency`, route-6 |
+| Readout latency | at most 15 cycles | 11 cycles | bench `test=latency`, route-6 |
+| Partition cells | about 16,000 | 11,258 synthesized, 20,171 placed with tree, repair and fill-free cells | route-6, 78f102f |
 | Top cells of its own | about 15,000 | 16,632 synthesized | top-route-4, ff871d2 |
-| Partition utilization | 52% routed | 53.6% (missed, see below) | route-4, 796f86e |
+| Partition utilization | 52% routed | 52.0% (1814.40 x 899.64 um) | route-6, 78f102f |
 | Aspect ratio | about 6 | 5.998 (7232.16 x 1205.82 um) | `make check-targets`, top-route-2 |
 | Channels between partitions | at most 40 um | 39.84 um | `make check-targets`, top-route-2 |
 | Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 of 2,434 to 2,440 with the partitions' chains inside (top) | floorplan check, top-route-4 |
