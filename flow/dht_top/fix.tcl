@@ -54,6 +54,75 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0.3 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 report_corner_timing fix_repaired
 
+# Size up the drivers of the nets that the extracted wires put within 15%
+# of their capacitance or slew limit. The repair round read them on
+# placement parasitics, and sign-off still found 16 drivers over 300 fF and
+# 3 pins over 2.507 ns on the band's long wires (run top-route-5). The
+# kit's buffers, inverters and flops allow 0.3 pF per unit of drive and
+# every pin 2.507 ns, so the report runs at a blanket 0.255 pF and 2.13 ns
+# and each capacitance line is then held to its own driver's share.
+proc stronger_master {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+    return ""
+  }
+  foreach larger {2 4 8 16} {
+    if {$larger > $size && [[ord::get_db] findMaster ${family}_$larger] ne "NULL"} {
+      return ${family}_$larger
+    }
+  }
+  return ""
+}
+
+proc driver_pin {pin} {
+  if {[get_property $pin direction] eq "input"} {
+    return [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  return $pin
+}
+
+set_max_capacitance 0.255 [current_design]
+set_max_transition 2.13 [current_design]
+with_output_to_variable report {report_check_types -max_capacitance -max_slew -violators -corner slow}
+set drivers [dict create]
+set section ""
+foreach line [split $report "\n"] {
+  if {[regexp {^max (slew|capacitance)} $line -> section]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name limit load]} {
+    continue
+  }
+  set pin [driver_pin [get_pins $pin_name]]
+  if {$pin eq ""} {
+    continue
+  }
+  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+  if {$section eq "capacitance"} {
+    if {![regexp {^sg13g2_(buf|inv|dfrbpq|sdfrbpq)_([0-9]+)$} [$master getName] -> family size]
+        || $load < 0.85 * 0.3 * $size} {
+      continue
+    }
+  }
+  dict set drivers [get_full_name $pin] $section
+}
+set strengthened 0
+dict for {pin_name section} $drivers {
+  set inst [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
+  set master [stronger_master [[$inst getMaster] getName]]
+  if {$master eq ""} {
+    puts "\[flow\] fix: $pin_name near its $section limit has no stronger size"
+    continue
+  }
+  replace_cell [$inst getName] $master
+  incr strengthened
+}
+puts "\[flow\] fix: $strengthened of [dict size $drivers] drivers near their capacitance or slew limit sized up"
+
+# Restore the kit's limits for the rest of the session
+set_max_capacitance 4.8 [current_design]
+set_max_transition 2.5074 [current_design]
+report_corner_timing fix_sized
+
 # Legalize the new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {

@@ -52,7 +52,19 @@ set scan_high [expr {$partition_origin_y + 809.26}]
 set_io_pin_constraint -pin_names [port_names {scan_in*}] -region left:$scan_low-$scan_high
 set_io_pin_constraint -pin_names [port_names {scan_en test_mode}] -region left:[expr {$band_bottom + 20}]-[expr {$die_height - 20}]
 set_io_pin_constraint -pin_names [port_names {scan_out*}] -region right:$scan_low-$scan_high
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.96
+
+# Keep the north and south pins off the TopMetal1 straps, whose via stacks
+# down to the edge rails shorted 11 pins on Metal2 (run top-route-5). The
+# straps of both nets repeat every half pitch from a quarter pitch, and each
+# window covers a strap and 1.5 um either side.
+set exclusions {}
+for {set start [expr {$strap_pitch / 4}]} {$start < $die_width} {set start [expr {$start + $strap_pitch / 2}]} {
+  foreach edge {top bottom} {
+    lappend exclusions -exclude $edge:[expr {$start - 1.5}]-[expr {$start + 2.2 + 1.5}]
+  }
+}
+puts "\[flow\] pins kept off [expr {[llength $exclusions] / 4}] strap places on the north and south edges"
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.96 {*}$exclusions
 
 # Swap flops for scan flops before the grid exists
 replace_scan_flops scan_en
