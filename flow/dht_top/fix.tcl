@@ -84,6 +84,7 @@ set_max_capacitance 0.255 [current_design]
 set_max_transition 2.13 [current_design]
 with_output_to_variable report {report_check_types -max_capacitance -max_slew -violators -corner slow}
 set drivers [dict create]
+set slew_loads {}
 set section ""
 foreach line [split $report "\n"] {
   if {[regexp {^max (slew|capacitance)} $line -> section]} {
@@ -91,6 +92,9 @@ foreach line [split $report "\n"] {
   }
   if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name limit load]} {
     continue
+  }
+  if {$section eq "slew" && [get_property [get_pins $pin_name] direction] eq "input"} {
+    lappend slew_loads $pin_name
   }
   set pin [driver_pin [get_pins $pin_name]]
   if {$pin eq ""} {
@@ -117,6 +121,50 @@ dict for {pin_name section} $drivers {
   incr strengthened
 }
 puts "\[flow\] fix: $strengthened of [dict size $drivers] drivers near their capacitance or slew limit sized up"
+
+# Put a repeater beside every such load that lies over 1,000 um from its
+# driver, for the loads of its net within 300 um. The test_mode branch to
+# lane 3 and u_part3 runs 2.6 mm from a buf_8, whose wire alone set its
+# slew at 3.1 ns (run top-route-5). Repair skips that net, because case
+# analysis holds it constant.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set repeaters 0
+foreach pin_name $slew_loads {
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match repeater_net_* [$net getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$iterm getAvgXY] found load_x load_y
+  if {abs($driver_x - $load_x) + abs($driver_y - $load_y) < 1000 * $dbu} {
+    continue
+  }
+  set group {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load [$net getITerms] {
+    lassign [$load getAvgXY] found x y
+    if {[$load isInputSignal] && abs($x - $load_x) + abs($y - $load_y) < 300 * $dbu} {
+      lappend group $load
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] repeater_[incr repeaters]]
+  set output [odb::dbNet_create $block repeater_net_$repeaters]
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm X] connect $output
+  foreach load $group {
+    $load disconnect
+    $load connect $output
+  }
+  $repeater setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+  $repeater setPlacementStatus PLACED
+  puts "\[flow\] fix: repeater_$repeaters takes [llength $group] loads of [$net getName] beside $pin_name"
+}
+puts "\[flow\] fix: $repeaters repeaters beside far loads"
 
 # Restore the kit's limits for the rest of the session
 set_max_capacitance 4.8 [current_design]
