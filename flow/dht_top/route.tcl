@@ -82,6 +82,29 @@ if {$step eq "global"} {
   detailed_placement
   puts "\[flow\] placed $diodes diodes at partition pins and at the gates they drive"
 
+  # Keep signal wires on Metal4 off the via stacks under every TopMetal1
+  # strap. The stacks' Metal4 pads are as wide as the strap, and the
+  # detailed router left 2,352 wires 0.08 to 0.12 um from them, which the
+  # kit's deck fails as M4.b (run top-route-5). Each strap gets a Metal4
+  # obstruction 0.3 um wider on each side.
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set metal4 [[ord::get_db_tech] findLayer Metal4]
+  set margin [expr {round(0.3 * $dbu)}]
+  set keepouts 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1"} {
+          continue
+        }
+        odb::dbObstruction_create $block $metal4 [expr {[$sbox xMin] - $margin}] [$sbox yMin] \
+          [expr {[$sbox xMax] + $margin}] [$sbox yMax]
+        incr keepouts
+      }
+    }
+  }
+  puts "\[flow\] $keepouts Metal4 keep-outs under the TopMetal1 straps"
+
   file delete $build/logs/grt_congestion.rpt $build/logs/grt_congestion_repair.rpt
   global_route -congestion_iterations 15 -allow_congestion -verbose \
     -congestion_report_file $build/logs/grt_congestion.rpt
