@@ -743,6 +743,8 @@ frames by the counts.
 ``accept_drops``, ``candidate_drops`` and ``resyncs`` are the top's counters,
 8 bits each, cleared by a core reset and taken when the trailer is built.
 ``ro_data`` is held while ``ro_valid`` is high and ``ro_ready`` is low.
+While ``ro_valid`` is low, ``ro_data`` holds the last word transferred on
+``ro_*``, or zero if no word has been transferred since the last core reset.
 
 Latency
 -------

@@ -166,6 +166,7 @@ module dht_tb;
   int          readout_latency_max = -1;
   bit          readout_stalled = 1'b0;
   logic [31:0] readout_stalled_data;
+  logic [31:0] readout_last_data = '0;
 
   // Hit rate window
   longint hits_transferred [4];
@@ -577,6 +578,11 @@ module dht_tb;
         report_error($sformatf("ro_valid %b ro_data %h unknown in %s", ro_valid, ro_data, where_core(core_index - 1)));
     end
 
+    // Keep the last transferred word while idle
+    if (ro_valid === 1'b0 && ro_data !== readout_last_data)
+      report_error($sformatf("ro_data changed from %08h to %08h while ro_valid was low, %s", readout_last_data,
+                             ro_data, in_epoch ? where_core(core_index - 1) : $sformatf("at %0.3f ns", $realtime)));
+
     if (!in_epoch)
       return;
 
@@ -602,8 +608,10 @@ module dht_tb;
     readout_stalled = ro_valid && !ro_ready;
     readout_stalled_data = ro_data;
 
-    if (ro_valid && ro_ready)
+    if (ro_valid && ro_ready) begin
+      readout_last_data = ro_data;
       receive_readout(ro_data);
+    end
   endfunction
 
   function automatic void apply_stimulus(int cycle);
@@ -645,6 +653,7 @@ module dht_tb;
           hit_valid = '0;
           cmd_valid = 1'b0;
           readout_stalled = 1'b0;
+          readout_last_data = '0;
           if (frame_words.size() != 0)
             report_error($sformatf("frame with header %08h was cut short by the core reset", frame_words[0]));
           frame_words.delete();
