@@ -343,6 +343,12 @@ pins. The top owns TopMetal1 over the whole die, with vertical straps on a
 36 um pitch from the south edge to the north edge, joined to each partition's
 Metal5 straps. TopMetal2 stays clear for the chip's power.
 
+Each TopMetal1 strap meets the top's Metal1 rails through a via stack whose
+Metal4 pads are as wide as the strap. The router keeps its Metal4 wires
+0.3 um clear of each strap's span, because it read those pads as narrower
+and left wires 0.08 to 0.12 um from them. The top's north and south pins
+keep 1.5 um clear of every strap for the same via stacks on the edge rails.
+
 The static IR-drop limit of 3% per rail is shared out between the levels,
 because their drops add: 1.5% to the partition, fed at the top's TopMetal1
 crossings, and 1.5% to the top, fed from the chip's TopMetal2.

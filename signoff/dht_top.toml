@@ -39,7 +39,7 @@ model = ["build/kit/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v", "build/kit/veril
 
 # Scan, stitched after global placement
 [[inserted]]
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "the flow swaps in scan flops at the floorplan and stitches the chains through the partitions after global placement, so each partition's scan inputs are rewired"
