@@ -11,7 +11,8 @@ propagated clocks, and the sign-off runs with the sign-off command's own
 extraction.
 
 RTL freeze is declared at commit d4d19c2. The runs from route-3 on are on
-the frozen RTL.
+the frozen RTL. The top's runs from top-route-5 on also take commit eade597,
+the one RTL change after freeze, which gives each lane its own limit adders.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +248,25 @@ the frozen RTL.
      - 16,632 synthesized
      -
      - `top-route-4 <top-route-4.rst>`_
+   * - top-route-5
+     - top
+     - sign-off
+     - +0.352
+     - 0
+     - +0.053
+     - 0
+     - 4,814 (5 rules)
+     - 20,255 synthesized
+     - 617,950
+     - `top-route-5 <top-route-5.rst>`_
+   * - top-route-6
+     - top
+     - repair round's detailed route (stopped)
+     - -1.251 (routed, before repair)
+     - -41.82
+     - +0.049
+     - 0
+     - not run
+     - 20,255 synthesized
+     -
+     - `top-route-6 <top-route-6.rst>`_

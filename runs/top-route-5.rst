@@ -55,6 +55,36 @@ setup +0.212 ns and hold +0.011 ns as its worst figures):
    FAIL  lvs          9 of 10 items passed
            fail shorts: 2 shorts: VDD [wire1205/VDD] with trg_data[19] [output219/X] with ro_data[12] [output171/X], ...
 
+The run took 92 minutes on 8 cores, DRC 5,518 s of them, and ended:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 8 items passed, 5518 s
+           fail rule/M2.b: 3 ... at (909.95, 0.10) in dht_top, (3698.05, 1205.72) in dht_top, (4581.95, 0.10) in dht_top
+           fail rule/M4.b: 2351 ... at (6451.84, 1171.71) in dht_top, (6436.16, 1130.22) in dht_top, ...
+           fail rule/NBL.c: 608 ... at (5543.52, 434.70) in dht_top, (7358.88, 434.70) in dht_top, ...
+           fail rule/NBL.d: 932 ... at (5543.52, 472.50) in dht_top, (7358.88, 472.50) in dht_top, ...
+           fail rule/NW.b1: 920 ... at (7358.88, 472.50) in dht_top, (5543.52, 472.50) in dht_top, ...
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL dht_top (not signed off): 24 passed; failed: equiv, rtl, routing, drc, lvs, electrical
+
+Equivalence and the RTL comparison stopped at once, because the inserted
+scan entry named ``u_part*/scan_in*``, which is no port. With that entry
+taken out, both run and fail on the 24 scan inputs of ``u_part1`` to
+``u_part3``, which the top's scan stitching wires to the previous copy's
+scan outputs after synthesis (commit 7184933, on the GDS of this run's
+repair round). The RTL ties them, so the next step is to declare those
+connections in the RTL, as the partition's own scan ports already are.
+
+The M4.b misses lie at the edges of the TopMetal1 straps, where the via
+stacks down to the Metal1 rails have Metal4 pads as wide as the strap and
+the router left Metal4 wires 0.08 to 0.12 um from them (the router reads
+0 markers). The three M2.b misses are the pin shorts below. NW.b1, NBL.c
+and NBL.d lie along the partitions' west and east edges, where the top's
+rows stop only two sites short of the partition and its cells' wells come
+closer than 1.8 um to the partition's own. The M2.d minimum-area misses
+that an earlier deck pass showed did not appear in this list.
+
 Slack, port skew and the partition-edge shorts of run top-route-4 are
 closed. The shorts that remain are top pins on Metal2 at the north and
 south edges that lie on the via stacks between the TopMetal1 straps and

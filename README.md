@@ -24,59 +24,86 @@ cells by unit.
 RTL freeze is declared at commit d4d19c2. From there on an RTL change needs
 a reason from a report, a review or a failing test.
 
-The partition signs off (SIGNOFF PASS, run route-4). The top has been
-routed to GDS on the partition's signed-off views with no router markers
-(run top-route-4). Its sign-off run, stopped during DRC, fails on setup
-(-1.57 ns, on limit adders that synthesis shared between the lanes), slew,
-capacitance and fanout, the skew at its port registers, and routing and LVS
-where its row rails meet the partitions' edge rails. Every miss is listed
-in `signoff/pending` and `runs/top-route-4.rst`. An RTL change that gives
-each lane its own adders (commit eade597) passes the bench, but the top has
-not been laid out on it yet. The partition misses the 52% utilization
-target at 53.6%.
+The partition signs off (SIGNOFF PASS, run route-6) on an outline widened
+to 52.0% routed utilization. The top is routed to GDS on the partition's
+signed-off views with no router markers, and a repair round and a fix
+stage after detailed routing close setup on the extracted wires (run
+top-route-5). The top's last full sign-off run (run
+top-route-5) passes slack, clocks, power, IR, crossings, mutants, coverage
+and the levels check, and fails on slew and capacitance, pin shorts at the
+die's north and south edges (routing and LVS), equivalence and the RTL
+comparison on the partitions' stitched scan inputs, and DRC. Run
+top-route-6 takes the fixes for the pin shorts, slew, capacitance and the
+Metal4 spacing at the straps, and was stopped in its repair round, so
+none of them has been judged by the sign-off command yet.
+Every miss is listed in `signoff/pending` and the run records.
 
 ## Targets
 
 Figures come from the sign-off command's runs unless the row names another
-check. Partition figures are from run route-4 (commit 796f86e), top figures
-from run top-route-4 (commit ff871d2).
+check. Partition figures are from run route-6 (commit 78f102f), top figures
+from run top-route-5 (commit f5da590).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, partition setup, routed, slow, OCV | 8.3167 ns | WNS +0.531 ns | route-6, 78f102f |
 | Partition hold, fast | met | +0.043 ns | route-6, 78f102f |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, DRC 0, LVS pass | route-6, 78f102f |
-| Top setup, routed, slow, OCV | 8.3167 ns (core), 6.2375 ns (link) | WNS -1.570 ns, 98 endpoints, on the shared limit adders (missed) | top-route-4, ff871d2 |
-| Top hold, fast | met | met in both modes (flat: +0.016 ns at func/fast) | top-route-4, ff871d2 |
-| Top sign-off | SIGNOFF PASS | fails on slack, electrical, clocks (port skew), routing and LVS at the partitions' edges; DRC, equivalence, RTL comparison and levels not finished when the run was stopped; see `signoff/pending` | top-route-4, ff871d2 |
-| Flat timing, both levels, both modes | met | setup -1.708 ns at func/slow (the same adders), hold met at both corners in both modes | `make flat-timing`, top-route-4 |
+| Top setup, routed, slow, OCV | 8.3167 ns (core), 6.2375 ns (link) | WNS +0.352 ns | top-route-5, f5da590 |
+| Top hold, fast | met | +0.053 ns (flat: +0.011 ns at func/fast) | top-route-5, f5da590 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; electrical (16 capacitance, 3 slew), routing and LVS (pin shorts at the north and south edges), equivalence and RTL comparison (stitched partition scan inputs) and DRC (4,814 in five rules) fail; see `signoff/pending` | top-route-5, f5da590 |
+| Flat timing, both levels, both modes | met | setup +0.212 ns at func/slow, hold +0.011 ns at func/fast, met in both modes | `make flat-timing`, top-route-5 |
 | Throughput | one hit per cycle per partition | 100% | bench `test=workload`, route-6 |
 | Trigger latency | at most 27 cycles | 20 cycles | bench `test=latency`, route-6 |
 | Readout latency | at most 15 cycles | 11 cycles | bench `test=latency`, route-6 |
 | Partition cells | about 16,000 | 11,258 synthesized, 20,171 placed with tree, repair and fill-free cells | route-6, 78f102f |
-| Top cells of its own | about 15,000 | 16,632 synthesized | top-route-4, ff871d2 |
+| Top cells of its own | about 15,000 | 20,255 synthesized (19,025 without buffers), with each lane's own limit adders | top-route-5, f5da590 |
 | Partition utilization | 52% routed | 52.0% (1814.40 x 899.64 um) | route-6, 78f102f |
-| Aspect ratio | about 6 | 5.998 (7232.16 x 1205.82 um) | `make check-targets`, top-route-2 |
-| Channels between partitions | at most 40 um | 39.84 um | `make check-targets`, top-route-2 |
-| Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 of 2,434 to 2,440 with the partitions' chains inside (top) | floorplan check, top-route-4 |
+| Aspect ratio | about 6 | 6.132 (7394.40 x 1205.82 um) | `make check-targets`, top-route-5 |
+| Channels between partitions | at most 40 um | 21.6 um | `make check-targets`, top-route-5 |
+| Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 of 2,536 to 2,542 with the partitions' chains inside (top) | floorplan check, scan-shift simulation, top-route-5 |
 | Pin edges, layers, unit places | as specified | floorplan and target checks pass | `make check-floorplan check-targets` |
-| Clock skew and insertion | the plan's window of 0.5 ns | partition 0.522 ns skew, 2.315 ns insertion; top clk_core 4.020 ns mean insertion, port-register skew 0.531 ns (missed), clk_link skew 0.029 ns | route-4, top-route-4 |
-| Static IR drop | 3% per rail, 1.5% to each level | partition 0.151%; top not reported (the run was stopped before its report); both fed over every pin, so optimistic | route-4, top-route-4 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20, top 30 of 30 and 18 of 20 | route-4, top-route-4 |
-| Coverage | 90% of lines and branches | partition 99.3% and 96.5%, top 99.7% and 98.2% | route-4, top-route-4 |
+| Clock skew and insertion | the plan's window of 0.5 ns | partition 0.378 ns skew, 2.027 ns insertion; top 0.438 ns skew, 3.660 ns insertion, port-register skew 0.117 ns | route-6, top-route-5 |
+| Static IR drop | 3% per rail, 1.5% to each level | partition 0.154%, top 0.041%; both fed over every supply pin of their level, so optimistic | route-6, top-route-5 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20, top 30 of 30 and 19 of 20 (see below) | route-6; top by `signoff run --only mutants` on the bench of a8d80b2 |
+| Coverage | 90% of lines and branches | partition 99.3% and 96.5%, top 99.7% and 98.2% | route-6, top-route-5 |
 | Scan shift | every chain shifts | 8 of 8 chains at each level shift, lengths equal the lists | `make scan-sim-part scan-sim-top` |
 | No unknown control output after reset | none | none in 400 cycles (Icarus, four states) | `make xcheck` |
-| Withdrawn macros | none anywhere | none in either level's netlist, DEF or GDS | `make check-targets`, top-route-2 |
+| Withdrawn macros | none anywhere | none in either level's netlist, DEF or GDS | `make check-targets`, route-6, top-route-5 |
 
 Misses, with their best figures and what limits them:
 
-- Partition utilization is 53.6% against 52%. The outline was derived from
-  the routed area of run route-2, and the repair after routing then added
-  651 cells. A width of about 1786.6 um at the same partition step would
-  give about 52.8%.
-- Top setup, electrical and port skew, as in the status above. The next
-  build takes the RTL change, and the top needs the repair round after
-  detailed routing that the partition has.
+- Top electrical: 16 drivers over their capacitance limit (worst 347 fF
+  against 300) and 3 pins over the slew limit (worst 2.83 ns against
+  2.507, on the test_mode branch to lane 3) in run top-route-5. The fix
+  stage now sizes up drivers near their limits and puts repeaters beside
+  far loads, which no sign-off run has judged yet.
+- Top pin shorts: 11 north- and south-edge pins on Metal2 lay on the via
+  stacks between the TopMetal1 straps and the edge rails (routing, LVS and
+  M2.b). The floorplan now keeps those pins off the strap places.
+- Top equivalence and RTL comparison: the 24 scan inputs of `u_part1` to
+  `u_part3` are wired by the top's scan stitching after synthesis, while
+  the RTL ties them. The connections between the copies' chains need to be
+  declared in the RTL, which is an RTL change after freeze with this run
+  as its reason.
+- Top DRC (run top-route-5): M4.b (2,351), where the router left Metal4
+  wires 0.08 to 0.12 um from the strap via stacks' Metal4 pads; NW.b1,
+  NBL.c and NBL.d (2,460), where the top's rows stop two sites short of a
+  partition's side and its wells come closer than 1.8 um to the
+  partition's own. The flow now keeps Metal4 0.3 um clear of each strap
+  (run top-route-6 routed with it, stopped before GDS). The well spacing needs the rows to stop
+  further from each partition's sides, which has not been laid out.
+- The top's sign-off DRC takes 92 minutes (5,518 s), so the top has had
+  one full run with DRC.
+- Two control mutants survived at the top. A testbench check now catches
+  the one in the frame builder (`ro_data` must hold its last word while
+  `ro_valid` is low, a behaviour the specification now states). The other
+  (`dht_lb_readout.sv` line 97, a third accept while a record is served
+  and a second accept held) is unreachable from the top's ports, because
+  the top sends an accept only while fewer than two are outstanding and an
+  accept stays outstanding until its frame's last word leaves; its lines
+  are never reached in coverage. The partition's five survivors (14, 22,
+  27, 94 and 97) have no new test yet.
 - Both IR figures are fed over every supply pin of their level, so they
   are optimistic.
 
@@ -129,8 +156,9 @@ sign-off command on the partition and then on the top, and then the
 project's own checks: flat timing across the hierarchy (`make flat-timing`),
 the targets that the command does not judge (`make check-targets`), the
 scan-shift simulation of both levels and the four-state check. The
-partition takes about 30 minutes to GDS on 8 threads and its sign-off run
-about 20, the top about an hour to GDS and its sign-off run longer. Every
+partition takes about 25 minutes to GDS on 8 threads and its sign-off run
+about 20 (run route-6), the top about 75 minutes to GDS and its sign-off
+run about 95, most of it DRC (run top-route-5). Every
 stage saves a database, and make restarts from the first stage whose
 inputs' contents changed. `make test-flat-timing` and
 `make test-check-targets` show those two checks failing on damaged inputs.
