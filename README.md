@@ -13,8 +13,8 @@ the top level `dht_top`.
 
 ![Routed top](runs/dht_top_layout.png)
 
-The pictures are the routed partition and top, drawn from their GDS by
-`make picture-final`. In the partition, the two latency-buffer banks lie on
+The pictures are the routed partition (run route-6) and top (run
+top-route-5), drawn from their GDS by `make picture-final`. In the partition, the two latency-buffer banks lie on
 the north edge with the pin gap between them, and the walk-correction and
 time-of-flight tables on the south edge. The top holds the four partitions
 in a row with the band of its own logic along the north edge.
