@@ -91,9 +91,18 @@ module dht_top (
   logic [3:0][32:0]  lane_head;
   logic [3:0]        lane_pop;
 
-  // Leave the chains open, because the flow stitches them through the
-  // partitions and the top's own flops
-  logic [3:0][7:0] unused_scan_out;
+  // Scan chain k runs from scan_in[k] through chain k of u_part0 to u_part3
+  // and then through the top's own flops to scan_out[k]. The links between
+  // the partition copies are declared here, so that the netlist after
+  // stitching keeps the RTL's connections at each copy's scan inputs. The
+  // top's own segment, from u_part3 to scan_out, is inserted by the flow
+  // after global placement; until then the chains end open.
+  logic [3:0][7:0] part_scan_out;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]      unused_scan_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign unused_scan_out = part_scan_out[3];
 
   assign scan_out = '0;
 
@@ -245,7 +254,7 @@ module dht_top (
     .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_in       (scan_in),
-    .scan_out      (unused_scan_out[0])
+    .scan_out      (part_scan_out[0])
   );
 
   dht_lane_fifo u_fifo0 (
@@ -321,8 +330,8 @@ module dht_top (
     .rd_last       (part_rd_last[1]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in),
-    .scan_out      (unused_scan_out[1])
+    .scan_in       (part_scan_out[0]),
+    .scan_out      (part_scan_out[1])
   );
 
   dht_lane_fifo u_fifo1 (
@@ -398,8 +407,8 @@ module dht_top (
     .rd_last       (part_rd_last[2]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in),
-    .scan_out      (unused_scan_out[2])
+    .scan_in       (part_scan_out[1]),
+    .scan_out      (part_scan_out[2])
   );
 
   dht_lane_fifo u_fifo2 (
@@ -475,8 +484,8 @@ module dht_top (
     .rd_last       (part_rd_last[3]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in),
-    .scan_out      (unused_scan_out[3])
+    .scan_in       (part_scan_out[2]),
+    .scan_out      (part_scan_out[3])
   );
 
   dht_lane_fifo u_fifo3 (

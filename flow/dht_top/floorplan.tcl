@@ -26,10 +26,13 @@ for {set k 0} {$k < 4} {incr k} {
 }
 
 # Stop the rows one row short of each partition's north and south edges and
-# two sites short of its sides. The partition's edge rails reach 0.22 um
+# nine sites short of its sides. The partition's edge rails reach 0.22 um
 # beyond its outline, and the top's own rails beside them shorted to them
-# (run top-route-4).
-cut_rows -halo_width_x 0.96 -halo_width_y 3.78
+# (run top-route-4). At two sites the PWell between the top's NWell and the
+# partition's was 0.48 um wide, against 1.8 um (NW.b1), 2.2 um (NBL.d) and
+# 3.2 um (NBL.c) in the kit's DRC deck (run top-route-5); nine sites leave
+# 3.84 um.
+cut_rows -halo_width_x 4.32 -halo_width_y 3.78
 
 # Pin each hit stream under its partition, below the partition's own hit pins
 for {set k 0} {$k < 4} {incr k} {

@@ -24,10 +24,21 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
   # Pass through the partitions west to east
   set net [[$block findBTerm "scan_in\[$k\]"] getNet]
   foreach partition $partitions {
+    # The RTL already links each copy's scan input to the previous copy's
+    # scan output; that net is replaced here and destroyed once empty
+    set previous [[$partition findITerm "scan_in\[$k\]"] getNet]
     connect_input $partition "scan_in\[$k\]" $net
+    if {$previous != "NULL" && $previous != $net
+        && [llength [$previous getITerms]] == 0 && [llength [$previous getBTerms]] == 0} {
+      odb::dbNet_destroy $previous
+    }
     set output [$partition findITerm "scan_out\[$k\]"]
-    if {[$output getNet] != "NULL"} {
+    set previous [$output getNet]
+    if {$previous != "NULL"} {
       $output disconnect
+      if {[llength [$previous getITerms]] == 0 && [llength [$previous getBTerms]] == 0} {
+        odb::dbNet_destroy $previous
+      }
     }
     set net [odb::dbNet_create $block "scan_chain${k}_[$partition getName]"]
     $output connect $net
