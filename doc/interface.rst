@@ -392,8 +392,9 @@ Cluster stream (partition)
 
 Cluster k (k = 0 to 2) of crossing C leaves the partition with ``clu_valid``
 high in cycle ``close(C) + 8 + k``. ``clu_last`` is high on the crossing's last
-cluster. A crossing without clusters sends nothing. No cluster leaves while the
-run enable is 0 (see Run enable).
+cluster and low in every other cycle. A crossing without clusters sends
+nothing. No cluster leaves while the run enable is 0 (see Run enable). The top
+does not use ``clu_last``.
 
 .. list-table:: Cluster word, ``clu_data``
    :header-rows: 1
@@ -628,9 +629,13 @@ low from reset, the first two accepts are sent and the next eight wait.
 Serving an accept
 ~~~~~~~~~~~~~~~~~
 
-Each partition holds up to two accepts and serves them in order. It reads both
-banks at the accepted crossing's address in the first cycle without a bank
-write. It serves crossing A when, at that read,
+Each partition holds up to two accepts that wait for their bank read, besides
+the one whose record it is sending, and serves them in order. An idle
+partition therefore takes three accepts in consecutive cycles, although the
+top never has more than two outstanding. ``acc_xing`` is ignored while
+``acc_valid`` is low. The partition reads both banks at the accepted
+crossing's address in the first cycle without a bank write. It serves crossing
+A when, at that read,
 
 ``(L - A) mod 4096 < min(W, 512)``
 

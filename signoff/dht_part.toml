@@ -37,6 +37,12 @@ gds = "build/kit/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds"
 lib = { slow = "build/kit/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/kit/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/kit/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 model = ["build/kit/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v", "build/kit/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
+# Partition pins that the top never shows. The top ignores clu_last and
+# never has a third accept in a partition, so this bench drives the pins.
+[[extra_bench]]
+top = "dht_part_tb"
+files = ["tb/dht_part_tb.sv"]
+
 # Scan, stitched after global placement
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]

@@ -65,7 +65,7 @@ from run top-route-5 (commit f5da590).
 | Pin edges, layers, unit places | as specified | floorplan and target checks pass | `make check-floorplan check-targets` |
 | Clock skew and insertion | the plan's window of 0.5 ns | partition 0.378 ns skew, 2.027 ns insertion; top 0.438 ns skew, 3.660 ns insertion, port-register skew 0.117 ns | route-6, top-route-5 |
 | Static IR drop | 3% per rail, 1.5% to each level | partition 0.154%, top 0.041%; both fed over every supply pin of their level, so optimistic | route-6, top-route-5 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 18 of 20, top 30 of 30 and 19 of 20 (see below) | route-6; top by `signoff run --only mutants` on the bench of a8d80b2 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 20 of 20 (27 and 18 by the top's testbench alone), top 30 of 30 and 19 of 20 (see below) | `signoff run --only mutants` at both levels, the partition with its pin testbench |
 | Coverage | 90% of lines and branches | partition 99.3% and 96.5%, top 99.7% and 98.2% | route-6, top-route-5 |
 | Scan shift | every chain shifts | 8 of 8 chains at each level shift, lengths equal the lists | `make scan-sim-part scan-sim-top` |
 | No unknown control output after reset | none | none in 400 cycles (Icarus, four states) | `make xcheck` |
@@ -102,8 +102,29 @@ Misses, with their best figures and what limits them:
   and a second accept held) is unreachable from the top's ports, because
   the top sends an accept only while fewer than two are outstanding and an
   accept stays outstanding until its frame's last word leaves; its lines
-  are never reached in coverage. The partition's five survivors (14, 22,
-  27, 94 and 97) have no new test yet.
+  are never reached in coverage.
+- The partition's mutants 27 and 94 change only `clu_last`, which the top
+  does not use, and mutant 97 needs a third accept in a partition, which
+  the top never sends. The top's testbench cannot see them, so
+  `tb/dht_part_tb.sv` drives the partition's own pins and catches all
+  three. It checks `clu_valid` and `clu_last` in every cycle for crossings
+  of one to four hits, and the records of three accepts in
+  consecutive cycles. It is an extra bench in `signoff/dht_part.toml`, so
+  it counts in CI but not at a release, where the top's testbench alone
+  catches 27 of 30 and 18 of 20.
+- The partition's mutants 14 and 22 are equivalent at its pins, so no
+  testbench can catch them. Mutant 14 holds the walk table's `A_MEN` high,
+  so the table also reads in cycles without a stored hit. The window loads
+  a corrected time only for a stored hit, and that word always comes from
+  the hit's own read, so only the macro's power changes. Mutant 22 drops
+  the reset of `guard_held` in `dht_front`, which keeps hits out for the
+  first crossings after a resynchronization. The guard is used only in a
+  cycle with a crossing start or a judged hit at the pin register. After a
+  core reset, `xing_start` and `xing_resync` arrive in cycle 0, the first
+  cycle in which `hit_ready` is high, so the guard is set for the first
+  hit whatever it held, and the run enable is 0 until a `RUN` write
+  anyway. The sign-off command sets neither aside, so both stay survivors
+  within its bars.
 - Both IR figures are fed over every supply pin of their level, so they
   are optimistic.
 
@@ -112,7 +133,7 @@ Misses, with their best figures and what limits them:
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, and a testbench on the partition's own pins |
 | `model/` | reference model and the generator of the bench's cases |
 | `tests/cases/` | generated bench cases and the flow checks' failure cases |
 | `constraints/` | SDC by mode, one file per level |
