@@ -211,6 +211,21 @@ foreach net [$block getNets] {
 }
 puts "\[flow\] fix: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, wires of $touched nets taken off"
 
+# Take the wires off the nets at the repair round's last router markers as
+# well. In run top-route-7 the repair round ended with 5 Metal2 markers on
+# two nets that its later passes never moved, so they are routed afresh.
+set stuck 0
+set channel [open $build/eco_drc.rpt]
+foreach name [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]] {
+  set net [$block findNet [string range $name 4 end]]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr stuck
+  }
+}
+close $channel
+puts "\[flow\] fix: wires of $stuck nets at the repair round's router markers taken off"
+
 # Route what changed, fill, and mend antennas in up to two rounds
 global_route -end_incremental -allow_congestion -congestion_report_file $build/logs/fix_congestion.rpt
 filler_placement $fill_cells
