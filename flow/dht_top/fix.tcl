@@ -109,10 +109,32 @@ foreach line [split $report "\n"] {
   }
   dict set drivers [get_full_name $pin] $section
 }
+# A flop has no size above 2, so a flop near its capacitance limit gets a
+# buffer beside it that takes all its loads. A configuration register's Q
+# read 600.2 fF against 600 at sign-off (run top-route-7).
 set strengthened 0
+set buffered 0
 dict for {pin_name section} $drivers {
   set inst [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
   set master [stronger_master [[$inst getMaster] getName]]
+  if {$master eq "" && $section eq "capacitance" && [string match *dfrbpq* [[$inst getMaster] getName]]
+      && [get_property [get_pins $pin_name] slack_max] > 0.5} {
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] load_buffer_[incr buffered]]
+    set output [odb::dbNet_create $block load_buffer_net_$buffered]
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set location [$inst getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    puts "\[flow\] fix: load_buffer_$buffered takes the [llength $loads] loads of $pin_name"
+    continue
+  }
   if {$master eq ""} {
     puts "\[flow\] fix: $pin_name near its $section limit has no stronger size"
     continue
@@ -121,6 +143,7 @@ dict for {pin_name section} $drivers {
   incr strengthened
 }
 puts "\[flow\] fix: $strengthened of [dict size $drivers] drivers near their capacitance or slew limit sized up"
+puts "\[flow\] fix: $buffered flops near their capacitance limit buffered"
 
 # Put a repeater beside every such load that lies over 1,000 um from its
 # driver, for the loads of its net within 300 um. The test_mode branch to
@@ -169,6 +192,44 @@ puts "\[flow\] fix: $repeaters repeaters beside far loads"
 # Restore the kit's limits for the rest of the session
 set_max_capacitance 4.8 [current_design]
 set_max_transition 2.5074 [current_design]
+
+# Put a delay cell ahead of every endpoint whose fast-corner hold slack lies
+# under 0.06 ns and whose setup slack can pay for it. The flow times each
+# partition by its view, and flat timing read the path from u_part1's
+# clu_data[16] to lane 1 0.026 ns worse than the view (run top-route-7,
+# +0.025 ns in the flow and -0.001 ns flat). The repair round's own hold
+# repair ran on placement parasitics.
+set ends {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.06] {
+  lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+}
+set delays 0
+foreach end $ends {
+  lassign $end pin slack
+  set name [get_full_name $pin]
+  if {[get_property $pin is_port] || [get_property $pin is_clock] || [regexp {/(RESET_B|CLK|GATE)$} $name]} {
+    puts "\[flow\] fix: $name has [format %.3f $slack] ns of hold slack and is left alone"
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  if {$setup < 0.8} {
+    puts "\[flow\] fix: $name has [format %.3f $setup] ns of setup slack, too little for a hold delay"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] hold_delay_[incr delays]]
+  set output [odb::dbNet_create $block hold_delay_net_$delays]
+  $iterm disconnect
+  $iterm connect $output
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $output
+  set location [[$iterm getInst] getLocation]
+  $cell setLocation [lindex $location 0] [lindex $location 1]
+  $cell setPlacementStatus PLACED
+  puts "\[flow\] fix: hold_delay_$delays ahead of $name, hold slack [format %.3f $slack] ns"
+}
+puts "\[flow\] fix: $delays hold delays"
 report_corner_timing fix_sized
 
 # Legalize the new and resized cells only
