@@ -12,7 +12,10 @@ extraction.
 
 RTL freeze is declared at commit d4d19c2. The runs from route-3 on are on
 the frozen RTL. The top's runs from top-route-5 on also take commit eade597,
-the one RTL change after freeze, which gives each lane its own limit adders.
+an RTL change after freeze that gives each lane its own limit adders, and
+those from top-route-7 on take commit 463ba0b, which declares the scan
+links between the partition copies (the equiv and rtl misses of run
+top-route-5 are its reason).
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +273,25 @@ the one RTL change after freeze, which gives each lane its own limit adders.
      - 20,255 synthesized
      -
      - `top-route-6 <top-route-6.rst>`_
+   * - top-route-7
+     - top
+     - sign-off (stopped after its first checks)
+     - +0.224
+     - 0
+     - +0.025
+     - 0
+     - not run
+     - 20,253 synthesized
+     -
+     - `top-route-7 <top-route-7.rst>`_
+   * - top-route-8
+     - top
+     - sign-off
+     - +0.308
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 20,249 synthesized
+     - 614,873
+     - `top-route-8 <top-route-8.rst>`_
