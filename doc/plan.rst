@@ -283,10 +283,13 @@ ratio of six on the first derived outline and is kept, because the strip's
 height is set by its neighbours. A 22.68 um strip along the south edge
 holds the hit and command port buffers, the partitions take 899.64 um, and
 a 283.5 um band (75 rows) along the north edge holds the top's logic. The
-top's rows stop one row short of each partition's north and south edges
-and two sites short of its sides, because the partition's edge rails reach
-0.22 um beyond its outline and shorted to the top's own rails beside them
-in run ``top-route-4``. The band took 234.36 um in the first outline, and the top's
+top's rows stop one row short of each partition's north and south edges,
+because the partition's edge rails reach 0.22 um beyond its outline and
+shorted to the top's own rails beside them in run ``top-route-4``. They
+stop nine sites (4.32 um) short of its sides, which leaves 3.84 um of
+PWell between the top's NWell and the partition's, above the 3.2 um that
+the kit's rule NBL.c asks between wells on different nets. At two sites
+(run ``top-route-5``) the gap was 0.48 um. The band took 234.36 um in the first outline, and the top's
 first global route (run ``top-cts-1``) overflowed there, because only
 Metal3 and Metal5 run east to west over the band and the partitions block
 Metal1 to Metal5. The partitions cover 73.2% of the die and the top's own
@@ -372,7 +375,9 @@ Scan and clock gating
 Each partition has eight scan chains, stitched by location and balanced
 within 5%. Top chain k runs from ``scan_in[k]`` through chain k of
 ``u_part0`` to ``u_part3`` and then the top's own segment k to
-``scan_out[k]``. The link-domain flops come last in each chain, behind a
+``scan_out[k]``. The links between the partition copies are declared in
+the top RTL, and the flow adds the top's own segment after global
+placement. The link-domain flops come last in each chain, behind a
 lockup latch (``sg13g2_dllrq_1``), and no chain ends on a synchronizer's
 first stage.
 
