@@ -79,6 +79,16 @@ No target is missed. What the checks leave out, and the weaknesses found:
   of the difference was not traced.
 - The sign-off command's DRC does not check metal density, and neither
   level has metal fill.
+- The sign-off command does not judge antennas on nets that cross into a
+  partition, because the partition's abstract has no antenna values. The
+  kit's antenna deck, run by hand on the GDS of run top-route-8 with only
+  diodes over 0.16 um2 counted as protection, reads ratios of 284, 267 and
+  218 against 200 at the delay cells behind `u_part0`'s inputs
+  `xing_num[0]`, `xing_num[7]` and `cfg_clu_tol[7]`, and 209 inside a
+  memory of `u_part0`. The top's diodes at the partition pins are not
+  counted by that deck. A buffer beside each of these partition inputs at
+  the top would part the long top wire from the partition's gates; it has
+  not been laid out.
 - The top's sign-off DRC takes 88 minutes (5,303 s in run top-route-8).
 - The top's clk_core registers spread over 0.666 ns at the slow corner on
   the routed wires of run top-route-8 (0.445 ns at the tree stage of run
