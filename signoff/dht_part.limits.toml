@@ -30,3 +30,8 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_hit_rate_pct"
 min = 100
+
+# outline at 52% routed utilization, fixed at RTL freeze (1814.40 x 899.64 um)
+[[goal]]
+figure = "die_area_um2"
+max = 1633000

@@ -75,3 +75,8 @@ max = 27
 [[goal]]
 figure = "bench_readout_latency_cycles"
 max = 15
+
+# outline of the strip at RTL freeze (7394.40 x 1205.82 um)
+[[goal]]
+figure = "die_area_um2"
+max = 8917000
