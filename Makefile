@@ -159,8 +159,10 @@ views-part: final-part
 	    "$(PART)/final.odb $(PART)/final_$$corner.spef flow/dht_part/abstract.tcl $(PART_FLOW)" \
 	    env CORNER=$$corner VIEW_STAGE=final $(OPENROAD) flow/dht_part/abstract.tcl || exit 1; \
 	done
-	@$(STAGE) lef $(PART)/dht_part.lef "$(PART)/bloated/dht_part.lef flow/lef_notch.py" \
-	  python3 flow/lef_notch.py $(PART)/bloated/dht_part.lef $(PART)/dht_part.lef
+	@$(STAGE) lef $(PART)/dht_part.lef "$(PART)/bloated/dht_part.lef $(PART)/final.def flow/lef_notch.py flow/lef_antenna.py" \
+	  sh -c "python3 flow/lef_notch.py $(PART)/bloated/dht_part.lef $(PART)/bloated/notched.lef && \
+	  python3 flow/lef_antenna.py $(PART)/bloated/notched.lef $(PART)/dht_part.lef $(PART)/final.def \
+	  $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(PART_MACROS:%=build/kit/lef/%.lef)"
 
 # ---------------------------------------------------------------- top
 

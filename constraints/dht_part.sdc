@@ -38,6 +38,14 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk_core]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.025 [all_outputs]
 
+# Design rules
+# Data transitions stay at or under the tables' second-to-last index, and
+# clock transitions under the index that holds sign-off's 150 ps at the
+# typical corner. The capacitance limit is the x2 cells' own.
+set_max_transition 1.263 [current_design]
+set_max_transition 0.3294 -clock_path [all_clocks]
+set_max_capacitance 0.6 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -6,6 +6,10 @@ synth = "build/dht_part/synth.v"
 odb = "build/dht_part/final.odb"
 gds = "build/dht_part/final.gds"
 
+# Design rules, as the SDC sets them
+[timing]
+max_slew_ns = 1.263
+
 # Modes, one constraint file with the mode taken from SIGNOFF_MODE
 [[mode]]
 name = "func"

@@ -7,6 +7,10 @@ synth = "build/dht_top/synth.v"
 odb = "build/dht_top/final.odb"
 gds = "build/dht_top/final.gds"
 
+# Design rules, as the SDC sets them
+[timing]
+max_slew_ns = 1.263
+
 # Modes, one constraint file with the mode taken from SIGNOFF_MODE
 [[mode]]
 name = "func"

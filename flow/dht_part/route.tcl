@@ -31,8 +31,11 @@ if {$step eq "global"} {
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $build/logs/grt_congestion_repair.rpt
 
-  # Protect long nets with jumpers and diodes while there is room to place them
-  repair_antennas -iterations 5 -ratio_margin 10
+  # Protect long nets with jumpers and diodes while there is room to place
+  # them. The margin is 25% because the kit's deck read 209 against 200 on a
+  # memory input whose net this checker had passed (run top-route-8), and
+  # the memories' LEF gives their own inputs cumulative ratios up to 45.
+  repair_antennas -iterations 5 -ratio_margin 25
   global_connect
   check_antennas -report_file $build/logs/grt_antennas.rpt
 
@@ -57,13 +60,17 @@ set drc_report $build/route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 20 \
   -drc_report_iter_step 10 -verbose 1
 
-# Repair antennas that the detailed wires still break, once. The fill is
-# taken out so that the diodes find room, and routing runs again on the
-# changed nets only.
-if {[check_antennas -report_file $build/logs/route_antennas.rpt] > 0} {
-  remove_fillers
-  repair_antennas -iterations 3
-  filler_placement $fill_cells
+# Repair antennas that the detailed wires break or come within 25% of,
+# once. The fill is taken out so that the diodes find room, and routing
+# runs again on the changed nets only.
+remove_fillers
+set diodes_before [llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]]
+repair_antennas -iterations 3 -ratio_margin 25
+set diodes_added [expr {[llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]] - $diodes_before}]
+puts "\[flow\] route: $diodes_added diodes added on the detailed wires"
+filler_placement $fill_cells
+global_connect
+if {$diodes_added > 0 || [check_antennas -report_file $build/logs/route_antennas.rpt] > 0} {
   global_connect
   detailed_route -output_drc $drc_report -droute_end_iter 10 \
     -drc_report_iter_step 10 -verbose 1

@@ -58,9 +58,10 @@ report_corner_timing fix_repaired
 # of their capacitance or slew limit. The repair round read them on
 # placement parasitics, and sign-off still found 16 drivers over 300 fF and
 # 3 pins over 2.507 ns on the band's long wires (run top-route-5). The
-# kit's buffers, inverters and flops allow 0.3 pF per unit of drive and
-# every pin 2.507 ns, so the report runs at a blanket 0.255 pF and 2.13 ns
-# and each capacitance line is then held to its own driver's share.
+# kit's buffers, inverters and flops allow 0.3 pF per unit of drive, up to
+# the SDC's 0.6 pF, and every pin 1.263 ns, so the report runs at a blanket
+# 0.255 pF and 1.07 ns and each capacitance line is then held to its own
+# driver's share.
 proc stronger_master {master} {
   if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
     return ""
@@ -81,7 +82,7 @@ proc driver_pin {pin} {
 }
 
 set_max_capacitance 0.255 [current_design]
-set_max_transition 2.13 [current_design]
+set_max_transition 1.07 [current_design]
 with_output_to_variable report {report_check_types -max_capacitance -max_slew -violators -corner slow}
 set drivers [dict create]
 set slew_loads {}
@@ -103,7 +104,7 @@ foreach line [split $report "\n"] {
   set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
   if {$section eq "capacitance"} {
     if {![regexp {^sg13g2_(buf|inv|dfrbpq|sdfrbpq)_([0-9]+)$} [$master getName] -> family size]
-        || $load < 0.85 * 0.3 * $size} {
+        || $load < 0.85 * min(0.3 * $size, 0.6)} {
       continue
     }
   }
@@ -189,9 +190,9 @@ foreach pin_name $slew_loads {
 }
 puts "\[flow\] fix: $repeaters repeaters beside far loads"
 
-# Restore the kit's limits for the rest of the session
-set_max_capacitance 4.8 [current_design]
-set_max_transition 2.5074 [current_design]
+# Restore the SDC's limits for the rest of the session
+set_max_capacitance 0.6 [current_design]
+set_max_transition 1.263 [current_design]
 
 # Put a delay cell ahead of every endpoint whose fast-corner hold slack lies
 # under 0.06 ns and whose setup slack can pay for it. The flow times each
@@ -224,8 +225,10 @@ foreach end $ends {
   $iterm connect $output
   [$cell findITerm A] connect $net
   [$cell findITerm X] connect $output
-  set location [[$iterm getInst] getLocation]
-  $cell setLocation [lindex $location 0] [lindex $location 1]
+  # Place it at the pin, not at the cell's origin, which for a partition
+  # lies 900 um from its north-edge pins
+  lassign [$iterm getAvgXY] found x y
+  $cell setLocation $x $y
   $cell setPlacementStatus PLACED
   puts "\[flow\] fix: hold_delay_$delays ahead of $name, hold slack [format %.3f $slack] ns"
 }
