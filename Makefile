@@ -417,7 +417,7 @@ final-top: fix-top
 
 # ---- flat timing and target checks
 
-.PHONY: flat-timing test-flat-timing check-targets test-check-targets
+.PHONY: flat-timing test-flat-timing check-targets test-check-targets feed-points check-feed-points
 
 # Flat timing of the top with its four partition copies, in one sta
 # session for each mode and corner, so that no latency mixes corners
@@ -484,9 +484,33 @@ test-flat-timing:
 	  echo "[check] pass the unannotated partition nets were found"; \
 	else echo "[check] FAIL the unannotated partition nets were not found"; exit 1; fi
 
+# Write the supply feed points of both levels into signoff/*.toml, from the
+# routed databases: the partition at the top's TopMetal1 crossings, the top
+# at the crossings of the assumed chip TopMetal2 grid
+FEED_CONFIG ?= signoff
+FEED_OUT := build/f/feed
+FEED_POINTS = TOP_DB=$(TOP)/final.odb PART_DB=$(PART)/final.odb $(OPENROAD) flow/feed_points.tcl
+
+feed-points:
+	@CONFIG_IN=signoff CONFIG_OUT=signoff $(FEED_POINTS) 2>&1 | grep -E '^\[feed\]|^Error'; exit $${PIPESTATUS[0]}
+
+# Regenerate the feed points and fail where a configuration differs
+check-feed-points:
+	@rm -rf $(FEED_OUT) && mkdir -p $(FEED_OUT)
+	@CONFIG_IN=$(FEED_CONFIG) CONFIG_OUT=$(FEED_OUT) $(FEED_POINTS) >$(FEED_OUT)/feed.log 2>&1; status=$$?; \
+	grep -E '^\[feed\]|^Error' $(FEED_OUT)/feed.log; \
+	if [ $$status -ne 0 ]; then echo "[check] FAIL feed points could not be written, see $(FEED_OUT)/feed.log"; exit 1; fi; \
+	failed=0; \
+	for level in $(LEVELS); do \
+	  if cmp -s $(FEED_CONFIG)/$$level.toml $(FEED_OUT)/$$level.toml; then echo "[check] pass feed points in $(FEED_CONFIG)/$$level.toml are current"; \
+	  else echo "[check] FAIL feed points in $(FEED_CONFIG)/$$level.toml differ from the layout (make feed-points writes them)"; failed=1; fi; \
+	done; \
+	exit $$failed
+
 # Targets that sign-off does not judge: outline, pins, clock arrivals, the
-# IR-drop split and withdrawn cells. The sign-off runs to read are make
-# variables, because a run folder is named when the run is started.
+# IR-drop split, feed points and withdrawn cells.
+# The sign-off runs to read are make variables, because a run folder is
+# named when the run is started.
 TARGETS_OUT ?= build/f/targets
 TARGET_PART_DB ?= $(PART)/final.odb
 TARGET_TOP_DB ?= $(TOP)/final.odb
@@ -506,13 +530,15 @@ check-targets:
 	  $(OPENROAD) flow/check_targets.tcl >$(TARGETS_OUT)/dht_top.log 2>&1 || failed=1; \
 	grep -E '^\[check\]|^Error' $(TARGETS_OUT)/dht_top.log; \
 	python3 flow/check_targets.py $(SIGNOFF_PART_RUN) $(SIGNOFF_TOP_RUN) || failed=1; \
+	$(MAKE) --no-print-directory check-feed-points || failed=1; \
 	flow/check_withdrawn.sh $(TARGET_FILES) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "[check] target checks FAILED"; exit 1; fi; \
 	echo "[check] target checks passed"
 
 # Show the check failing on a partition thinned below 45%, a top with
-# u_part2 moved 20 um east, a GDS that holds a withdrawn macro and a
-# partition run whose VDD drop is raised over its share
+# u_part2 moved 20 um east, a GDS that holds a withdrawn macro, a
+# partition run whose VDD drop is raised over its share, and a partition
+# configuration that lacks one feed point
 TARGET_TEST := build/f/target_test
 TARGET_TEST_TOP_DB ?= $(firstword $(wildcard $(TOP)/final.odb $(TOP)/grt.odb $(TOP)/cts.odb))
 
@@ -523,16 +549,19 @@ test-check-targets:
 	  $(OPENROAD) tests/targets/faults.tcl 2>&1 | grep '^\[flow\]'; exit $${PIPESTATUS[0]}
 	@$(PYTHON_EXE) tests/targets/faults.py withdrawn-gds $(TARGET_TEST)/withdrawn.gds
 	@python3 tests/targets/faults.py ir-over $(SIGNOFF_PART_RUN) $(TARGET_TEST)/ir_run 1.6
+	@python3 tests/targets/power_faults.py feed-dropped signoff $(TARGET_TEST)/feed_config
 	@echo "[check] expecting failures on the faults in $(TARGET_TEST)"
 	@$(MAKE) --no-print-directory check-targets TARGETS_OUT=$(TARGET_TEST) TARGET_PART_DB=$(TARGET_TEST)/dht_part_thin.odb \
 	  TARGET_TOP_DB=$(TARGET_TEST)/dht_top_moved.odb SIGNOFF_PART_RUN=$(TARGET_TEST)/ir_run \
+	  FEED_CONFIG=$(TARGET_TEST)/feed_config \
 	  TARGET_FILES=$(TARGET_TEST)/withdrawn.gds >$(TARGET_TEST)/check.log 2>&1 || true
 	@grep '^\[check\]' $(TARGET_TEST)/check.log
 	@missed=0; \
 	for expected in "FAIL dht_part routed utilization $$(cat $(TARGET_TEST)/dht_part_thin.txt)%" \
 	                "FAIL dht_top channel between u_part1 and u_part2" \
 	                "FAIL $(TARGET_TEST)/withdrawn.gds has the cell" \
-	                "FAIL dht_part IR drop on VDD 1.600%"; do \
+	                "FAIL dht_part IR drop on VDD 1.600%" \
+	                "FAIL feed points in $(TARGET_TEST)/feed_config/dht_part.toml differ"; do \
 	  if grep -q -F "$$expected" $(TARGET_TEST)/check.log; then echo "[check] pass found: $$expected"; \
 	  else echo "[check] FAIL not found: $$expected"; missed=1; fi; \
 	done; \
