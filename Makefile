@@ -569,6 +569,38 @@ test-check-targets:
 	done; \
 	exit $$missed
 
+# ---- strict antenna deck
+
+.PHONY: antenna-strict test-antenna-strict
+
+# The kit's antenna deck with only diodes over 0.16 um2 counted as
+# protection, on the top's GDS with every partition copy in it. Sign-off's
+# antenna check sees a partition only through its abstract.
+ANTENNA_OUT ?= build/f/antenna
+ANTENNA_LEFS = $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(PART)/dht_part.lef $(PART_MACROS:%=build/kit/lef/%.lef)
+
+antenna-strict:
+	@flow/antenna_strict.sh $(TOP)/final.gds dht_top $(ANTENNA_OUT)
+	@python3 flow/antenna_classes.py $(ANTENNA_OUT)/antenna.lyrdb $(TOP)/final.def $(PART)/final.def dht_part \
+	  $(ANTENNA_LEFS) | tee $(ANTENNA_OUT)/classes.txt; exit $${PIPESTATUS[0]}
+
+# Show the classifier failing on a report with a top gate at 250 and on
+# one with an item it cannot read
+ANTENNA_TEST := build/f/antenna_test
+
+test-antenna-strict:
+	@rm -rf $(ANTENNA_TEST) && mkdir -p $(ANTENNA_TEST)
+	@missed=0; \
+	for fault in over unparsed; do \
+	  python3 tests/antenna/faults.py $$fault $(ANTENNA_TEST)/$$fault.lyrdb || exit 1; \
+	  echo "[check] expecting a failure on $(ANTENNA_TEST)/$$fault.lyrdb"; \
+	  if python3 flow/antenna_classes.py $(ANTENNA_TEST)/$$fault.lyrdb $(TOP)/final.def $(PART)/final.def dht_part \
+	     $(ANTENNA_LEFS) >$(ANTENNA_TEST)/$$fault.txt 2>&1; then \
+	    echo "[check] FAIL the $$fault fault was not found"; missed=1; \
+	  else grep '^\[antenna\] FAIL' $(ANTENNA_TEST)/$$fault.txt | head -2; echo "[check] pass the $$fault fault was found"; fi; \
+	done; \
+	exit $$missed
+
 # ---- sign-off of both levels
 
 .PHONY: signoff
@@ -582,7 +614,7 @@ signoff: views-part final-top
 	  signoff run signoff/$$level.toml --out build/signoff/$$level >build/signoff_$$level.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/signoff_$$level.log; \
 	done; \
-	for check in flat-timing check-targets scan-sim-part scan-sim-top xcheck; do \
+	for check in flat-timing check-targets antenna-strict scan-sim-part scan-sim-top xcheck; do \
 	  echo "[signoff] make $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \

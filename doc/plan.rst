@@ -369,6 +369,44 @@ and the wire to the centre can be 2.6 mm long, so the partition leaves about
 60% of the period to the top on its north edge. The constraints give the
 figures.
 
+Design rules
+------------
+
+The kit's Liberty files allow every pin 2.507 ns of transition and each
+output 0.3 pF per unit of drive. Those limits are the last points of the
+tables, where delays are read at the edge of what was characterized and a
+slow edge costs short-circuit power. Both levels are held to tighter rules,
+set by clock in the SDC and in each level's sign-off configuration
+(``timing.max_slew_ns``), and every repair stage of the flow works to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Limit
+     - Derivation
+   * - Data transition
+     - 1.263 ns
+     - The second-to-last input-transition index of the delay tables and of
+       the flops' setup and hold tables. It is 15% of the 8.317 ns period,
+       so a path of eight stages spends at most about a third of the
+       period on edges at the slow corner.
+   * - Clock transition
+     - 0.329 ns
+     - The table index that holds sign-off's 150 ps at clock pins at the
+       typical corner, with the slow corner about twice as slow. The
+       partition's routed tree stays under it at every register.
+   * - Capacitance
+     - 0.6 pF
+     - The limit of the x2 cells, the largest load whose delay stays inside
+       a x2 cell's tables. A x1 cell keeps its own 0.3 pF, and the
+       transition limit binds a x1 or x2 driver near 0.6 of its load limit,
+       where its output edge reaches 1.14 ns.
+
+The static controls (``test_mode``, and ``scan_en`` in functional mode) get
+no limit of their own. Their buffer trees are small, so they are held to the
+data rule as well.
+
 Scan and clock gating
 ---------------------
 
