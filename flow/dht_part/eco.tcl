@@ -195,9 +195,67 @@ place_changes
 route_changes
 save_stage $stage
 
-# Report slack on extracted wires and the router's markers
+# Report slack on extracted wires
 extract_corner_parasitics $build/$stage
 report_corner_timing $stage
+
+# Size up every driver that the extracted wires still put over the
+# transition or capacitance limit. The repair above works on global-route
+# parasitics, and the extraction then read 1.99 ns against 1.263 on a
+# window clock-gate enable that a nor4_1 drives over 250 um.
+proc stronger_master {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+    return ""
+  }
+  foreach larger {2 4 8 16} {
+    if {$larger > $size && [[ord::get_db] findMaster ${family}_$larger] ne "NULL"} {
+      return ${family}_$larger
+    }
+  }
+  return ""
+}
+
+with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators -corner slow}
+set resized [dict create]
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  if {[get_property $pin direction] eq "input"} {
+    set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  if {$pin eq ""} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set master [stronger_master [[$inst getMaster] getName]]
+  if {$master eq ""} {
+    puts "\[flow\] eco: [get_full_name $pin] over its limit has no stronger size"
+    continue
+  }
+  dict set resized [$inst getName] $master
+}
+if {[dict size $resized] > 0} {
+  remove_fillers
+  take_snapshot
+  global_route -start_incremental
+  dict for {name master} $resized {
+    puts "\[flow\] eco: $name sized up to $master on the extracted wires"
+    replace_cell $name $master
+  }
+  place_changes
+  route_changes
+  save_stage $stage
+  extract_corner_parasitics $build/$stage
+  report_corner_timing $stage
+}
+puts "\[flow\] eco: [dict size $resized] drivers sized up on the extracted wires"
+
+# Report the router's markers
 set markers 0
 if {[file exists $drc_report]} {
   set channel [open $drc_report]
