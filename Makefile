@@ -508,7 +508,7 @@ check-feed-points:
 	exit $$failed
 
 # Targets that sign-off does not judge: outline, pins, clock arrivals, the
-# IR-drop split, feed points and withdrawn cells.
+# IR-drop split, supply current density, feed points and withdrawn cells.
 # The sign-off runs to read are make variables, because a run folder is
 # named when the run is started.
 TARGETS_OUT ?= build/f/targets
@@ -530,6 +530,12 @@ check-targets:
 	  $(OPENROAD) flow/check_targets.tcl >$(TARGETS_OUT)/dht_top.log 2>&1 || failed=1; \
 	grep -E '^\[check\]|^Error' $(TARGETS_OUT)/dht_top.log; \
 	python3 flow/check_targets.py $(SIGNOFF_PART_RUN) $(SIGNOFF_TOP_RUN) || failed=1; \
+	for run in dht_part:$(SIGNOFF_PART_RUN) dht_top:$(SIGNOFF_TOP_RUN); do \
+	  log=$(TARGETS_OUT)/$${run%%:*}_current.log; \
+	  openroad -python -no_splash -exit flow/check_current.py $${run%%:*} $${run#*:} $(KIT_CELLS)/lef/sg13g2_tech.lef >$$log 2>&1 \
+	    || { failed=1; grep -q '^\[check\] FAIL' $$log || { tail -5 $$log; echo "[check] FAIL current density check of $${run%%:*} stopped, see $$log"; }; }; \
+	  grep '^\[check\]' $$log; \
+	done; \
 	$(MAKE) --no-print-directory check-feed-points || failed=1; \
 	flow/check_withdrawn.sh $(TARGET_FILES) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "[check] target checks FAILED"; exit 1; fi; \
@@ -537,8 +543,9 @@ check-targets:
 
 # Show the check failing on a partition thinned below 45%, a top with
 # u_part2 moved 20 um east, a GDS that holds a withdrawn macro, a
-# partition run whose VDD drop is raised over its share, and a partition
-# configuration that lacks one feed point
+# partition run whose VDD drop is raised over its share and which has no
+# current files, a top run with one VDD segment's current raised a
+# thousandfold, and a partition configuration that lacks one feed point
 TARGET_TEST := build/f/target_test
 TARGET_TEST_TOP_DB ?= $(firstword $(wildcard $(TOP)/final.odb $(TOP)/grt.odb $(TOP)/cts.odb))
 
@@ -549,11 +556,12 @@ test-check-targets:
 	  $(OPENROAD) tests/targets/faults.tcl 2>&1 | grep '^\[flow\]'; exit $${PIPESTATUS[0]}
 	@$(PYTHON_EXE) tests/targets/faults.py withdrawn-gds $(TARGET_TEST)/withdrawn.gds
 	@python3 tests/targets/faults.py ir-over $(SIGNOFF_PART_RUN) $(TARGET_TEST)/ir_run 1.6
+	@python3 tests/targets/power_faults.py current-over $(SIGNOFF_TOP_RUN) $(TARGET_TEST)/current_run
 	@python3 tests/targets/power_faults.py feed-dropped signoff $(TARGET_TEST)/feed_config
 	@echo "[check] expecting failures on the faults in $(TARGET_TEST)"
 	@$(MAKE) --no-print-directory check-targets TARGETS_OUT=$(TARGET_TEST) TARGET_PART_DB=$(TARGET_TEST)/dht_part_thin.odb \
 	  TARGET_TOP_DB=$(TARGET_TEST)/dht_top_moved.odb SIGNOFF_PART_RUN=$(TARGET_TEST)/ir_run \
-	  FEED_CONFIG=$(TARGET_TEST)/feed_config \
+	  SIGNOFF_TOP_RUN=$(TARGET_TEST)/current_run FEED_CONFIG=$(TARGET_TEST)/feed_config \
 	  TARGET_FILES=$(TARGET_TEST)/withdrawn.gds >$(TARGET_TEST)/check.log 2>&1 || true
 	@grep '^\[check\]' $(TARGET_TEST)/check.log
 	@missed=0; \
@@ -561,6 +569,8 @@ test-check-targets:
 	                "FAIL dht_top channel between u_part1 and u_part2" \
 	                "FAIL $(TARGET_TEST)/withdrawn.gds has the cell" \
 	                "FAIL dht_part IR drop on VDD 1.600%" \
+	                "FAIL dht_part: $(TARGET_TEST)/ir_run/ir/VDD.current.csv is missing" \
+	                "FAIL current density dht_top VDD" \
 	                "FAIL feed points in $(TARGET_TEST)/feed_config/dht_part.toml differ"; do \
 	  if grep -q -F "$$expected" $(TARGET_TEST)/check.log; then echo "[check] pass found: $$expected"; \
 	  else echo "[check] FAIL not found: $$expected"; missed=1; fi; \
