@@ -352,9 +352,77 @@ Metal4 pads are as wide as the strap. The router keeps its Metal4 wires
 and left wires 0.08 to 0.12 um from them. The top's north and south pins
 keep 1.5 um clear of every strap for the same via stacks on the edge rails.
 
+Feed points and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
 The static IR-drop limit of 3% per rail is shared out between the levels,
-because their drops add: 1.5% to the partition, fed at the top's TopMetal1
-crossings, and 1.5% to the top, fed from the chip's TopMetal2.
+because their drops add: 1.5% to the partition and 1.5% to the top. Each
+level is analysed with ideal sources where the level above meets its grid.
+
+The partition is fed where the top's TopMetal1 straps come down onto its
+Metal5 straps through the top's 2 x 2 TopVia1 arrays. Because every
+partition's west edge lies on the 36 um strap pitch, the four copies see the
+same crossings, on a lattice of 36 x 30.24 um: 1500 for VDD (50 TopMetal1
+straps over 30 Metal5 straps) and 1530 for VSS (51 over 30). The sources are
+given in the partition's own coordinates, on its Metal5 wires.
+
+The top is fed where the chip's TopMetal2 straps cross its TopMetal1
+straps. The chip grid is not drawn yet, so the top is analysed with the
+grid below, which chip integration must match or make denser.
+
+.. list-table:: Assumed chip TopMetal2 grid
+   :header-rows: 1
+
+   * - Property
+     - Value
+   * - Direction
+     - horizontal, across the top's vertical TopMetal1 straps
+   * - Strap width
+     - 10 um
+   * - Pitch
+     - 150 um for each net, VSS 75 um above VDD
+   * - Position
+     - first VDD strap centred at y = 37.5 um, first VSS strap at y = 112.5 um
+   * - Crossings
+     - 8 rows a net, 1640 points on 205 VDD straps and 1666 on 209 VSS straps
+
+A pair of 10 um straps every 150 um takes 13% of TopMetal2, which leaves
+most of the layer to the chip's bump and pad routing. The drop in the
+TopMetal2 straps and their TopVia2 arrays belongs to the chip, so the
+crossings are ideal sources here.
+
+The pitch and the offset of the chip grid matter little. A strap of width w
+and sheet resistance R carrying a load i per unit length between feeds P
+apart drops at most i P\ :sup:`2` R / (8 w). The top draws 141.7 mW at 1.2 V,
+118 mA a rail, of which the four partitions take 112.8 mW. Spread over
+205 TopMetal1 straps of the 1205.82 um die height, that is 0.48 uA/um, and
+with R = 0.021 ohm, w = 2.2 um and P = 150 um the strap drops 13 uV. A strap
+fed at one end only would drop i L\ :sup:`2` R / (2 w), 3.3 mV (0.28%) over
+the die height L. So the top meets its share as long as each TopMetal1 strap
+meets at least one TopMetal2 strap of its net, and its drop lies in its own
+rails and via stacks. In the partition, 23.5 mA a rail over 30 Metal5 straps
+is 0.43 uA/um, and with R = 0.103 ohm and P = 36 um the Metal5 span between
+two crossings drops 3 uV. The partition's drop lies in its rails, its
+Metal4 straps and the memories' supply pins.
+
+The feed points are written into the ``[power]`` tables of
+``signoff/dht_part.toml`` and ``signoff/dht_top.toml`` by
+``make feed-points``, from the routed databases of both levels. If you move
+a partition or change either grid, run it again and commit the new lists.
+``make check-targets`` fails while the committed lists differ from the
+layout.
+
+Current density
+~~~~~~~~~~~~~~~
+
+The sign-off command writes the current of every supply segment but does not
+judge it. ``make check-targets`` holds each segment to the technology LEF's
+``DCCURRENTDENSITY``: 1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5 and
+15 mA/um on TopMetal1, 0.4 mA per cut on Via1 to Via4 and 1.4 mA per cut on
+TopVia1. The width of a segment is taken from the wire or pin shape of its
+net that holds it, and the cuts from the nearest via of its net. A segment
+that matches no shape is given the layer's minimum width or one cut, which
+overstates its density.
 
 Port budgets
 ------------
@@ -428,6 +496,11 @@ with ``SIGNOFF_PART_RUN`` and ``SIGNOFF_TOP_RUN``.
        0.5 ns of the top's register mean
    * - Static IR drop
      - 1.5% per rail at each level, 3% summed
+   * - Supply current density
+     - every segment within its layer's limit in the technology LEF
+   * - Feed points
+     - the lists in ``signoff/*.toml`` equal those written from the routed
+       databases
    * - Withdrawn macros
      - none in either level's final netlist, DEF or GDS
 
