@@ -44,13 +44,109 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
+# Open the incremental global route, which each change below marks its nets for
+global_route -start_incremental
+
+# Balance clk_core on the extracted wires. The tree stage balances the taps
+# on placement parasitics, where the long buf_16 trunk reads slower and the
+# short centre taps faster than once routed, so the routed registers spread
+# over 0.697 ns against 0.477 ns at the tree (run top-route-8). Each step
+# moves one of the tree's own delay cells a size down on the latest
+# register's branch or a size up on the earliest one's, and is kept only if
+# the spread shrinks. Partition flops count at their pin plus the view's
+# latency.
+set channel [open build/dht_part/${block_view_dir}dht_part_slow.lib]
+regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} [read $channel] -> part_latency
+close $channel
+
+# Note each clk_core sink's clock pin and delay cells, and every tree cell
+# of both clocks, which the sizing and repeater steps below leave alone
+set sink_pins {}
+set sink_branches {}
+set tree_cells [dict create]
+foreach clock_name {clk_core clk_link} {
+  foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
+    set branch {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      dict set tree_cells [$inst getName] 1
+      lappend branch $inst
+      set input [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+    if {$clock_name eq "clk_core"} {
+      set latency [expr {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] ? $part_latency : 0.0}]
+      lappend sink_pins [list $pin $latency]
+      lappend sink_branches [lmap inst $branch {expr {[string match clk_pad_* [$inst getName]] ? $inst : [continue]}}]
+    }
+  }
+}
+
+proc clock_extremes {} {
+  global sink_pins
+  set earliest 1e9
+  set latest -1e9
+  set index 0
+  foreach entry $sink_pins {
+    lassign $entry pin latency
+    set arrival [expr {[get_property $pin arrival_max_rise] + $latency}]
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set first $index
+    }
+    if {$arrival > $latest} {
+      set latest $arrival
+      set last $index
+    }
+    incr index
+  }
+  return [list $earliest $latest $first $last]
+}
+
+set delay_sizes {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+lassign [clock_extremes] earliest latest first last
+puts "\[flow\] fix: clk_core before balancing [format %.3f $earliest] to [format %.3f $latest] ns,\
+  spread [format %.3f [expr {$latest - $earliest}]] ns"
+set steps 0
+for {set round 0} {$round < 40} {incr round} {
+  set spread [expr {$latest - $earliest}]
+  set best {}
+  foreach {sink step} [list $last -1 $first 1] {
+    foreach inst [lindex $sink_branches $sink] {
+      set old [[$inst getMaster] getName]
+      set size [expr {[lsearch $delay_sizes $old] + $step}]
+      if {$size < 0 || $size >= [llength $delay_sizes]} {
+        continue
+      }
+      replace_cell [$inst getName] [lindex $delay_sizes $size]
+      set trial [clock_extremes]
+      replace_cell [$inst getName] $old
+      set gain [expr {$spread - ([lindex $trial 1] - [lindex $trial 0])}]
+      if {$gain > 0.005 && ($best eq "" || $gain > [lindex $best 0])} {
+        set best [list $gain $inst [lindex $delay_sizes $size] $old]
+      }
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  lassign $best gain inst master old
+  replace_cell [$inst getName] $master
+  incr steps
+  lassign [clock_extremes] earliest latest first last
+  puts "\[flow\] fix: [$inst getName] $old to $master, clk_core spread [format %.3f [expr {$latest - $earliest}]] ns"
+}
+puts "\[flow\] fix: clk_core after $steps steps [format %.3f $earliest] to [format %.3f $latest] ns,\
+  spread [format %.3f [expr {$latest - $earliest}]] ns"
+report_corner_timing fix_balanced
+
 # Size up the cells of the paths that still miss on the extracted wires.
 # The lane 0 limit adders missed by 0.115 ns after the repair round, where
 # a sg13g2_xor2_1, which has no stronger size, drives 66 fF of wire (run
 # top-route-5), so the rest of each path must make up for it. Buffering
 # would need global-route parasitics for its new nets, and the estimate
 # stops on the routed top (RSZ-0074).
-global_route -start_incremental
 repair_timing -setup -setup_margin 0.3 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 report_corner_timing fix_repaired
 
@@ -97,7 +193,7 @@ foreach line [split $report "\n"] {
     lappend slew_loads $pin_name
   }
   set pin [driver_pin [get_pins $pin_name]]
-  if {$pin eq ""} {
+  if {$pin eq "" || [dict exists $tree_cells [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
     continue
   }
   set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
@@ -156,7 +252,8 @@ foreach pin_name $slew_loads {
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
   set net [$iterm getNet]
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [string match repeater_net_* [$net getName]]} {
+  if {$driver eq "NULL" || [string match repeater_net_* [$net getName]]
+      || [dict exists $tree_cells [[$driver getInst] getName]]} {
     continue
   }
   lassign [$driver getAvgXY] found driver_x driver_y
