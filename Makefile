@@ -510,9 +510,9 @@ check-targets:
 	if [ $$failed -ne 0 ]; then echo "[check] target checks FAILED"; exit 1; fi; \
 	echo "[check] target checks passed"
 
-# Show the check failing on a partition thinned below 45%, a top with
-# u_part2 moved 20 um east, a GDS that holds a withdrawn macro and a
-# partition run whose VDD drop is raised over its share
+# Show the check failing on a partition thinned below 45% with one register
+# clocked 0.6 ns late, a top with u_part2 moved 20 um east, a GDS that holds
+# a withdrawn macro and a partition run whose VDD drop is raised over its share
 TARGET_TEST := build/f/target_test
 TARGET_TEST_TOP_DB ?= $(firstword $(wildcard $(TOP)/final.odb $(TOP)/grt.odb $(TOP)/cts.odb))
 
@@ -530,6 +530,7 @@ test-check-targets:
 	@grep '^\[check\]' $(TARGET_TEST)/check.log
 	@missed=0; \
 	for expected in "FAIL dht_part routed utilization $$(cat $(TARGET_TEST)/dht_part_thin.txt)%" \
+	                "FAIL dht_part clk_core spread" "($$(cat $(TARGET_TEST)/dht_part_late.txt))" \
 	                "FAIL dht_top channel between u_part1 and u_part2" \
 	                "FAIL $(TARGET_TEST)/withdrawn.gds has the cell" \
 	                "FAIL dht_part IR drop on VDD 1.600%"; do \

@@ -80,6 +80,78 @@ and only then is the core write pointer cleared. Synchronized copies of each
 domain's reset hold the other side of the FIFO, so the two pointers always
 agree.
 
+Clock trees and spread
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's tree is built by the tree builder with IHP's fanout of 8,
+and the memory clock pins hang on an early branch. The top builds its
+``clk_core`` trunk by hand along the middle of the band, from the
+north-centre pin to a tap every 350 um for the band's registers and to one
+buffer above each partition's clock pin. Delay cells ahead of the taps and
+inside them line every tap up at the tree stage, on placement parasitics,
+and the fix stage steps those same delay cells a size up or down on the
+extracted wires until the spread stops shrinking, because routed wires move
+the centre taps later against the far ones (run ``spread-1``).
+``clk_link`` has a local tree at the centre.
+
+The spread of a clock at a level is the latest minus the earliest clock
+arrival at that level's own registers, at the slow corner on the routed
+wires. A register pair whose capture clock arrives later than its launch
+clock loses that difference from its hold margin, and a pair whose launch
+clock arrives later loses it from its setup margin. The allowed spread is
+therefore the smaller of two budgets:
+
+- The setup budget is the period, minus the setup uncertainty, minus the
+  clock's worst register-to-register path timed with ideal clocks at the
+  slow corner with OCV. In the signed-off runs that path takes 7.280 ns in
+  the partition (route-6), 7.780 ns for the top's ``clk_core``, from the
+  lane FIFO read pointer to the frame builder's ``ro_data`` register, and
+  5.678 ns for ``clk_link`` (top-route-8).
+- The hold budget is the margin of the shortest path at the fast corner.
+  The shortest paths are scan links, where one flop's ``Q`` drives the next
+  flop's ``SCD`` with no logic between them. For ``sg13g2_sdfrbpq_1`` the
+  fast Liberty gives 0.119 ns from clock to ``Q`` and a hold time of
+  -0.097 ns, so with 0.05 ns of hold uncertainty the budget is
+  0.119 + 0.097 - 0.05 = 0.166 ns. Ideal-clock timing of the routed levels
+  finds the same paths at 0.166 ns (partition), 0.167 ns (top ``clk_core``)
+  and 0.170 ns (``clk_link``). Both routed levels spread 0.40 times as much
+  at the fast corner as at the slow one (0.151 against 0.378 ns in run
+  route-6, 0.265 against 0.666 ns in run top-route-8), so the hold budget
+  allows the hold budget divided by 0.40 at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, clock
+     - Setup budget, slow (ns)
+     - Hold budget, fast (ns)
+     - Hold budget at slow (ns)
+     - Allowed spread, slow (ns)
+   * - ``dht_part``, ``clk_core``
+     - 8.3167 - 0.2495 - 7.280 = 0.787
+     - 0.166
+     - 0.415
+     - 0.415
+   * - ``dht_top``, ``clk_core``
+     - 8.3167 - 0.2495 - 7.780 = 0.287
+     - 0.167
+     - 0.417
+     - 0.287
+   * - ``dht_top``, ``clk_link``
+     - 6.2375 - 0.1871 - 5.678 = 0.372
+     - 0.170
+     - 0.425
+     - 0.372
+
+A spread within the limit lets every register pair meet setup and hold
+wherever its two registers hang in the tree. Note that the
+top's ``clk_core`` budget rests on the longest path of the routed top, so
+every setup repair that shortens that path raises it. A partition copy's
+registers arrive at its clock pin plus the partition's own arrivals (1.826
+to 2.204 ns in run route-6). They are not counted in the top's spread,
+because paths across the partition edge are timed by flat timing, and each
+copy's mean arrival must lie within the top's own register window.
+
 Partition pipeline
 ------------------
 
@@ -422,18 +494,17 @@ with ``SIGNOFF_PART_RUN`` and ``SIGNOFF_TOP_RUN``.
      - ``u_part0`` to ``u_part3`` west to east, in one row
    * - Pins of each level
      - on the edges of its pin plan
-   * - Clock arrival at the registers, slow corner
-     - within 0.5 ns of the clock's mean, memory clocks ahead of the
-       partition's register mean, and each partition's registers within
-       0.5 ns of the top's register mean
+   * - Clock spread at each level's registers, slow corner
+     - the allowed spread of each clock and level, memory clocks ahead of
+       the partition's register mean, and each copy's mean register arrival
+       within the top's register window
    * - Static IR drop
      - 1.5% per rail at each level, 3% summed
    * - Withdrawn macros
      - none in either level's final netlist, DEF or GDS
 
-The utilization tolerance covers about two rows of height. The clock window
-of 0.5 ns is the sign-off command's window for registers at the ports of a
-block with macros.
+The utilization tolerance covers about two rows of height. The allowed
+spreads are derived under Clock trees and spread.
 
 ``make signoff`` rebuilds both levels to GDS, runs the sign-off command on
 each and then these checks, the scan-shift simulation of both levels and

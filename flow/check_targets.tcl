@@ -192,25 +192,30 @@ read_sdc $sdc_file
 read_spef $spef
 puts "\[check\] $level clocks at the slow corner with $spef"
 
-# Hold each clock's registers within 0.5 ns of their mean arrival, which
-# is the sign-off's window for port registers in a block with macros
-set clocks [expr {$level eq "dht_part" ? {clk_core} : {clk_core clk_link}}]
-foreach clock_name $clocks {
+# Hold each clock's registers to the spread that its setup and hold budgets
+# allow, latest minus earliest arrival at the slow corner
+set spread_limits {
+  dht_part {clk_core 0.415}
+  dht_top {clk_core 0.287 clk_link 0.372}
+}
+foreach {clock_name limit} [dict get $spread_limits $level] {
   set measured [clock_arrivals $clock_name]
   if {$measured eq ""} {
     fail "$level $clock_name reaches no register"
     continue
   }
   lassign $measured count earliest mean latest first last
-  set spread "$count registers from [format %.3f $earliest] ns ($first) to [format %.3f $latest] ns ($last), mean insertion [format %.3f $mean] ns"
-  if {$latest - $mean > 0.5 || $mean - $earliest > 0.5} {
-    fail "$level $clock_name skew: $spread, each within 0.5 ns of the mean"
+  set spread [expr {$latest - $earliest}]
+  set line "$level $clock_name spread [format %.3f $spread] ns, at most $limit: $count registers from\
+    [format %.3f $earliest] ns ($first) to [format %.3f $latest] ns ($last), mean [format %.3f $mean] ns"
+  if {$spread > $limit} {
+    fail $line
   } else {
-    pass "$level $clock_name skew [format %.3f [expr {$latest - $earliest}]] ns: $spread"
+    pass $line
   }
   if {$level eq "dht_part"} {
     set channel [open $figures_dir/dht_part_insertion.txt w]
-    puts $channel $mean
+    puts $channel "$earliest $latest $mean"
     close $channel
   }
 }
@@ -233,27 +238,41 @@ if {$level eq "dht_part"} {
   }
 }
 
-# Check that the top's tree reaches the partitions' registers in step with
-# its own. A partition register sees the top's arrival at the partition
-# pin plus the partition's own insertion delay.
+# Check that each partition copy's registers arrive in step with the top's.
+# A copy's registers see its pin arrival plus the partition's own arrivals,
+# measured on its routed wires above, and their mean must lie within the
+# top's own register window. Paths across the edge are judged by flat timing.
 if {$level eq "dht_top"} {
   set file $figures_dir/dht_part_insertion.txt
-  if {![file exists $file]} {
-    fail "dht_top: no partition insertion delay in $file, check dht_part first"
-  } else {
-    set part_insertion [string trim [read [set channel [open $file]]]]
+  set figures {}
+  if {[file exists $file]} {
+    set channel [open $file]
+    set figures [string trim [read $channel]]
     close $channel
-    lassign [clock_arrivals clk_core] count earliest top_mean latest
+  }
+  if {[llength $figures] != 3 || [lsearch -not [lmap figure $figures {string is double -strict $figure}] 1] >= 0} {
+    fail "dht_top: no partition clock arrivals in $file (read \"$figures\"), check dht_part first"
+  } else {
+    lassign $figures part_earliest part_latest part_mean
+    lassign [clock_arrivals clk_core] count earliest mean latest
+    set flat_earliest $earliest
+    set flat_latest $latest
     foreach copy {u_part0 u_part1 u_part2 u_part3} {
       set pin_arrival [clock_arrival [get_pins $copy/clk_core]]
-      set arrival [expr {$pin_arrival + $part_insertion}]
-      set line "$copy registers at [format %.3f $arrival] ns ([format %.3f $pin_arrival] at the pin and [format %.3f $part_insertion] inside), top mean [format %.3f $top_mean] ns, within 0.5"
-      if {abs($arrival - $top_mean) > 0.5} {
+      set copy_mean [expr {$pin_arrival + $part_mean}]
+      set flat_earliest [expr {min($flat_earliest, $pin_arrival + $part_earliest)}]
+      set flat_latest [expr {max($flat_latest, $pin_arrival + $part_latest)}]
+      set line "$copy registers from [format %.3f [expr {$pin_arrival + $part_earliest}]] to\
+        [format %.3f [expr {$pin_arrival + $part_latest}]] ns, mean [format %.3f $copy_mean] ns\
+        ([format %.3f $pin_arrival] ns at the pin), top registers from [format %.3f $earliest] to [format %.3f $latest] ns"
+      if {$copy_mean < $earliest || $copy_mean > $latest} {
         fail $line
       } else {
         pass $line
       }
     }
+    puts "\[check\] clk_core across the hierarchy from [format %.3f $flat_earliest] to [format %.3f $flat_latest] ns,\
+      spread [format %.3f [expr {$flat_latest - $flat_earliest}]] ns (figure only)"
   }
 }
 

@@ -44,6 +44,31 @@ foreach inst $removable {
   incr removed
 }
 set utilization [format %.1f [expr {100.0 * $used / $core_area}]]
+
+# Delay one remaining register's clock by a sg13g2_dlygate4sd3_1, about
+# 0.6 ns at the slow corner, which the spread check must report as latest
+foreach inst [$part_block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1" && ![string match {*\\*} [$inst getName]]} {
+    break
+  }
+}
+set clock_pin [$inst findITerm CLK]
+set clock_net [$clock_pin getNet]
+set delay [odb::dbInst_create $part_block [$part_db findMaster sg13g2_dlygate4sd3_1] spread_fault_delay]
+set delayed [odb::dbNet_create $part_block spread_fault_clock]
+$delayed setSigType CLOCK
+$clock_pin disconnect
+$clock_pin connect $delayed
+[$delay findITerm A] connect $clock_net
+[$delay findITerm X] connect $delayed
+set location [$inst getLocation]
+$delay setLocation [lindex $location 0] [lindex $location 1]
+$delay setPlacementStatus PLACED
+set channel [open $out_dir/dht_part_late.txt w]
+puts $channel [$inst getName]
+close $channel
+puts "\[flow\] delayed the clock of [$inst getName] by a sg13g2_dlygate4sd3_1"
+
 odb::write_db $part_db $out_dir/dht_part_thin.odb
 set channel [open $out_dir/dht_part_thin.txt w]
 puts $channel $utilization
