@@ -47,11 +47,17 @@ set utilization [format %.1f [expr {100.0 * $used / $core_area}]]
 
 # Delay one remaining register's clock by a sg13g2_dlygate4sd3_1, about
 # 0.6 ns at the slow corner, which the spread check must report as latest
+set late ""
 foreach inst [$part_block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1" && ![string match {*\\*} [$inst getName]]} {
+    set late $inst
     break
   }
 }
+if {$late eq ""} {
+  error "no sg13g2_sdfrbpq_1 left in the thinned partition to delay"
+}
+set inst $late
 set clock_pin [$inst findITerm CLK]
 set clock_net [$clock_pin getNet]
 set delay [odb::dbInst_create $part_block [$part_db findMaster sg13g2_dlygate4sd3_1] spread_fault_delay]
