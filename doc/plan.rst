@@ -116,8 +116,11 @@ therefore the smaller of two budgets:
   finds the same paths at 0.166 ns (partition), 0.167 ns (top ``clk_core``)
   and 0.170 ns (``clk_link``). Both routed levels spread 0.40 times as much
   at the fast corner as at the slow one (0.151 against 0.378 ns in run
-  route-6, 0.265 against 0.666 ns in run top-route-8), so the hold budget
-  allows the hold budget divided by 0.40 at the slow corner.
+  route-6, 0.265 against 0.666 ns in run top-route-8), so at the slow
+  corner the hold budget allows a spread of the fast figure divided by
+  0.40. The ratio falls where delay cells make up more of a branch (0.36
+  after the balancing of run spread-1), so this figure is an estimate, and
+  a spread near it should be confirmed at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -144,9 +147,9 @@ therefore the smaller of two budgets:
      - 0.372
 
 A spread within the limit lets every register pair meet setup and hold
-wherever its two registers hang in the tree. Note that the
-top's ``clk_core`` budget rests on the longest path of the routed top, so
-every setup repair that shortens that path raises it. A partition copy's
+wherever its two registers hang in the tree. Note that the top's
+``clk_core`` budget rests on the longest path of the routed top, so every
+setup repair that shortens that path raises it. A partition copy's
 registers arrive at its clock pin plus the partition's own arrivals (1.826
 to 2.204 ns in run route-6). They are not counted in the top's spread,
 because paths across the partition edge are timed by flat timing, and each
