@@ -538,6 +538,65 @@ test-check-targets:
 	done; \
 	exit $$missed
 
+# ---- boundary timing of the partition's views
+
+.PHONY: boundary-timing test-boundary-timing
+
+# Slack of every path across a partition pin, timed once with the
+# partition's Liberty views and once flat, in one sta session for each
+# view, mode and corner
+BOUNDARY_OUT ?= build/boundary/check
+BOUNDARY_PART_LIB ?= $(PART)/dht_part
+BOUNDARY_MODES ?= $(FLAT_MODES)
+BOUNDARY_CORNERS ?= slow fast
+
+boundary-timing:
+	@test -n "$(BOUNDARY_MODES)" || { echo "[boundary] FAIL no modes found in signoff/dht_top.toml"; exit 1; }
+	@mkdir -p $(BOUNDARY_OUT) && rm -f $(BOUNDARY_OUT)/*.tsv $(BOUNDARY_OUT)/summary.txt
+	@for mode in $(BOUNDARY_MODES); do \
+	  for corner in $(BOUNDARY_CORNERS); do \
+	    for view in model flat; do \
+	      log=$(BOUNDARY_OUT)/$${view}_$${mode}_$$corner.log; \
+	      VIEW=$$view MODE=$$mode CORNER=$$corner OUT_DIR=$(BOUNDARY_OUT) \
+	        TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final_$$corner.spef PART_LIB=$(BOUNDARY_PART_LIB)_$$corner.lib \
+	        PART_NETLIST=$(PART)/final.v PART_SPEF=$(PART)/final_$$corner.spef \
+	        sta -no_init -no_splash -threads 4 -exit flow/boundary_timing.tcl >$$log 2>&1; \
+	      result=$$?; \
+	      grep -E '^\[boundary\]|^Error' $$log; \
+	      if [ $$result -eq 2 ]; then echo "[boundary] FAIL inputs missing, see $$log"; exit 1; fi; \
+	      if [ $$result -ne 0 ]; then echo "[boundary] FAIL $$view $$mode $$corner ended with exit $$result, see $$log"; fi; \
+	    done; \
+	  done; \
+	done; \
+	python3 flow/boundary_timing.py $(BOUNDARY_OUT) --modes $(BOUNDARY_MODES) --corners $(BOUNDARY_CORNERS)
+
+# Show the check failing on a fast view with one clock-to-output arc made
+# 100 ps faster and the checks of one input removed, and on a missing view
+BOUNDARY_TEST := build/f/boundary_test
+
+test-boundary-timing:
+	@rm -rf $(BOUNDARY_TEST) && mkdir -p $(BOUNDARY_TEST)
+	@python3 tests/boundary/faults.py $(PART)/dht_part_fast.lib $(BOUNDARY_TEST)/dht_part_fast.lib
+	@echo "[check] expecting failures on $(BOUNDARY_TEST)/dht_part_fast.lib"
+	@$(MAKE) --no-print-directory boundary-timing BOUNDARY_MODES=func BOUNDARY_CORNERS=fast BOUNDARY_OUT=$(BOUNDARY_TEST)/faults \
+	  BOUNDARY_PART_LIB=$(BOUNDARY_TEST)/dht_part >$(BOUNDARY_TEST)/faults.log 2>&1 || true
+	@grep '^\[boundary\]' $(BOUNDARY_TEST)/faults.log | grep -v ' from a path search' || true
+	@missed=0; \
+	for expected in "FAIL func fast: output u_part0/rd_data[0] setup" \
+	                "FAIL func fast: u_part0/cfg_valid setup is timed in the flat view only" \
+	                "boundary timing FAILED"; do \
+	  if grep -q -F "$$expected" $(BOUNDARY_TEST)/faults.log; then echo "[check] pass found: $$expected"; \
+	  else echo "[check] FAIL not found: $$expected"; missed=1; fi; \
+	done; \
+	exit $$missed
+	@echo "[check] expecting a failure on a missing view"
+	@if $(MAKE) --no-print-directory boundary-timing BOUNDARY_MODES=func BOUNDARY_CORNERS=fast BOUNDARY_OUT=$(BOUNDARY_TEST)/missing \
+	  BOUNDARY_PART_LIB=$(BOUNDARY_TEST)/none >$(BOUNDARY_TEST)/missing.log 2>&1; then \
+	  echo "[check] FAIL boundary timing passed without a view"; exit 1; \
+	elif grep -q 'FAIL model func fast: missing inputs' $(BOUNDARY_TEST)/missing.log; then \
+	  echo "[check] pass the missing view was found"; \
+	else echo "[check] FAIL the missing view was not reported"; exit 1; fi
+
 # ---- sign-off of both levels
 
 .PHONY: signoff
