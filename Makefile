@@ -685,7 +685,7 @@ signoff: views-part final-top
 	  signoff run signoff/$$level.toml --out build/signoff/$$level >build/signoff_$$level.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/signoff_$$level.log; \
 	done; \
-	for check in flat-timing check-targets antenna-strict scan-sim-part scan-sim-top xcheck; do \
+	for check in flat-timing boundary-timing check-targets antenna-strict scan-sim-part scan-sim-top xcheck; do \
 	  echo "[signoff] make $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
