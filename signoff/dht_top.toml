@@ -94,3 +94,32 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# Reset runs over the phase of clk_link. The top's bench already lists the
+# twelve runs that a design may have, so these stand as a second entry of the
+# same bench, which the coverage and mutant checks run. Each phase puts a
+# clk_link edge 10 ps from a clk_core edge or from the asserting reset edge,
+# and each release lands 10 ps before or after the capture edge of its own
+# clock, which moves it by one cycle. The core_reset case stalls trg_ready
+# across the reset, so most core runs hold trg_ready high to have the link
+# sending when the reset falls; two keep the case's stall.
+[[extra_bench]]
+top = "dht_tb"
+files = ["tb/dht_tb.sv"]
+plusargs = [
+  "+test=core_reset +trg_ready_held +link_phase_ps=10 +release_skew_ps=-10",
+  "+test=core_reset +trg_ready_held +link_phase_ps=1030 +release_skew_ps=10",
+  "+test=core_reset +trg_ready_held +link_phase_ps=1050 +release_skew_ps=-10",
+  "+test=core_reset +trg_ready_held +link_phase_ps=3119 +release_skew_ps=10",
+  "+test=core_reset +trg_ready_held +link_phase_ps=4138 +release_skew_ps=-10",
+  "+test=core_reset +trg_ready_held +link_phase_ps=4178 +release_skew_ps=10",
+  "+test=core_reset +trg_ready_held +link_phase_ps=6228 +release_skew_ps=10",
+  "+test=core_reset +link_phase_ps=1030 +release_skew_ps=-10",
+  "+test=core_reset +link_phase_ps=1050 +release_skew_ps=10",
+  "+test=link_reset +link_phase_ps=10 +release_skew_ps=10",
+  "+test=link_reset +link_phase_ps=1030 +release_skew_ps=-10",
+  "+test=link_reset +link_phase_ps=1050 +release_skew_ps=10",
+  "+test=link_reset +link_phase_ps=3119 +release_skew_ps=-10",
+  "+test=link_reset +link_phase_ps=4678 +release_skew_ps=10",
+  "+test=link_reset +link_phase_ps=6228 +release_skew_ps=-10",
+]

@@ -91,6 +91,9 @@ module dht_tb;
   real   link_start;
   real   drive_delay;
   real   sample_lead;
+  real   release_skew;
+  bit    release_skewed = 1'b0;
+  bit    trigger_ready_held = 1'b0;
 
   // Stimulus
   int          stim_kind [$];
@@ -134,6 +137,15 @@ module dht_tb;
   int     reset_count = 0;
   bit     core_checks_on = 1'b0;
   bit     link_checks_on = 1'b0;
+
+  // Reset releases moved off the drive instant
+  bit     core_release_late = 1'b0;
+  bit     link_release_late = 1'b0;
+  real    core_release_time = -1.0;
+  real    link_release_time = -1.0;
+  event   core_release_due;
+  event   link_release_due;
+  int     skewed_releases = 0;
 
   // Trigger receive state
   int     entry_pos = 0;
@@ -197,6 +209,23 @@ module dht_tb;
     if (epoch < 0)
       return $sformatf("cycle %0d before epoch 0", index);
     return $sformatf("epoch %0d cycle %0d", epoch, index - epoch_base[epoch]);
+  endfunction
+
+  // Signed distance in ps from the nearest edge of a clock
+  function automatic real edge_gap_ps(real at, real first_edge, real period);
+    real index = $floor((at - first_edge) / period + 0.5);
+    return (at - (first_edge + index * period)) * 1000.0;
+  endfunction
+
+  function automatic string edge_gaps(real at);
+    return $sformatf("%0.1f ps from clk_core, %0.1f ps from clk_link", edge_gap_ps(at, core_start, core_period),
+                     edge_gap_ps(at, link_start, link_period));
+  endfunction
+
+  // Place a release at the skew from the first edge of its own clock that lies after now
+  function automatic real skewed_release(real first_edge, real period);
+    longint index = longint'($floor(($realtime - release_skew - first_edge) / period)) + 1;
+    return first_edge + index * period + release_skew;
   endfunction
 
   // ---------------------------------------------------------------- files
@@ -634,18 +663,23 @@ module dht_tb;
           ro_ready = arg[0];
         end
         StimTriggerReady: begin
-          ready_change_time.push_back(core_edge(core_index));
-          ready_change_level.push_back(arg[0]);
+          if (!trigger_ready_held) begin
+            ready_change_time.push_back(core_edge(core_index));
+            ready_change_level.push_back(arg[0]);
+          end
         end
         StimLinkReset: begin
           rst_link_n = 1'b0;
           link_release = core_index + arg;
+          link_release_late = release_skewed;
           reset_count++;
-          $display("link reset for %0d cycles from %s", arg, where_core(core_index));
+          $display("link reset for %0d cycles from %s, asserted %s", arg, where_core(core_index),
+                   edge_gaps($realtime));
         end
         StimCoreReset: begin
           rst_core_n = 1'b0;
           core_release = core_index + arg;
+          core_release_late = release_skewed;
           reset_count++;
           phase = PhaseReset;
           link_stop_expected = 1'b1;
@@ -657,7 +691,8 @@ module dht_tb;
           if (frame_words.size() != 0)
             report_error($sformatf("frame with header %08h was cut short by the core reset", frame_words[0]));
           frame_words.delete();
-          $display("core reset for %0d cycles from %s", arg, where_core(core_index));
+          $display("core reset for %0d cycles from %s, asserted %s, trg_valid %b", arg, where_core(core_index),
+                   edge_gaps($realtime), trg_valid);
           stim_pos++;
           return;
         end
@@ -685,10 +720,21 @@ module dht_tb;
     end
 
     // Release the resets
-    if (core_index == link_release)
+    if (core_index == link_release && link_release_late) begin
+      link_release_time = skewed_release(link_start, link_period);
+      link_release_late = 1'b0;
+      ->link_release_due;
+    end else if (core_index == link_release) begin
       rst_link_n = 1'b1;
+    end
     if (core_index == core_release) begin
-      rst_core_n = 1'b1;
+      if (core_release_late) begin
+        core_release_time = skewed_release(core_start, core_period);
+        core_release_late = 1'b0;
+        ->core_release_due;
+      end else begin
+        rst_core_n = 1'b1;
+      end
       phase = PhaseWait;
       wait_start = core_index;
     end
@@ -799,6 +845,22 @@ module dht_tb;
                              trg_data, $realtime));
   end
 
+  // ---------------------------------------------------------------- reset releases
+
+  always @(core_release_due) begin
+    #(core_release_time - $realtime);
+    rst_core_n = 1'b1;
+    skewed_releases++;
+    $display("core reset released at %0.3f ns, %s", $realtime, edge_gaps($realtime));
+  end
+
+  always @(link_release_due) begin
+    #(link_release_time - $realtime);
+    rst_link_n = 1'b1;
+    skewed_releases++;
+    $display("link reset released at %0.3f ns, %s", $realtime, edge_gaps($realtime));
+  end
+
   // ---------------------------------------------------------------- clocks
 
   // Every edge is placed from its absolute time so that the two clocks never drift apart.
@@ -845,6 +907,8 @@ module dht_tb;
       return;
 
     // Report what never arrived
+    if (release_skewed && skewed_releases == 0)
+      report_error("+release_skew_ps was given, but no reset of the case was released");
     if (frame_words.size() != 0)
       report_error($sformatf("frame with header %08h is incomplete at the end", frame_words[0]));
     if (candidate_pos != 0 && !(entry_optional[entry_pos] && entry_cut_short()))
@@ -904,6 +968,8 @@ module dht_tb;
 
   initial begin
     real phase_fraction;
+    real phase_ps;
+    real skew_ps;
     int  name_hash;
     bit  ready;
 
@@ -935,10 +1001,40 @@ module dht_tb;
     drive_delay = core_period / 8.0;
     sample_lead = core_period / 1000.0;
 
+    // Place clk_link by its delay after clk_core when asked
+    if ($value$plusargs("link_phase_ps=%f", phase_ps)) begin
+      if (phase_ps < 0.0 || phase_ps >= link_period * 1000.0) begin
+        report_error($sformatf("+link_phase_ps=%0.1f is outside 0 to %0.1f ps", phase_ps, link_period * 1000.0));
+        ready = 1'b0;
+      end
+      link_start = core_start + phase_ps / 1000.0;
+      phase_fraction = phase_ps / (link_period * 1000.0);
+    end
+
+    // Release the case's resets near the next edge of their own clock instead of at the drive instant.
+    // The skew stays within a quarter of the link period, so the release lies nearest the edge it is taken from.
+    if ($value$plusargs("release_skew_ps=%f", skew_ps)) begin
+      if (skew_ps <= -link_period * 250.0 || skew_ps >= link_period * 250.0) begin
+        report_error($sformatf("+release_skew_ps=%0.1f is outside +-%0.1f ps", skew_ps, link_period * 250.0));
+        ready = 1'b0;
+      end
+      release_skew = skew_ps / 1000.0;
+      release_skewed = 1'b1;
+    end
+
+    // Keep trg_ready high so that the link is sending when a reset falls. Entries that
+    // the case drops on a full FIFO are optional, so they may arrive.
+    if ($test$plusargs("trg_ready_held"))
+      trigger_ready_held = 1'b1;
+
     // Read the stimulus and the expected outputs
     if (ready) begin
-      $display("test %s: clk_core %0.4f ns, clk_link %0.4f ns, link phase %0.3f of a period", test_name, core_period,
-               link_period, phase_fraction);
+      $display("test %s: clk_core %0.4f ns, clk_link %0.4f ns, link phase %0.3f of a period (%0.1f ps after clk_core)",
+               test_name, core_period, link_period, phase_fraction, (link_start - core_start) * 1000.0);
+      if (release_skewed)
+        $display("reset releases %0.1f ps from the next edge of their own clock", release_skew * 1000.0);
+      if (trigger_ready_held)
+        $display("trg_ready held high, the case's trg_ready lines are ignored");
       ready = read_stimulus({case_folder, "/", test_name, ".stim"}) &&
               read_expected({case_folder, "/", test_name, ".exp"});
     end
