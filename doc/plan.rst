@@ -19,23 +19,126 @@ Levels
    * - Level
      - Module
      - Instances
-     - Cells (planned)
+     - Cells (synthesized)
      - SRAMs
    * - partition
      - ``dht_part``
      - ``u_part0`` to ``u_part3``
-     - 16,000 each
+     - 11,258 each
      - ``u_walk``, ``u_tof``, ``u_lb0``, ``u_lb1``
    * - top
      - ``dht_top``
      - one
-     - 15,000 of its own
+     - 20,249 of its own
      - none of its own
 
 The partition is instantiated with no parameter override. Its window depth
 ``WINDOW_DEPTH`` (D) may lie between 12 and 16 crossings and is set by its
-default. The measured cell counts and the value chosen are recorded in the
-run records.
+default of 16.
+
+Cell counts
+~~~~~~~~~~~
+
+The first plan estimated 16,000 cells for each partition and 15,000 for the
+top's own logic, from the flop counts expected before any RTL was written.
+The counts above replace those estimates. They are the synthesized netlists
+of the signed-off runs ``route-6`` and ``top-route-8``, counted as the
+sign-off command's size check counts them, with the SRAMs and the partition
+copies left out.
+
+.. list-table:: Synthesized cells
+   :header-rows: 1
+
+   * - Level
+     - Logic
+     - Flops
+     - Clock gates
+     - Buffers and ties
+     - Total
+   * - partition (``route-6``)
+     - 6,796
+     - 3,690
+     - 72
+     - 700
+     - 11,258
+   * - top (``top-route-8``)
+     - 13,407
+     - 5,542
+     - 90
+     - 1,210
+     - 20,249
+
+The partition is smaller than its estimate at every allowed depth. Each
+crossing of depth costs about 400 cells (run ``synth-1``), so depth 16, the
+top of the range, gives the most cells and comes nearest to 16,000. The
+window has 2,717 flops, close to the 2,600 that were planned, but the rest
+of the partition has 973 flops where the estimate counted about 1,700. The
+partition therefore has 3,690 flops instead of about 4,300. No logic was
+added to reach the estimate.
+
+The top is larger than its estimate because of two changes that its layout
+forced. The first synthesis gave 15,727 cells with 3,852 flops (run
+``synth-1``). Flat synthesis had merged the four lanes' vertex-limit
+registers into one set at the centre, whose wires then crossed the band
+(case T1 of the design review), so synthesis now keeps the registers of
+every lane, which gave 16,632 cells (run ``top-route-3``). Commit eade597
+then copies the vertex times and the threshold into each lane ahead of its
+limit adders, because synthesis had still shared one set of adders between
+the lanes. That gave 20,255 cells (run ``top-route-5``). Each of the four
+vertex lanes now holds 518 flops. Nothing was removed to meet the estimate.
+
+The layout adds cells at both levels. The flow removes the synthesized
+buffers at the floorplan, builds the clock tree, gives every tied input its
+own tie cell, and repairs slew, capacitance, wire length and hold on
+placement and on the routed wires. The table counts the routed databases
+of the same runs by instance name and cell type, fill cells apart.
+
+.. list-table:: Cells in the routed database
+   :header-rows: 1
+
+   * - Kind
+     - Partition (``route-6``)
+     - Top (``top-route-8``)
+   * - synthesized logic
+     - 6,796
+     - 13,407
+   * - scan flops
+     - 3,690
+     - 5,542
+   * - clock gates
+     - 72
+     - 90
+   * - lockup latches
+     - 0
+     - 8
+   * - tie cells
+     - 4,129
+     - 4,964
+   * - clock tree buffers and inverters
+     - 1,442
+     - 1,619
+   * - repair buffers
+     - 2,806
+     - 3,618
+   * - port buffers
+     - 242
+     - 241
+   * - hold delay cells
+     - 756
+     - 229
+   * - antenna diodes
+     - 238
+     - 2,726
+   * - total
+     - 20,171
+     - 32,444
+   * - fill cells, not counted
+     - 57,917
+     - 133,169
+
+The kit has no tap cells, so none are placed. The partition's total
+equals the placed cells of its sign-off run. The top's total leaves out the
+four partition copies.
 
 Clocks and resets
 -----------------
