@@ -12,7 +12,9 @@ plan's floorplan and one register placement.
 
 Every bench run named below passes on commit d4d19c2, where all twelve runs
 of the top-level testbench pass, and the floorplan check passes on run
-place-2. The limits of this coverage are listed after the table.
+place-2. The reset runs over the phase of ``clk_link`` were added later and
+pass on commit e934a7d. The limits of this coverage are listed after the
+table.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +116,9 @@ place-2. The limits of this coverage are listed after the table.
      - high
      - The core reset is synchronized into ``clk_link``, the link side stops
        on a link edge, and the core write pointer clears only after that.
-     - ``test=core_reset``
+     - ``test=core_reset`` and ``test=link_reset``, and both again at six or
+       seven phases of ``clk_link`` with the release moved across its
+       capture edge (see below)
 
    * - T1
      - One set of vertex-limit registers at the centre drove the
@@ -142,17 +146,157 @@ place-2. The limits of this coverage are listed after the table.
        and a 283.5 um band at an aspect ratio of six.
      - top global route with no overflow (run ``top-route-1``)
 
+Reset across link phases
+------------------------
+
+The core and link resets are run again at several phases of ``clk_link``
+against ``clk_core``, as the extra bench of ``signoff/dht_top.toml``. The
+testbench takes three plusargs for them:
+
+- ``+link_phase_ps=N`` places the first ``clk_link`` edge N ps after the
+  first ``clk_core`` edge. The clocks stay frequency-locked at four link
+  cycles to three core cycles.
+- ``+release_skew_ps=S`` moves the release of the case's reset from the
+  testbench's drive instant to S ps from the next edge of the reset's own
+  clock. At -10 ps the release is seen at that edge, and at +10 ps one
+  cycle later, which is how a reset-tree delay that reaches the capture
+  edge shows.
+- ``+trg_ready_held`` keeps ``trg_ready`` high. The ``core_reset`` case
+  holds ``trg_ready`` low from 45 cycles before the reset, so without it
+  the link is stalled when the reset falls and never reads the FIFO while
+  the write side is reset.
+
+The reset is asserted 1039.6 ps after a ``clk_core`` edge in every run. The
+table gives the distance from the asserting edge to the nearest ``clk_link``
+edge (positive when the reset falls after that edge) and the release skew.
+Every run passes on commit e934a7d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Phase (ps)
+     - ``trg_ready``
+     - Assertion from ``clk_link`` (ps)
+     - Release skew (ps)
+     - Result
+   * - ``core_reset``
+     - 10
+     - held high
+     - +1029.6
+     - -10
+     - pass
+   * - ``core_reset``
+     - 1030
+     - held high
+     - +9.6
+     - +10
+     - pass
+   * - ``core_reset``
+     - 1050
+     - held high
+     - -10.4
+     - -10
+     - pass
+   * - ``core_reset``
+     - 3119
+     - held high
+     - -2079.4
+     - +10
+     - pass
+   * - ``core_reset``
+     - 4138
+     - held high
+     - -3098.4
+     - -10, 10.3 ps after a ``clk_link`` edge
+     - pass
+   * - ``core_reset``
+     - 4178
+     - held high
+     - +3099.1
+     - +10, 9.7 ps before a ``clk_link`` edge
+     - pass
+   * - ``core_reset``
+     - 6228
+     - held high
+     - +1049.1
+     - +10
+     - pass
+   * - ``core_reset``
+     - 1030
+     - as in the case
+     - +9.6
+     - -10
+     - pass
+   * - ``core_reset``
+     - 1050
+     - as in the case
+     - -10.4
+     - +10
+     - pass
+   * - ``link_reset``
+     - 10
+     - as in the case
+     - +1029.6
+     - +10
+     - pass
+   * - ``link_reset``
+     - 1030
+     - as in the case
+     - +9.6
+     - -10
+     - pass
+   * - ``link_reset``
+     - 1050
+     - as in the case
+     - -10.4
+     - +10
+     - pass
+   * - ``link_reset``
+     - 3119
+     - as in the case
+     - -2079.4
+     - -10
+     - pass
+   * - ``link_reset``
+     - 4678
+     - as in the case
+     - +2599.1
+     - +10
+     - pass
+   * - ``link_reset``
+     - 6228
+     - as in the case
+     - +1049.1
+     - -10
+     - pass
+
+The runs were also made once on a copy of the RTL with the fault of S3
+built in. There the core reset clears the write pointer at the next
+``clk_core`` edge, and the link side reads the pointer without its
+synchronizer. The design's own twelve runs pass on that copy, the original
+``test=core_reset`` included. Six of the seven runs with ``trg_ready`` held
+high fail, each on a stale candidate read from the FIFO after the reset
+(``got 0e681920, expected 0100191b``). The run at 1050 ps passes, because
+a ``clk_link`` edge 10.4 ps after the reset lets the link side see the
+reset on its second edge, before the damaged pointer clears at the next
+``clk_core`` edge. The two runs that keep the case's stall pass as well.
+The copy is not kept in the project.
+
 Limits of the coverage
 ----------------------
 
 - R2 is tested only at the design's window depth of 16. The review asked for
   depth 12 as well, but the partition is always built at its default and the
   testbench does not override parameters, so depth 12 is not run.
-- S3 is run with one phase of ``clk_link`` against ``clk_core``, in a
-  simulation without delays. The order that matters (the link side stops
-  before the core write pointer clears) is built into the design by a
-  handshake that is synchronized back into the core domain, but a delay on
-  the reset tree is not simulated.
+- The S3 runs are RTL simulations without delays. A reset-tree delay is
+  modelled only as a later release at the ports, which moves the release
+  of a whole domain by one cycle. Different delays to different flops of
+  one domain are not simulated, and the phase runs are not repeated on the
+  netlists.
+- The phase runs are an extra bench of the sign-off configuration, so the
+  coverage and mutant checks run them but a release run does not count
+  them.
 - The crossing number's free-running wrap at 4096 is reached only in the
   ``boundaries`` run (12,594 cycles), with one accept for crossing 4095
   after the wrap.
