@@ -26,6 +26,10 @@ def subtract(rect, cut):
 def main():
     source, target = sys.argv[1:3]
     text = open(source).read()
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", text, re.M)
+    if not size:
+        sys.exit("[flow] FAIL no SIZE in " + source)
+    width, height = float(size.group(1)), float(size.group(2))
 
     # Collect the signal pins' shapes by layer
     pins = {}
@@ -62,20 +66,24 @@ def main():
     # Cut each pin's shape out, from its inner end to beyond the box edge,
     # and 0.3 um to either side, which is the room that the block's own
     # wires keep from the pin. The top's router then reaches the pin along
-    # its own layer without a spacing error against the obstruction.
+    # its own layer without a spacing error against the obstruction. Edges
+    # are judged by the outline, because the bloated box can reach past it
+    # (0.63 um at the top, where the TopMetal1 straps overhang the die).
     side = 0.3
     lines = ["  OBS"]
     notches = 0
     for layer, box in boxes.items():
         rects = [box]
+        west, south = max(box[0], 0.0), max(box[1], 0.0)
+        east, north = min(box[2], width), min(box[3], height)
         for x1, y1, x2, y2 in pins.get(layer, []):
-            if y2 >= box[3] - 0.25:
+            if y2 >= north - 0.25:
                 cut = (x1 - side, y1, x2 + side, box[3] + 1)
-            elif y1 <= box[1] + 0.25:
+            elif y1 <= south + 0.25:
                 cut = (x1 - side, box[1] - 1, x2 + side, y2)
-            elif x1 <= box[0] + 0.25:
+            elif x1 <= west + 0.25:
                 cut = (box[0] - 1, y1 - side, x2, y2 + side)
-            elif x2 >= box[2] - 0.25:
+            elif x2 >= east - 0.25:
                 cut = (x1, y1 - side, box[2] + 1, y2 + side)
             else:
                 sys.exit(f"[flow] FAIL pin shape {x1} {y1} {x2} {y2} on {layer} lies off the edges")
