@@ -153,7 +153,7 @@ abstract-part: place-part
 	@$(STAGE) lef $(PART)/placed/dht_part.lef "$(PART)/placed/bloated/dht_part.lef flow/lef_notch.py" \
 	  python3 flow/lef_notch.py $(PART)/placed/bloated/dht_part.lef $(PART)/placed/dht_part.lef
 
-views-part: final-part
+views-part: final-part spef-typ-part
 	@for corner in slow typ fast; do \
 	  $(STAGE) views_$$corner $(PART)/dht_part_$$corner.lib \
 	    "$(PART)/final.odb $(PART)/final_$$corner.spef flow/dht_part/abstract.tcl $(PART_FLOW)" \
@@ -559,3 +559,95 @@ signoff: views-part final-top
 	done; \
 	if [ $$failed -ne 0 ]; then echo "[signoff] FAILED, see the lines above"; exit 1; fi; \
 	echo "[signoff] every level and check passed"
+
+# ---- hand-off views
+
+.PHONY: views views-top views-sdc views-collect views-readback spef-typ-part spef-typ-top
+
+# Views of both levels, linked into build/views from the signed-off results.
+# During closure, make -o final-part -o final-top views takes whatever the
+# build holds without rerunning the layouts.
+VIEWS := build/views
+TOP_HANDOFF := $(TOP)/handoff
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+MERGE_CHECK ?= check-merge
+
+# The final stages write every corner's SPEF, so these extract the typical
+# one only for a build that lacks it
+spef-typ-part: final-part
+	@if [ -f $(PART)/final_typ.spef ]; then echo "[views] $(PART)/final_typ.spef is present"; \
+	else $(STAGE) spef_typ $(PART)/final_typ.spef "$(PART)/final.odb flow/views_spef.tcl" \
+	  env LEVEL=dht_part OUT=$(PART)/final_typ.spef $(OPENROAD) flow/views_spef.tcl; fi
+
+spef-typ-top: final-top
+	@if [ -f $(TOP)/final_typ.spef ]; then echo "[views] $(TOP)/final_typ.spef is present"; \
+	else $(STAGE) spef_typ $(TOP)/final_typ.spef "$(TOP)/final.odb flow/views_spef.tcl" \
+	  env LEVEL=dht_top OUT=$(TOP)/final_typ.spef $(OPENROAD) flow/views_spef.tcl; fi
+
+# The top's models and abstract, kept in a folder of their own because the
+# top's stream-out reads every LEF beside its DEF
+views-top: views-part spef-typ-top
+	@for corner in $(VIEW_CORNERS); do \
+	  $(STAGE) abstract_$$corner $(TOP_HANDOFF)/dht_top_$$corner.lib \
+	    "$(TOP)/final.odb $(TOP)/final_$$corner.spef $(PART)/dht_part_$$corner.lib $(PART)/dht_part.lef flow/dht_top/abstract.tcl $(TOP_FLOW)" \
+	    env CORNER=$$corner $(OPENROAD) flow/dht_top/abstract.tcl || exit 1; \
+	done
+	@$(STAGE) lef $(TOP_HANDOFF)/dht_top.lef \
+	  "$(TOP_HANDOFF)/bloated/dht_top.lef $(TOP)/final.def $(PART)/dht_part.lef flow/lef_notch.py flow/lef_antenna.py" \
+	  sh -c "python3 flow/lef_notch.py $(TOP_HANDOFF)/bloated/dht_top.lef $(TOP_HANDOFF)/bloated/notched.lef && \
+	  python3 flow/lef_antenna.py $(TOP_HANDOFF)/bloated/notched.lef $(TOP_HANDOFF)/dht_top.lef $(TOP)/final.def \
+	  $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(PART)/dht_part.lef $(PART_MACROS:%=build/kit/lef/%.lef)"
+
+# The SDC that sign-off reads, per mode and corner, with every reference
+# register resolved on the routed level
+views-sdc: views-top
+	@for level in $(LEVELS); do \
+	  blocks=$$([ $$level = dht_top ] && echo "$(PART)/dht_part.lef $(PART)/dht_part_*.lib"); \
+	  for mode in $(VIEW_MODES); do \
+	    for corner in $(VIEW_CORNERS); do \
+	      $(STAGE) sdc_$${mode}_$$corner build/$$level/handoff/$${level}_$${mode}_$$corner.sdc \
+	        "build/$$level/final.odb build/$$level/final_$$corner.spef constraints/$$level.sdc flow/views_sdc.tcl \
+	        flow/$$level/setup.tcl $(FLOW_LIB) $$blocks" \
+	        env LEVEL=$$level MODE=$$mode CORNER=$$corner OUT=build/$$level/handoff/$${level}_$${mode}_$$corner.sdc \
+	        $(OPENROAD) flow/views_sdc.tcl || exit 1; \
+	    done; \
+	  done; \
+	done
+
+views-collect: views-sdc
+	@for level in $(LEVELS); do \
+	  $(STAGE) views $(VIEWS)/$$level/MANIFEST \
+	    "flow/views_collect.sh $$(find build/$$level build/$$level/handoff -maxdepth 1 -type f \
+	      \( -name 'final*' -o -name '*.lef' -o -name '*.lib' -o -name '*.sdc' -o -name '*_clocks.txt' -o -name scan_chains.txt \) \
+	      ! -name '*.md5' | sort)" \
+	    flow/views_collect.sh $$level $(VIEWS)/$$level || exit 1; \
+	done
+
+# Link each level's abstract and model as a macro in a wrapper of one
+# instance, and time it against the hand-off budgets
+READBACK_OUT ?= readback
+
+views-readback: views-collect
+	@for level in $(LEVELS); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    dir=$(VIEWS)/$$level; \
+	    $(STAGE) readback_$$corner $$dir/$(READBACK_OUT)/$$corner.rpt \
+	      "$$dir/$$level.lef $$dir/$${level}_$$corner.lib $$dir/$${level}_func_$$corner.sdc $$dir/$${level}_$${corner}_clocks.txt \
+	      $$dir/$$level.v flow/views_readback.tcl flow/lib/kit.tcl" \
+	      env LEVEL=$$level CORNER=$$corner LEF=$$dir/$$level.lef LIB=$$dir/$${level}_$$corner.lib \
+	      SDC=$$dir/$${level}_func_$$corner.sdc CLOCKS=$$dir/$${level}_$${corner}_clocks.txt NETLIST=$$dir/$$level.v \
+	      OUT_DIR=$$dir/$(READBACK_OUT) $(OPENROAD) flow/views_readback.tcl || exit 1; \
+	  done; \
+	done
+
+# The GDS merge check of the top runs last. MERGE_CHECK= leaves it out and
+# says so, which no hand-off may do.
+views: views-readback
+	@if [ -z "$(MERGE_CHECK)" ]; then \
+	  echo "[views] NOT RUN: the GDS merge check, because MERGE_CHECK is empty"; \
+	else \
+	  $(MAKE) --no-print-directory $(MERGE_CHECK) || { echo "[views] FAIL make $(MERGE_CHECK)"; exit 1; }; \
+	fi
+	@grep -h 'worst slack' $(foreach level,$(LEVELS),$(VIEWS)/$(level)/$(READBACK_OUT)/logs/readback_*.log)
+	@echo "[views] views of $(LEVELS) in $(VIEWS)"
