@@ -562,7 +562,7 @@ signoff: views-part final-top
 
 # ---- hand-off views
 
-.PHONY: views views-top views-sdc views-collect views-readback spef-typ-part spef-typ-top
+.PHONY: views views-top views-sdc views-collect views-readback spef-typ-part spef-typ-top test-views
 
 # Views of both levels, linked into build/views from the signed-off results.
 # During closure, make -o final-part -o final-top views takes whatever the
@@ -651,3 +651,30 @@ views: views-readback
 	fi
 	@grep -h 'worst slack' $(foreach level,$(LEVELS),$(VIEWS)/$(level)/$(READBACK_OUT)/logs/readback_*.log)
 	@echo "[views] views of $(LEVELS) in $(VIEWS)"
+
+# Show the read-back failing on the top's abstract without one pin, on one
+# with a pin that has no antenna area, and on a model cut in half
+VIEWS_TEST := $(VIEWS)/test
+VIEWS_TOP := $(VIEWS)/dht_top
+
+test-views:
+	@test -f $(VIEWS_TOP)/MANIFEST || { echo "[check] FAIL no views to damage, run make views"; exit 1; }
+	@rm -rf $(VIEWS_TEST) && mkdir -p $(VIEWS_TEST)
+	@python3 tests/views/faults.py drop-pin $(VIEWS_TOP)/dht_top.lef trg_valid $(VIEWS_TEST)/no_pin.lef
+	@python3 tests/views/faults.py drop-antenna $(VIEWS_TOP)/dht_top.lef 'hit0_data[5]' $(VIEWS_TEST)/no_antenna.lef
+	@python3 tests/views/faults.py truncate $(VIEWS_TOP)/dht_top_slow.lib $(VIEWS_TEST)/truncated.lib
+	@missed=0; \
+	for fault in "no_pin $(VIEWS_TEST)/no_pin.lef $(VIEWS_TOP)/dht_top_slow.lib port trg_valid of" \
+	             "no_antenna $(VIEWS_TEST)/no_antenna.lef $(VIEWS_TOP)/dht_top_slow.lib 1 signal pins without an antenna area" \
+	             "truncated $(VIEWS_TOP)/dht_top.lef $(VIEWS_TEST)/truncated.lib read_liberty $(VIEWS_TEST)/truncated.lib"; do \
+	  read -r name lef lib expected <<< "$$fault"; \
+	  echo "[check] expecting a read-back failure on $$name"; \
+	  LEVEL=dht_top CORNER=slow LEF=$$lef LIB=$$lib SDC=$(VIEWS_TOP)/dht_top_func_slow.sdc \
+	    CLOCKS=$(VIEWS_TOP)/dht_top_slow_clocks.txt NETLIST=$(VIEWS_TOP)/dht_top.v OUT_DIR=$(VIEWS_TEST)/$$name \
+	    $(OPENROAD) flow/views_readback.tcl >$(VIEWS_TEST)/$$name.log 2>&1; status=$$?; \
+	  grep '^\[check\] FAIL' $(VIEWS_TEST)/$$name.log; \
+	  if [ $$status -ne 0 ] && grep -q -F "FAIL dht_top slow read-back: $$expected" $(VIEWS_TEST)/$$name.log; then \
+	    echo "[check] pass the $$name fault was found"; \
+	  else echo "[check] FAIL the $$name fault was not found"; missed=1; fi; \
+	done; \
+	exit $$missed
