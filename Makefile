@@ -41,7 +41,7 @@ cases-check:
 function: kit
 	@for level in $(LEVELS); do \
 	  echo "function: $$level"; \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out build/signoff/$$level.function \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/$$level.function \
 	    >build/function_$$level.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN|SIGNOFF|figures)|note: survivor' build/function_$$level.log; \
 	  [ $$status -eq 0 ] || exit 1; \
