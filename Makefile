@@ -264,7 +264,12 @@ eco-part: route-part
 	  $(OPENROAD_ROUTE) flow/dht_part/eco.tcl
 
 # The layer file names its LEFs relative to the DEF's folder, because a DEF
-# streamed against LEFs found elsewhere loses its vias with only a warning
+# streamed against LEFs found elsewhere loses its vias with only a warning.
+# The cells that the stream makes from the DEF (vias) get the prefix
+# dht_part_, because the top's stream merges any cell of the same name from
+# its own DEF into them.
+KIT_GDS := $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(PART_MACROS:%=build/kit/gds/%.gds)
+
 final-part: eco-part
 	@$(STAGE) final $(PART)/final.odb "$(PART)/eco.odb flow/dht_part/final.tcl $(PART_FLOW)" \
 	  $(OPENROAD_ROUTE) flow/dht_part/final.tcl
@@ -272,11 +277,12 @@ final-part: eco-part
 	  --output $(PART)/klayout.lyt --reference-dir $(PART) \
 	  --lef-files $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(PART_MACROS:%=build/kit/lef/%.lef) \
 	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-	@$(STAGE) gds $(PART)/final.gds "$(PART)/final.def $(PART)/klayout.lyt" \
+	@$(STAGE) stream $(PART)/stream.gds "$(PART)/final.def $(PART)/klayout.lyt" \
 	  env GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' klayout -zz -rd design_name=dht_part \
 	  -rd in_def=$(PART)/final.def -rd tech_file=$(PART)/klayout.lyt -rd layer_map= -rd seal_file= \
-	  -rd in_files="$(KIT_CELLS)/gds/sg13g2_stdcell.gds $(PART_MACROS:%=build/kit/gds/%.gds)" \
-	  -rd out_file=$(PART)/final.gds -r $(FLOW_HOME)/util/def2stream.py
+	  -rd in_files="$(KIT_GDS)" -rd out_file=$(PART)/stream.gds -r $(FLOW_HOME)/util/def2stream.py
+	@$(STAGE) gds $(PART)/final.gds "$(PART)/stream.gds flow/gds_prefix.py $(KIT_GDS)" \
+	  $(PYTHON_EXE) flow/gds_prefix.py $(PART)/stream.gds $(PART)/final.gds dht_part_ dht_part $(KIT_GDS)
 
 # ---- own simulation checks
 
