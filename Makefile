@@ -407,7 +407,9 @@ fix-top: eco-top
 	@$(STAGE) fix $(TOP)/fix.odb "$(TOP)/eco.odb flow/dht_top/fix.tcl $(TOP_FLOW) $(TOP_VIEWS)" \
 	  $(OPENROAD_ROUTE) flow/dht_top/fix.tcl
 
-# The top's stream takes the partition's own GDS, which holds its memories
+# The top's stream takes the partition's own GDS, which holds its memories.
+# def2stream adds each partition cell to the kit cell of the same name, so
+# the partition's GDS is read over the stream again to hold each cell once.
 final-top: fix-top
 	@$(STAGE) final $(TOP)/final.odb "$(TOP)/fix.odb flow/dht_top/final.tcl $(TOP_FLOW) $(TOP_VIEWS)" \
 	  $(OPENROAD_ROUTE) flow/dht_top/final.tcl
@@ -415,11 +417,13 @@ final-top: fix-top
 	  --output $(TOP)/klayout.lyt --reference-dir $(TOP) \
 	  --lef-files $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(PART_VIEW_DIR)/dht_part.lef \
 	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-	@$(STAGE) gds $(TOP)/final.gds "$(TOP)/final.def $(TOP)/klayout.lyt $(PART)/final.gds" \
+	@$(STAGE) stream $(TOP)/stream.gds "$(TOP)/final.def $(TOP)/klayout.lyt $(PART)/final.gds" \
 	  env GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' klayout -zz -rd design_name=dht_top \
 	  -rd in_def=$(TOP)/final.def -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= -rd seal_file= \
 	  -rd in_files="$(KIT_CELLS)/gds/sg13g2_stdcell.gds $(PART)/final.gds" \
-	  -rd out_file=$(TOP)/final.gds -r $(FLOW_HOME)/util/def2stream.py
+	  -rd out_file=$(TOP)/stream.gds -r $(FLOW_HOME)/util/def2stream.py
+	@$(STAGE) gds $(TOP)/final.gds "$(TOP)/stream.gds $(PART)/final.gds flow/gds_merge.py" \
+	  $(PYTHON_EXE) flow/gds_merge.py $(TOP)/stream.gds $(PART)/final.gds $(TOP)/final.gds dht_top
 
 # ---- flat timing and target checks
 
