@@ -548,6 +548,50 @@ test-check-targets:
 	done; \
 	exit $$missed
 
+# ---- merged GDS
+
+.PHONY: check-merge test-check-merge
+
+# Each partition copy in the top's GDS against the partition's signed-off
+# GDS, layer by layer, and every cell that both files name
+MERGE_OUT ?= build/f/merge
+MERGE_PART_GDS ?= $(PART)/final.gds
+MERGE_TOP_GDS ?= $(TOP)/final.gds
+MERGE_TOP_DEF ?= $(TOP)/final.def
+
+check-merge:
+	@mkdir -p $(MERGE_OUT)
+	@$(PYTHON_EXE) flow/check_merge.py --part $(MERGE_PART_GDS) --top $(MERGE_TOP_GDS) --def $(MERGE_TOP_DEF) \
+	  --kit $(KIT_GDS) --threads 4 2>&1 | tee $(MERGE_OUT)/check.log; exit $${PIPESTATUS[0]}
+
+# Show the check failing on a top GDS whose partition via has lost its
+# Metal2 pad, on one with u_part2 moved 0.5 um east, and on a missing file
+MERGE_TEST := build/f/merge_test
+
+test-check-merge:
+	@rm -rf $(MERGE_TEST) && mkdir -p $(MERGE_TEST)
+	@$(PYTHON_EXE) tests/merge/faults.py via-pad $(TOP)/final.gds $(MERGE_TEST)/via_pad.gds
+	@$(PYTHON_EXE) tests/merge/faults.py moved $(TOP)/final.gds $(MERGE_TEST)/moved.gds
+	@missed=0; \
+	for fault in via_pad moved missing; do \
+	  echo "[check] expecting a failure on $(MERGE_TEST)/$$fault.gds"; \
+	  if $(MAKE) --no-print-directory check-merge MERGE_OUT=$(MERGE_TEST)/$$fault MERGE_TOP_GDS=$(MERGE_TEST)/$$fault.gds \
+	    >$(MERGE_TEST)/$$fault.log 2>&1; then echo "[check] FAIL check-merge passed on $$fault.gds"; missed=1; fi; \
+	  grep -m 6 '^\[merge\] FAIL' $(MERGE_TEST)/$$fault.log; \
+	done; \
+	for expected in "via_pad:FAIL cell dht_part_VIA_Via2_YX: 10/0 differs" \
+	                "via_pad:FAIL u_part0 10/0:" \
+	                "via_pad:FAIL u_part3 10/0:" \
+	                "moved:FAIL u_part2: the DEF places it at" \
+	                "moved:FAIL u_part2 1/0:" \
+	                "moved:u_part1 at (1872.000, 22.680) N: placed as in the DEF" \
+	                "missing:FAIL $(MERGE_TEST)/missing.gds is missing"; do \
+	  log=$(MERGE_TEST)/$${expected%%:*}.log; line=$${expected#*:}; \
+	  if grep -q -F "$$line" $$log; then echo "[check] pass found in $$log: $$line"; \
+	  else echo "[check] FAIL not found in $$log: $$line"; missed=1; fi; \
+	done; \
+	exit $$missed
+
 # ---- sign-off of both levels
 
 .PHONY: signoff
@@ -561,7 +605,7 @@ signoff: views-part final-top
 	  signoff run signoff/$$level.toml --out build/signoff/$$level >build/signoff_$$level.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/signoff_$$level.log; \
 	done; \
-	for check in flat-timing check-targets scan-sim-part scan-sim-top xcheck; do \
+	for check in flat-timing check-targets check-merge scan-sim-part scan-sim-top xcheck; do \
 	  echo "[signoff] make $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
