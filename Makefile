@@ -266,7 +266,12 @@ eco-part: route-part
 	  $(OPENROAD_ROUTE) flow/dht_part/eco.tcl
 
 # The layer file names its LEFs relative to the DEF's folder, because a DEF
-# streamed against LEFs found elsewhere loses its vias with only a warning
+# streamed against LEFs found elsewhere loses its vias with only a warning.
+# The cells that the stream makes from the DEF (vias) get the prefix
+# dht_part_, because the top's stream merges any cell of the same name from
+# its own DEF into them.
+KIT_GDS := $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(PART_MACROS:%=build/kit/gds/%.gds)
+
 final-part: eco-part
 	@$(STAGE) final $(PART)/final.odb "$(PART)/eco.odb flow/dht_part/final.tcl $(PART_FLOW)" \
 	  $(OPENROAD_ROUTE) flow/dht_part/final.tcl
@@ -274,11 +279,12 @@ final-part: eco-part
 	  --output $(PART)/klayout.lyt --reference-dir $(PART) \
 	  --lef-files $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(PART_MACROS:%=build/kit/lef/%.lef) \
 	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-	@$(STAGE) gds $(PART)/final.gds "$(PART)/final.def $(PART)/klayout.lyt" \
+	@$(STAGE) stream $(PART)/stream.gds "$(PART)/final.def $(PART)/klayout.lyt" \
 	  env GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' klayout -zz -rd design_name=dht_part \
 	  -rd in_def=$(PART)/final.def -rd tech_file=$(PART)/klayout.lyt -rd layer_map= -rd seal_file= \
-	  -rd in_files="$(KIT_CELLS)/gds/sg13g2_stdcell.gds $(PART_MACROS:%=build/kit/gds/%.gds)" \
-	  -rd out_file=$(PART)/final.gds -r $(FLOW_HOME)/util/def2stream.py
+	  -rd in_files="$(KIT_GDS)" -rd out_file=$(PART)/stream.gds -r $(FLOW_HOME)/util/def2stream.py
+	@$(STAGE) gds $(PART)/final.gds "$(PART)/stream.gds flow/gds_prefix.py $(KIT_GDS)" \
+	  $(PYTHON_EXE) flow/gds_prefix.py $(PART)/stream.gds $(PART)/final.gds dht_part_ dht_part $(KIT_GDS)
 
 # ---- own simulation checks
 
@@ -403,7 +409,9 @@ fix-top: eco-top
 	@$(STAGE) fix $(TOP)/fix.odb "$(TOP)/eco.odb flow/dht_top/fix.tcl $(TOP_FLOW) $(TOP_VIEWS)" \
 	  $(OPENROAD_ROUTE) flow/dht_top/fix.tcl
 
-# The top's stream takes the partition's own GDS, which holds its memories
+# The top's stream takes the partition's own GDS, which holds its memories.
+# def2stream adds each partition cell to the kit cell of the same name, so
+# the partition's GDS is read over the stream again to hold each cell once.
 final-top: fix-top
 	@$(STAGE) final $(TOP)/final.odb "$(TOP)/fix.odb flow/dht_top/final.tcl $(TOP_FLOW) $(TOP_VIEWS)" \
 	  $(OPENROAD_ROUTE) flow/dht_top/final.tcl
@@ -411,11 +419,13 @@ final-top: fix-top
 	  --output $(TOP)/klayout.lyt --reference-dir $(TOP) \
 	  --lef-files $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(PART_VIEW_DIR)/dht_part.lef \
 	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-	@$(STAGE) gds $(TOP)/final.gds "$(TOP)/final.def $(TOP)/klayout.lyt $(PART)/final.gds" \
+	@$(STAGE) stream $(TOP)/stream.gds "$(TOP)/final.def $(TOP)/klayout.lyt $(PART)/final.gds" \
 	  env GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' klayout -zz -rd design_name=dht_top \
 	  -rd in_def=$(TOP)/final.def -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= -rd seal_file= \
 	  -rd in_files="$(KIT_CELLS)/gds/sg13g2_stdcell.gds $(PART)/final.gds" \
-	  -rd out_file=$(TOP)/final.gds -r $(FLOW_HOME)/util/def2stream.py
+	  -rd out_file=$(TOP)/stream.gds -r $(FLOW_HOME)/util/def2stream.py
+	@$(STAGE) gds $(TOP)/final.gds "$(TOP)/stream.gds $(PART)/final.gds flow/gds_merge.py" \
+	  $(PYTHON_EXE) flow/gds_merge.py $(TOP)/stream.gds $(PART)/final.gds $(TOP)/final.gds dht_top
 
 # ---- flat timing and target checks
 
@@ -672,6 +682,51 @@ test-boundary-timing:
 	  echo "[check] pass the missing view was found"; \
 	else echo "[check] FAIL the missing view was not reported"; exit 1; fi
 
+
+# ---- merged GDS
+
+.PHONY: check-merge test-check-merge
+
+# Each partition copy in the top's GDS against the partition's signed-off
+# GDS, layer by layer, and every cell that both files name
+MERGE_OUT ?= build/f/merge
+MERGE_PART_GDS ?= $(PART)/final.gds
+MERGE_TOP_GDS ?= $(TOP)/final.gds
+MERGE_TOP_DEF ?= $(TOP)/final.def
+
+check-merge:
+	@mkdir -p $(MERGE_OUT)
+	@$(PYTHON_EXE) flow/check_merge.py --part $(MERGE_PART_GDS) --top $(MERGE_TOP_GDS) --def $(MERGE_TOP_DEF) \
+	  --kit $(KIT_GDS) --threads 4 2>&1 | tee $(MERGE_OUT)/check.log; exit $${PIPESTATUS[0]}
+
+# Show the check failing on a top GDS whose partition via has lost its
+# Metal2 pad, on one with u_part2 moved 0.5 um east, and on a missing file
+MERGE_TEST := build/f/merge_test
+
+test-check-merge:
+	@rm -rf $(MERGE_TEST) && mkdir -p $(MERGE_TEST)
+	@$(PYTHON_EXE) tests/merge/faults.py via-pad $(TOP)/final.gds $(MERGE_TEST)/via_pad.gds
+	@$(PYTHON_EXE) tests/merge/faults.py moved $(TOP)/final.gds $(MERGE_TEST)/moved.gds
+	@missed=0; \
+	for fault in via_pad moved missing; do \
+	  echo "[check] expecting a failure on $(MERGE_TEST)/$$fault.gds"; \
+	  if $(MAKE) --no-print-directory check-merge MERGE_OUT=$(MERGE_TEST)/$$fault MERGE_TOP_GDS=$(MERGE_TEST)/$$fault.gds \
+	    >$(MERGE_TEST)/$$fault.log 2>&1; then echo "[check] FAIL check-merge passed on $$fault.gds"; missed=1; fi; \
+	  grep -m 6 '^\[merge\] FAIL' $(MERGE_TEST)/$$fault.log; \
+	done; \
+	for expected in "via_pad:FAIL cell dht_part_VIA_Via2_YX: 10/0 differs" \
+	                "via_pad:FAIL u_part0 10/0:" \
+	                "via_pad:FAIL u_part3 10/0:" \
+	                "moved:FAIL u_part2: the DEF places it at" \
+	                "moved:FAIL u_part2 1/0:" \
+	                "moved:u_part1 at (1872.000, 22.680) N: placed as in the DEF" \
+	                "missing:FAIL $(MERGE_TEST)/missing.gds is missing"; do \
+	  log=$(MERGE_TEST)/$${expected%%:*}.log; line=$${expected#*:}; \
+	  if grep -q -F "$$line" $$log; then echo "[check] pass found in $$log: $$line"; \
+	  else echo "[check] FAIL not found in $$log: $$line"; missed=1; fi; \
+	done; \
+	exit $$missed
+
 # ---- sign-off of both levels
 
 .PHONY: signoff
@@ -685,7 +740,7 @@ signoff: views-part final-top
 	  signoff run signoff/$$level.toml --out build/signoff/$$level >build/signoff_$$level.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/signoff_$$level.log; \
 	done; \
-	for check in flat-timing boundary-timing check-targets antenna-strict scan-sim-part scan-sim-top xcheck; do \
+	for check in flat-timing boundary-timing check-targets check-merge antenna-strict scan-sim-part scan-sim-top xcheck; do \
 	  echo "[signoff] make $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
