@@ -242,7 +242,7 @@ picture-final:
 
 # ---- partition routing
 
-.PHONY: cts-part grt-part route-part eco-part final-part
+.PHONY: cts-part grt-part route-part eco-part final-part gds-part
 
 # Routing stages run on 8 threads of their own
 OPENROAD_ROUTE := openroad -no_init -exit -threads 8
@@ -275,6 +275,10 @@ KIT_GDS := $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(PART_MACROS:%=build/kit/gds/%.g
 final-part: eco-part
 	@$(STAGE) final $(PART)/final.odb "$(PART)/eco.odb flow/dht_part/final.tcl $(PART_FLOW)" \
 	  $(OPENROAD_ROUTE) flow/dht_part/final.tcl
+	@$(MAKE) --no-print-directory gds-part
+
+# Stream the GDS of the final database, without checking the stages before it
+gds-part:
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 	  --output $(PART)/klayout.lyt --reference-dir $(PART) \
 	  --lef-files $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(PART_MACROS:%=build/kit/lef/%.lef) \
@@ -383,7 +387,7 @@ test-scan-sim: scan-netlist-part
 
 # ---- top routing
 
-.PHONY: cts-top grt-top route-top eco-top fix-top final-top
+.PHONY: cts-top grt-top route-top eco-top fix-top final-top gds-top
 
 # The top's routing stages stay on the 4 threads of $(OPENROAD)
 TOP_VIEWS := $(PART_VIEW_DIR)/dht_part_slow.lib $(PART_VIEW_DIR)/dht_part_fast.lib
@@ -415,6 +419,10 @@ fix-top: eco-top
 final-top: fix-top
 	@$(STAGE) final $(TOP)/final.odb "$(TOP)/fix.odb flow/dht_top/final.tcl $(TOP_FLOW) $(TOP_VIEWS)" \
 	  $(OPENROAD_ROUTE) flow/dht_top/final.tcl
+	@$(MAKE) --no-print-directory gds-top
+
+# Stream the GDS of the final database, without checking the stages before it
+gds-top:
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 	  --output $(TOP)/klayout.lyt --reference-dir $(TOP) \
 	  --lef-files $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(PART_VIEW_DIR)/dht_part.lef \
