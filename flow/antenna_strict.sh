@@ -2,9 +2,11 @@
 # Strict antenna deck on a GDS
 set -euo pipefail
 
-gds=$1
+# Give the deck absolute paths, since it resolves its report against the
+# GDS's folder
+gds=$(realpath "$1")
 top_cell=$2
-out=$3
+out=$(realpath -m "$3")
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 mkdir -p "$out"
 rm -f "$out/antenna.lyrdb"
