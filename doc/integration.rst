@@ -9,10 +9,11 @@ edge. You place it in the chip as one macro, clock it with ``clk_core`` and
 pins on the south, north, west and east edges.
 
 Unless a row names another run, the figures below come from the partition
-run ``route-6`` and the top run ``top-route-8``, both signed off. The
-layouts are being run again for the closure work, and every figure that
-depends on the layout will change with them. After a new run, rebuild the
-views with ``make views`` and refresh the figures from its output.
+run ``route-7`` and the top run ``top-route-9``. The floorplans, pins and
+straps of both levels are those of runs ``route-6`` and ``top-route-8``,
+which the tables that name those runs were read from. After a new run,
+rebuild the views with ``make views`` and refresh the figures from its
+output.
 
 Views
 -----
@@ -265,12 +266,14 @@ pitch), which are the partition's power pins. TopMetal2 must stay clear
 over the block for your power grid, and the block places nothing on it.
 
 The static IR-drop limit of 3% per rail is shared out as 1.5% to each
-level, because the drops of the two levels add. The sign-off runs below fed
-each level over every one of its supply pins on their highest layer, so
-they do not yet model the real feed points. In the chip, each partition is
-fed only at the TopMetal1 crossings above it, and the top only where your
-TopMetal2 straps cross its TopMetal1 straps. Treat the figures as
-optimistic until the runs with those feed points replace them.
+level, because the drops of the two levels add. Each partition is fed only
+at the TopMetal1 crossings above it (1500 for VDD and 1530 for VSS, the
+same in every copy), and the top only where an assumed chip TopMetal2 grid
+crosses its TopMetal1 straps. The assumed grid has straps 10 um wide, every
+150 um for each net, with VDD from y = 37.5 um and VSS from y = 112.5 um
+(plan, Power grid). A sparser grid of yours must be checked again. The
+sign-off configurations list every feed point, written by
+``make feed-points``.
 
 .. list-table:: Static IR drop and power (``func``, typical corner)
    :header-rows: 1
@@ -278,18 +281,20 @@ optimistic until the runs with those feed points replace them.
    * - Level
      - Run
      - Power (mW)
-     - IR drop
+     - IR drop, worst rail
    * - ``dht_part``
-     - ``route-6``
+     - ``route-7``
      - 28.2
-     - 0.154% (1.84 mV)
+     - 0.150%
    * - ``dht_top``, partitions included
-     - ``top-route-8``
-     - 141.7
-     - 0.036% (0.44 mV)
+     - ``top-route-9``
+     - 142.0
+     - 0.042%
 
-The sum across the levels is 0.190%. The current density of the power grid
-was not judged in these runs.
+The sum across the levels is 0.101% on VDD and 0.192% on VSS. The worst
+supply current density is 19.5% of the technology LEF's limit, on Metal1 at
+a cell pin of the layer's minimum width, and every other layer and cut
+stays under 7% (``make check-targets``).
 
 Clocks
 ------
@@ -406,10 +411,11 @@ nominal values (see the last section).
 
 The top's ``clk_core`` rows count only the top's own registers. The
 registers inside the partitions are clocked through each copy's
-``clk_core`` pin, which the top's tree reaches at about 1.33 to 1.63 ns at
-the slow corner, plus the partition's own insertion above. The growth of
-the top's ``clk_core`` spread from 0.440 ns (run ``top-route-5``) to
-0.666 ns is being studied in the closure work.
+``clk_core`` pin, which the top's tree reaches at 1.66 to 1.72 ns at
+the slow corner on placement parasitics (tree stage of run top-route-9), plus the partition's own insertion above. The tree stage
+balances the top's taps on placement parasitics, and the fix stage then
+steps the tree's delay cells on the extracted wires (runs spread-1 and
+top-route-9).
 
 Resets and test controls
 ------------------------
@@ -602,10 +608,9 @@ register arrival, as your balanced tree would clock your registers. It
 fails if the LEF or the Liberty file cannot be read, if the abstract's pins
 differ from the netlist's ports, if a pin has no antenna area or no Liberty
 pin, or if no path is constrained. The worst slacks of the read-back below
-were printed by ``make -o final-part -o final-top views MERGE_CHECK=`` on
-the databases of runs ``route-6`` and ``top-route-8``. The top's slow setup
-slack of +0.476 ns compares with +0.308 ns in sign-off, which also times
-the top's internal paths.
+were printed by ``make -o final-part -o final-top -o views-part views
+MERGE_CHECK=`` on the databases of runs ``route-7`` and ``top-route-9``.
+Sign-off also times the top's internal paths, so its slack is smaller.
 
 .. list-table:: Read-back through the models
    :header-rows: 1
@@ -616,37 +621,38 @@ the top's internal paths.
      - Hold (ns)
    * - ``dht_top``
      - slow
-     - +0.476
-     - +0.504
+     - +0.444
+     - +0.459
    * - ``dht_top``
      - typ
-     - +1.766
-     - +0.281
+     - +1.748
+     - +0.266
    * - ``dht_top``
      - fast
-     - +2.406
-     - +0.205
+     - +2.349
+     - +0.198
    * - ``dht_part``
      - slow
-     - +0.711
-     - +0.498
+     - +0.640
+     - +0.440
    * - ``dht_part``
      - typ
-     - +1.667
-     - +0.304
+     - +1.618
+     - +0.225
    * - ``dht_part``
      - fast
-     - +2.158
-     - +0.195
+     - +2.121
+     - +0.117
 
 Difference from flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The largest difference between a boundary path's slack through the models
-and its slack in flat timing (``make flat-timing``) is measured per corner
-in the closure work and goes in this table. Until then, no figure is given.
+The largest difference between a boundary path's slack through the
+partition's models and its slack in flat timing is measured by
+``make boundary-timing``, one sta session per mode and corner. A positive
+figure means that the model reads the path better than flat timing does.
 
-.. list-table:: Largest boundary slack difference, models against flat timing
+.. list-table:: Largest boundary slack difference, models against flat timing (run ``top-route-9``, ``func``)
    :header-rows: 1
 
    * - Corner
@@ -654,17 +660,24 @@ in the closure work and goes in this table. Until then, no figure is given.
      - Hold (ps)
      - Run
    * - slow
-     - not yet measured
-     - not yet measured
-     -
+     - 30.0 (input, ``cfg_clu_tol[2]``), 10.7 (output, ``scan_out[0]``)
+     - under 10 (input), 84.3 (output, ``clu_data[2]``)
+     - ``top-route-9``
    * - typ
-     - not yet measured
-     - not yet measured
+     - not measured
+     - not measured
      -
    * - fast
-     - not yet measured
-     - not yet measured
-     -
+     - 15.6 (input, ``xing_num[6]``), under 10 (output)
+     - under 10 (input), 30.9 (output, ``clu_data[2]``)
+     - ``top-route-9``
+
+The models miss the 10 ps goal on output hold and input setup, because the
+top sees each partition pin, the clock pin included, as one lumped
+capacitance. In shift mode the view has no path from ``rst_core_n``
+through the reset bypass, which reads 1.8 ns better than flat timing on a
+path with 34 ns of slack. Time boundary hold with flat timing, or keep
+85 ps of margin at the slow corner and 31 ps at the fast corner.
 
 In run ``top-route-8`` the top's sign-off read +0.084 ns of hold through
 the partitions' models, where flat timing across the hierarchy read
@@ -685,22 +698,21 @@ The following must be done or checked at the chip:
 
 - Metal fill and density. Neither level has fill, and the block's DRC does
   not check density.
-- Antennas beyond the block's pins. The block judges only its side of each
-  pin, so your check must use the abstract's antenna values. On the GDS of
-  run ``top-route-8``, the kit's antenna deck with only diodes over
-  0.16 um2 counted read ratios of 284, 267 and 218 against 200 behind
-  ``u_part0``'s inputs ``xing_num[0]``, ``xing_num[7]`` and
-  ``cfg_clu_tol[7]``, and 209 inside a memory of ``u_part0``. The closure
-  work repairs them, and the run that does so gives the new ratios.
-- The merged GDS. One deck of the top's DRC listed 8 Metal2 shapes under the
-  minimum area inside the partition copies (M2.d, 0.133 against 0.144 um2),
-  which pass in the partition's own run. The cause is being traced, and
-  ``make check-merge`` will compare every copy with the partition's own GDS.
+- Antennas beyond the block's pins. Your check must use the abstract's
+  antenna values, which give each pin its gate area, diffusion area and the
+  block's own metal per layer. On the GDS of
+  run ``top-route-9``, the kit's antenna deck with only diodes over
+  0.16 um2 counted read 5 gates over 200 behind ``u_part0``'s north-edge
+  inputs (worst 236.2 at ``input44``, on Metal4 from the top), and none
+  elsewhere (``make antenna-strict``).
 - The TopMetal1 straps overhang the die by 0.63 um (``VDD`` at the north
   edge, ``VSS`` at the south edge). Keep that room free, or check the
   abutment in your DRC.
-- Static IR drop and current density with the real feed points, as above.
-- The top's ``clk_core`` spread of 0.666 ns, as above.
+- Static IR drop at your own TopMetal2 grid, if it is sparser than the one
+  assumed above, and the drop in your TopMetal2 and bumps.
+- The top's ``clk_core`` spread (0.374 ns at the slow corner, run ``top-route-9``), which is over the 0.287 ns
+  that the plan allows for the top's own registers. Your hold margin on
+  paths into and out of the block should allow for it.
 - Typical parasitics. The flow's typical SPEF of both levels, and so the
   typical models, lie about 10% under the rules' nominal values, while the
   slow and fast ones are 1.11 and 0.89 times nominal as intended. The

@@ -295,3 +295,69 @@ top-route-5 are its reason).
      - 20,249 synthesized
      - 614,873
      - `top-route-8 <top-route-8.rst>`_
+   * - route-7
+     - partition
+     - sign-off
+     - +0.457
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 11,258 synthesized
+     - 411,526
+     - `route-7 <route-7.rst>`_
+   * - ir-feed-1
+     - both
+     - IR checks at the feed points, on route-6 and top-route-8
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ir-feed-1 <ir-feed-1.rst>`_
+   * - spread-1
+     - top
+     - fix stage again from top-route-8's repair round
+     - +0.110
+     - 0
+     - +0.060
+     - 0
+     - 0 markers
+     - 20,249 synthesized
+     -
+     - `spread-1 <spread-1.rst>`_
+   * - model-1
+     - partition
+     - views again from route-6
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `model-1 <model-1.rst>`_
+   * - merge-1
+     - both
+     - GDS streams again from route-6 and top-route-8
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `merge-1 <merge-1.rst>`_
+   * - top-route-9
+     - top
+     - sign-off
+     - +0.234
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 20,253 synthesized
+     - 628,512
+     - `top-route-9 <top-route-9.rst>`_

@@ -9,17 +9,15 @@ crossing's hits for 512 crossings and reads them out on accept. The design is
 one hardened partition `dht_part` with four SRAMs, placed four times, under
 the top level `dht_top`.
 
-![Routed partition](runs/dht_part_layout.png)
-
 ![Routed top](runs/dht_top_layout.png)
 
-The pictures are the routed partition (run route-6) and top (run
-top-route-8), drawn from their GDS by `make picture-final`. In the partition, the two latency-buffer banks lie on
-the north edge with the pin gap between them, and the walk-correction and
-time-of-flight tables on the south edge. The top holds the four partitions
-in a row with the band of its own logic along the north edge.
-`runs/dht_part_placed.png` and `runs/dht_top_placed.png` show the placed
-cells by unit.
+The picture is the routed top of run top-route-9, drawn from its GDS by
+`make picture-final`. The four partitions lie in a row under the band of
+the top's own logic along the north edge. `runs/dht_part_layout.png` shows
+the routed partition (run route-7), with the two latency-buffer banks on
+its north edge and the walk-correction and time-of-flight tables on its
+south edge, and `runs/dht_part_placed.png` and `runs/dht_top_placed.png`
+show the placed cells by unit.
 
 RTL freeze is declared at commit d4d19c2. From there on an RTL change needs
 a reason from a report, a review or a failing test. Two have been made:
@@ -27,74 +25,129 @@ commit eade597 gives each lane its own limit adders (setup in run
 top-route-4), and commit 463ba0b declares the scan links between the
 partition copies in the top RTL (equiv and rtl in run top-route-5).
 
-Both levels sign off. The partition passes (SIGNOFF PASS, 29 checks, run
-route-6) on an outline at 52.0% routed utilization, and the top passes
-(SIGNOFF PASS, 30 checks, DRC and LVS included, run top-route-8) on the
-partition's signed-off views. A repair round and a fix stage after
-detailed routing close setup, hold, slew and capacitance on the extracted
-wires. Flat timing across both levels, the scan-shift simulation and the
-target checks pass on the same layouts. `signoff/pending` is empty.
+Both levels sign off under the design rules of the plan. The partition
+passes (SIGNOFF PASS, 29 checks, run route-7) on an outline at 52.1% routed
+utilization, and the top passes (SIGNOFF PASS, 30 checks, DRC and LVS
+included, run top-route-9) on the partition's signed-off views, GDS and
+report. Both runs were recorded with `--record` in `runs/signoff.csv`.
+Flat timing, the merge check, the scan-shift simulations and the
+four-state check pass on the same layouts. `make check-targets` fails on
+the clock spread of both levels, `make boundary-timing` on the partition
+models, and `make antenna-strict` on five partition inputs; each miss is
+listed below with its cause. `signoff/pending` is empty.
 
 ## Targets
 
 Figures come from the sign-off command's runs unless the row names another
-check. Partition figures are from run route-6 (commit 78f102f), top figures
-from run top-route-8 (commit c4f797a).
+check. Partition figures are from run route-7 (commit 01960fd, views and
+GDS stream of commit e111e5c), top figures from run top-route-9 (layout of
+commit 20946af, GDS stream of commit e111e5c).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition setup, routed, slow, OCV | 8.3167 ns | WNS +0.531 ns | route-6, 78f102f |
-| Partition hold, fast | met | +0.043 ns | route-6, 78f102f |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, DRC 0, LVS pass | route-6, 78f102f |
-| Top setup, routed, slow, OCV | 8.3167 ns (core), 6.2375 ns (link) | WNS +0.308 ns | top-route-8, c4f797a |
-| Top hold, fast | met | +0.084 ns (flat: +0.018 ns at func/fast) | top-route-8, c4f797a |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC 0, LVS pass; figures recorded in `runs/signoff.csv` | top-route-8, c4f797a |
-| Flat timing, both levels, both modes | met | setup +0.172 ns at func/slow, hold +0.018 ns at func/fast, met in both modes | `make flat-timing`, top-route-8 |
-| Throughput | one hit per cycle per partition | 100% | bench `test=workload`, route-6 |
-| Trigger latency | at most 27 cycles | 20 cycles | bench `test=latency`, route-6 |
-| Readout latency | at most 15 cycles | 11 cycles | bench `test=latency`, route-6 |
-| Partition cells | about 16,000 | 11,258 synthesized, 20,171 placed with tree, repair and fill-free cells | route-6, 78f102f |
-| Top cells of its own | about 15,000 | 20,249 synthesized (19,045 without buffers in the flow's count), with each lane's own limit adders | top-route-8, c4f797a |
-| Partition utilization | 52% routed | 52.0% (1814.40 x 899.64 um) | route-6, 78f102f |
-| Aspect ratio | about 6 | 6.132 (7394.40 x 1205.82 um) | `make check-targets`, top-route-8 |
-| Channels between partitions | at most 40 um | 21.6 um | `make check-targets`, top-route-8 |
-| Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 of 2,536 to 2,542 with the partitions' chains inside (top) | floorplan check, scan-shift simulation, top-route-8 |
-| Pin edges, layers, unit places | as specified | floorplan and target checks pass | `make check-floorplan check-targets` |
-| Clock skew and insertion | the plan's window of 0.5 ns | partition 0.378 ns skew, 2.027 ns insertion; top 0.666 ns skew with every register within 0.35 ns of the 3.627 ns mean, port-register skew 0.074 ns | route-6, top-route-8 |
-| Static IR drop | 3% per rail, 1.5% to each level | partition 0.154%, top 0.036%, 0.190% across the levels; both fed over every supply pin of their level, so optimistic | route-6, top-route-8 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 20 of 20 (27 and 18 by the top's testbench alone), top 30 of 30 and 19 of 20 (see below) | sign-off runs of the partition (route-6 layout, commit 5d8a54c) and top-route-8 |
-| Coverage | 90% of lines and branches | partition 99.3% and 96.5%, top 99.7% and 98.2% | route-6 (sign-off run of commit 5d8a54c), top-route-8 |
-| Scan shift | every chain shifts | 8 of 8 chains at each level shift, lengths equal the lists | `make scan-sim-part scan-sim-top` |
+| Core clock, partition setup, routed, slow, OCV | 8.3167 ns | WNS +0.457 ns | route-7, 01960fd |
+| Partition hold, fast | met | +0.043 ns | route-7, 01960fd |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | route-7, e111e5c |
+| Top setup, routed, slow, OCV | 8.3167 ns (core), 6.2375 ns (link) | WNS +0.234 ns | top-route-9 |
+| Top hold, fast | met | +0.085 ns (flat: +0.006 ns at func/fast) | top-route-9 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | top-route-9 |
+| Flat timing, both levels, both modes | met | setup +0.155 ns at func/slow, hold +0.006 ns at func/fast (`u_cmd.word[14]`, a command port path) | `make flat-timing`, top-route-9 |
+| Design rules | data 1.263 ns, clock 0.329 ns, 0.6 pF (plan, Design rules) | met at both levels (electrical check); smallest partition transition slack 0.4 ps | route-7, top-route-9 |
+| Throughput | one hit per cycle per partition | 100% | bench `test=workload`, route-7 |
+| Trigger latency | at most 27 cycles | 20 cycles | bench `test=latency`, route-7 |
+| Readout latency | at most 15 cycles | 11 cycles | bench `test=latency`, route-7 |
+| Partition cells | 11,258 planned (plan, Levels) | 11,258 synthesized, 20,124 placed with tree, repair and fill-free cells | route-7, 01960fd |
+| Top cells of its own | 20,249 planned (plan, Levels) | 20,253 synthesized, 19,045 without buffers in the flow's count | top-route-9 |
+| Outline | partition at most 1,633,000 um2, top at most 8,917,000 um2 | 1,632,307 um2 (1814.40 x 899.64 um), 8,916,315 um2 (7394.40 x 1205.82 um) | route-7, top-route-9 |
+| Partition utilization | 52% routed | 52.1% | route-7, 01960fd |
+| Aspect ratio, channels | about 6, at most 40 um | 6.132, channels 21.6 um | `make check-targets`, top-route-9 |
+| Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 through the partitions' chains (top); every chain shifts | `make scan-sim-part scan-sim-top`, top-route-9 |
+| Clock spread | partition 0.415 ns, top clk_core 0.287 ns, clk_link 0.372 ns (plan, Clock trees and spread) | missed: partition 0.417 ns, top clk_core 0.374 ns; clk_link 0.021 ns passes | `make check-targets`, top-route-9 |
+| Static IR drop | 1.5% per level, 3% per rail | partition 0.150%, top 0.042%, 0.192% on VSS across the levels, fed at the TopMetal1 crossings and at an assumed chip TopMetal2 grid | route-7, top-route-9 |
+| Supply current density | technology LEF limits | worst 19.5% of the limit (top VDD Metal1 at a minimum-width cell pin), every layer and cut passes | `make check-targets` |
+| Strict antennas | no ratio over 200 | missed: 5 gates behind `u_part0` inputs at 200.5 to 236.2 (`input44`, Metal4), none in the top's logic or inside the partition; 284 and 209 in run top-route-8 | `make antenna-strict`, top-route-9 |
+| Merged GDS | each copy equals the partition's GDS | 4 of 4 copies, 32 of 32 layers equal, every shared cell equal | `make check-merge`, top-route-9 |
+| Partition models at the boundary | within 10 ps of flat timing | missed: 84.4 ps (output hold, `clu_data[2]`, slow), 30.9 ps (fast), 30.0 ps input setup; 1.7 ns on `rst_core_n` in shift mode | `make boundary-timing`, top-route-9 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | partition 28 of 30 and 20 of 20 (27 and 18 by the top's testbench alone), top 30 of 30 and 19 of 20 (see below) | route-7, top-route-9 |
+| Coverage | 90% of lines and branches | partition 100% and 98.2%, top 99.7% and 98.2% | route-7, top-route-9 |
 | No unknown control output after reset | none | none in 400 cycles (Icarus, four states) | `make xcheck` |
-| Withdrawn macros | none anywhere | none in either level's netlist, DEF or GDS | `make check-targets`, route-6, top-route-8 |
+| Withdrawn macros | none anywhere | none in either level's netlist, DEF or GDS | `make check-targets` |
 
-No target is missed. What the checks leave out, and the weaknesses found:
+Misses and weaknesses, each with its cause:
 
-- The top's DRC (run top-route-8) counts nothing inside the partitions,
-  which the sign-off command treats as black boxes judged by their own run.
-  One of its decks listed 8 Metal2 shapes under the minimum area (M2.d,
-  0.133 against 0.144 um2), two in each partition copy, at local (927.3,
-  896.2) and (875.9, 2.8) um. The same shapes pass M2.d in the partition's
-  own run, where the Via2 pad beside each is merged into them. The cause
-  of the difference was not traced.
-- The sign-off command's DRC does not check metal density, and neither
-  level has metal fill.
-- The sign-off command does not judge antennas on nets that cross into a
-  partition, because the partition's abstract has no antenna values. The
-  kit's antenna deck, run by hand on the GDS of run top-route-8 with only
-  diodes over 0.16 um2 counted as protection, reads ratios of 284, 267 and
-  218 against 200 at the delay cells behind `u_part0`'s inputs
-  `xing_num[0]`, `xing_num[7]` and `cfg_clu_tol[7]`, and 209 inside a
-  memory of `u_part0`. The top's diodes at the partition pins are not
-  counted by that deck. A buffer beside each of these partition inputs at
-  the top would part the long top wire from the partition's gates; it has
-  not been laid out.
-- The top's sign-off DRC takes 88 minutes (5,303 s in run top-route-8).
-- The top's clk_core registers spread over 0.666 ns at the slow corner on
-  the routed wires of run top-route-8 (0.445 ns at the tree stage of run
-  top-route-7, 0.440 ns routed in run top-route-5), with every register
-  within 0.35 ns of the mean. The cause of the growth has not been
-  studied.
+- The top's clk_core registers spread over 0.374 ns at the slow
+  corner against the 0.287 ns that the plan derives from the top's worst
+  register path, and the partition's over 0.417 ns against 0.415 ns, so
+  `make check-targets` fails on both. The tree stage
+  balances the taps on placement parasitics (2.49 ohm/um for every clock
+  wire), while the trunk is routed on Metal3 and Metal5 at 1.54 and
+  0.68 ohm/um, so the far taps arrive early and the short, padded centre
+  taps late (run spread-1). The fix stage now steps the tree's own delay
+  cells on the extracted wires, which took the spread from 0.614 to
+  0.400 ns in the flow's measure (run top-route-9). What is left sits in
+  tap 9, behind the configuration table's clock gate, and needs its gated
+  branches rebalanced. Hold at the fast corner, where the spread is about
+  0.4 times the slow one, stays within its 0.166 ns budget.
+- The partition's timing models read boundary paths up to 84.4 ps better
+  than flat timing (output hold on `clu_data[2]` at the slow corner,
+  30.9 ps at the fast corner, 30.0 ps on input setup), against a goal of
+  10 ps, so `make boundary-timing` fails. The view writer now measures
+  input checks over clock and data transition with the derates and gives
+  each output an early and a late arc (run model-1), which took the worst
+  figure from 627 ps down. The rest comes from the top seeing each
+  partition pin, the clock pin included, as one lumped capacitance. In
+  shift mode the view has no arc through the reset bypass, so
+  `rst_core_n` reads 1.7 ns better than flat timing, on a path with 34 ns
+  of slack. Flat timing, which passes, is the reference at the boundary.
+- Flat hold at the fast corner is +0.006 ns, on `u_cmd.word[14]`, a path
+  from the command port inside the top.
+- The strict antenna deck (the kit's deck with only diodes over 0.16 um2
+  counted, `make antenna-strict`) reads 5 gates over 200, all behind
+  `u_part0`'s north-edge inputs near x = 850 to 880 um: 236.2 at
+  `input44`, 224.8 at `input33`, 214.0, 207.0 and 200.5 at hold buffers,
+  each on a Metal4 wire from the top. The sign-off command's antenna check,
+  which now sees the partition's gate areas through its abstract, passes
+  them. In run top-route-8 the worst was 284 at the same edge and 209 at a
+  memory input, which the partition's 25% repair margin cleared. Why the
+  router's checker passes these five nets, with the top's diode beside each
+  partition input, was not traced; a diode or buffer placed on the partition
+  side of each input beside its pin is the next step.
+- The 8 Metal2 minimum-area markers (M2.d) that one deck of the top's DRC
+  lists inside the partition copies are in the sign-off command's own
+  reduced view of the top, where each copy is a black box with only its
+  metal near the edge. They are not in the silicon, and the command does
+  not count them (run merge-1). Tracing them found a real fault
+  elsewhere. A via cell of the same name in both DEFs, with different
+  Metal4 pads, had been merged into the top's 17,726 via stacks, and every
+  shared cell held its shapes twice. The partition's own via cells now
+  carry the prefix `dht_part_`, and `make check-merge` compares every copy
+  with the partition's signed-off GDS.
+- Neither level has metal fill, and the sign-off command's DRC does not
+  check density.
+- The feed points of the top assume a chip TopMetal2 grid of 10 um straps
+  every 150 um per net (plan, Power grid). The chip's own TopMetal2 and
+  bump drop is in neither figure.
+- The partition's smallest transition slack is 0.4 ps (`wire563/A`,
+  1.2626 ns against 1.263). The second repair pass on the extracted wires
+  works to the limit itself, with no margin.
+- The reset runs over 13 `clk_link` phases (review case S3) are a second
+  entry of the top testbench, because a design's own bench may list at
+  most 12 runs. The sign-off command runs them in its coverage and mutant
+  checks, not in `--only bench` or in the netlist simulations, and they
+  do not count at a release. The simulations have no delays, so a
+  reset-tree delay is modelled only as a later release at the ports.
+- The typical SPEF of both levels, and so the typical models, lie about
+  10% under the extraction rules' nominal values (`extract_corner_parasitics`
+  in `flow/lib/kit.tcl`). Sign-off extracts its own parasitics, so only the
+  typical views are affected. `flow/views_spef.tcl` extracts a nominal one
+  for the hand-off.
+- The top of run top-route-9 was placed, given its tree and routed on the
+  partition's views of the first pass of run route-7. The repair round and
+  the fix stage ran on the final views, which differ in seven window
+  drivers sized up inside the partition and in the new view writer. A
+  clean `make signoff` from an empty build folder has not been run on this
+  commit.
+- The top's sign-off DRC takes about 90 minutes.
 - Two control mutants survived at the top. A testbench check now catches
   the one in the frame builder (`ro_data` must hold its last word while
   `ro_valid` is low, a behaviour the specification now states). The other
@@ -125,8 +178,6 @@ No target is missed. What the checks leave out, and the weaknesses found:
   hit whatever it held, and the run enable is 0 until a `RUN` write
   anyway. The sign-off command sets neither aside, so both stay survivors
   within its bars.
-- Both IR figures are fed over every supply pin of their level, so they
-  are optimistic.
 
 ## Layout
 
@@ -166,7 +217,7 @@ supplies, the floorplan check and its failure cases (the top is placed on
 the partition's early views from its placed database), the four-state check
 and the partition's scan-shift simulation with their failure cases, the
 withdrawn-macro check and its failure case, and `signoff run --early` at
-both levels. It takes about five minutes.
+both levels. It takes about ten minutes.
 
 ## Build and sign-off
 
@@ -175,12 +226,29 @@ both levels. It takes about five minutes.
 This rebuilds both levels from the committed files to GDS, runs the
 sign-off command on the partition and then on the top, and then the
 project's own checks: flat timing across the hierarchy (`make flat-timing`),
-the targets that the command does not judge (`make check-targets`), the
-scan-shift simulation of both levels and the four-state check. The
-partition takes about 25 minutes to GDS on 8 threads and its sign-off run
-about 20 (run route-6), the top about 80 minutes to GDS (run
-top-route-7) and its sign-off run about 95 on 12 cores, most of it DRC
-(run top-route-8). Every
-stage saves a database, and make restarts from the first stage whose
-inputs' contents changed. `make test-flat-timing` and
-`make test-check-targets` show those two checks failing on damaged inputs.
+the partition models against flat timing at every boundary pin
+(`make boundary-timing`), the targets that the command does not judge
+(`make check-targets`: outline, pins, clock spread, IR drop across the
+levels, supply current density, feed points, withdrawn cells), each
+partition copy in the top's GDS against the partition's own GDS
+(`make check-merge`), the kit's antenna deck with only diodes over
+0.16 um2 counted (`make antenna-strict`), the scan-shift simulation of both
+levels and the four-state check. The partition takes about 25 minutes to
+GDS on 8 threads and its sign-off run about 15 on 4 (run route-7), the top
+about 140 minutes to GDS (run top-route-9) and its sign-off run about 95
+on 10 to 12 cores, most of it DRC. Every stage saves a database, and make
+restarts from the first stage whose inputs' contents changed.
+`make gds-part` and `make gds-top` stream a level's GDS again without the
+stages before it.
+
+    make views
+
+This collects the hand-off views of both levels (GDS, abstract LEF with
+antenna areas, Liberty models per corner, netlist, SPEF and SDC per mode)
+into `build/views/`, and reads the top's abstract and models back. The
+integration notes (`doc/integration.rst`) describe them.
+
+`make test-flat-timing`, `make test-check-targets`, `make test-boundary-timing`,
+`make test-check-merge`, `make test-antenna-strict` and `make test-views`
+show those checks failing on damaged inputs. They need a built layout, so
+CI does not run them.
