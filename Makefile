@@ -741,19 +741,67 @@ test-check-merge:
 
 # Rebuild both levels to GDS, run the sign-off command on each, then the
 # project's own checks. Every step runs, and any failure fails the target.
-signoff: views-part final-top
-	@failed=0; \
-	for level in $(LEVELS); do \
-	  echo "[signoff] $$level"; \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level >build/signoff_$$level.log 2>&1 || failed=1; \
-	  grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/signoff_$$level.log; \
+# The steps go side by side: the partition's sign-off runs while the top is
+# laid out, and the own checks run one after another beside the top's
+# sign-off. Each step leaves its exit status and its times in
+# build/signoff_steps, and the last step reads them all.
+# A release: make signoff SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS ?=
+SIGNOFF_PART_CORES ?= 4
+SIGNOFF_TOP_CORES ?= 8
+STEPS := build/signoff_steps
+OWN_CHECKS := flat-timing boundary-timing check-merge antenna-strict scan-sim-part scan-sim-top xcheck
+.PHONY: signoff signoff-steps signoff-run-dht_part signoff-run-dht_top signoff-own signoff-targets
+
+signoff:
+	@rm -rf $(STEPS) && mkdir -p $(STEPS)
+	@echo "[signoff] started $$(date -u '+%F %T') UTC, commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
+	@$(MAKE) --no-print-directory -k -j 3 signoff-steps; \
+	failed=0; \
+	for step in signoff-dht_part signoff-dht_top $(OWN_CHECKS) check-targets; do \
+	  if [ ! -f $(STEPS)/$$step.status ]; then echo "[signoff] $$step did not run"; failed=1; \
+	  elif [ "$$(cat $(STEPS)/$$step.status)" != 0 ]; then echo "[signoff] $$step FAILED"; failed=1; \
+	  else echo "[signoff] $$step passed"; fi; \
 	done; \
-	for check in flat-timing boundary-timing check-targets check-merge antenna-strict scan-sim-part scan-sim-top xcheck; do \
-	  echo "[signoff] make $$check"; \
-	  $(MAKE) --no-print-directory $$check || failed=1; \
-	done; \
+	cat $(STEPS)/*.time 2>/dev/null; \
+	echo "[signoff] finished $$(date -u '+%F %T') UTC"; \
 	if [ $$failed -ne 0 ]; then echo "[signoff] FAILED, see the lines above"; exit 1; fi; \
 	echo "[signoff] every level and check passed"
+
+signoff-steps: signoff-targets
+
+# Run one step, keep its status and its start and end times
+define signoff_step
+	@start=$$(date +%s); echo "[signoff] $(1) started $$(date -u '+%T')"; \
+	$(2); status=$$?; \
+	echo $$status >$(STEPS)/$(1).status; \
+	echo "$(1) $$(date -u -d @$$start '+%T') $$(date -u '+%T') $$(( $$(date +%s) - start )) s exit $$status" >$(STEPS)/$(1).time; \
+	echo "[signoff] $(1) ended with exit $$status after $$(( $$(date +%s) - start )) s"
+endef
+
+signoff-run-dht_part: views-part
+	$(call signoff_step,signoff-dht_part,signoff run signoff/dht_part.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_PART_CORES) \
+	  --out build/signoff/dht_part >build/signoff_dht_part.log 2>&1; s=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/signoff_dht_part.log; (exit $$s))
+
+signoff-run-dht_top: views-part final-top
+	$(call signoff_step,signoff-dht_top,signoff run signoff/dht_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_TOP_CORES) \
+	  --out build/signoff/dht_top >build/signoff_dht_top.log 2>&1; s=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/signoff_dht_top.log; (exit $$s))
+
+# The own checks, one after another beside the top's sign-off
+signoff-own: views-part final-top
+	@for check in $(OWN_CHECKS); do \
+	  start=$$(date +%s); echo "[signoff] make $$check started $$(date -u '+%T')"; \
+	  $(MAKE) --no-print-directory $$check; status=$$?; \
+	  echo $$status >$(STEPS)/$$check.status; \
+	  echo "$$check $$(date -u -d @$$start '+%T') $$(date -u '+%T') $$(( $$(date +%s) - start )) s exit $$status" >$(STEPS)/$$check.time; \
+	  echo "[signoff] make $$check ended with exit $$status"; \
+	done
+
+# The target check reads both sign-off runs' reports
+signoff-targets: signoff-run-dht_part signoff-run-dht_top signoff-own
+	$(call signoff_step,check-targets,$(MAKE) --no-print-directory check-targets)
 
 # ---- hand-off views
 
