@@ -361,3 +361,14 @@ top-route-5 are its reason).
      - 20,253 synthesized
      - 628,512
      - `top-route-9 <top-route-9.rst>`_
+   * - spread-2
+     - top
+     - detailed route from a release build's tree stage
+     - -0.767
+     - -18.543
+     - +0.035
+     - 0
+     - 0
+     - 20,253 synthesized
+     -
+     - `spread-2 <spread-2.rst>`_
