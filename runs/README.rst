@@ -372,3 +372,14 @@ top-route-5 are its reason).
      - 20,253 synthesized
      -
      - `spread-2 <spread-2.rst>`_
+   * - release-1
+     - partition
+     - sign-off at the release bars, clean build
+     - +0.457
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 11,258 synthesized
+     - 411,526
+     - `release-1 <release-1.rst>`_

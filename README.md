@@ -36,6 +36,11 @@ the clock spread of both levels, `make boundary-timing` on the partition
 models, and `make antenna-strict` on five partition inputs; each miss is
 listed below with its cause. `signoff/pending` is empty.
 
+Release 1.0 is not made yet. Its clean build from an empty build folder
+(run release-1) reproduced the partition of run route-7 figure for figure
+and signed it off at the release bars (SIGNOFF PASS, 30 checks), and the
+top's layout had not finished when the build was stopped.
+
 ## Targets
 
 Figures come from the sign-off command's runs unless the row names another
@@ -144,9 +149,16 @@ Misses and weaknesses, each with its cause:
 - The top of run top-route-9 was placed, given its tree and routed on the
   partition's views of the first pass of run route-7. The repair round and
   the fix stage ran on the final views, which differ in seven window
-  drivers sized up inside the partition and in the new view writer. A
-  clean `make signoff` from an empty build folder has not been run on this
-  commit.
+  drivers sized up inside the partition and in the new view writer.
+- Release 1.0 has not been made. The clean build from an empty build
+  folder (run release-1, commit ecba749) rebuilt the partition exactly as
+  run route-7 and signed it off at the release bars, but the top's layout
+  had not finished when the build was stopped (see run release-1). On the
+  final views from the start, the top's global route repaired 74 antenna
+  nets with 187 diodes (19 nets and 24 diodes in run top-route-9), and its
+  detailed route took 2 hours 5 minutes against about 20 minutes, most of
+  it in single-threaded passes over 32 shorts and spacing markers on
+  Metal2 to Metal5. Where they lay, and why, was not traced.
 - The top's sign-off DRC takes about 90 minutes.
 - Two control mutants survived at the top. A testbench check now catches
   the one in the frame builder (`ro_data` must hold its last word while
@@ -224,19 +236,30 @@ both levels. It takes about ten minutes.
     make signoff
 
 This rebuilds both levels from the committed files to GDS, runs the
-sign-off command on the partition and then on the top, and then the
-project's own checks: flat timing across the hierarchy (`make flat-timing`),
-the partition models against flat timing at every boundary pin
-(`make boundary-timing`), the targets that the command does not judge
-(`make check-targets`: outline, pins, clock spread, IR drop across the
-levels, supply current density, feed points, withdrawn cells), each
-partition copy in the top's GDS against the partition's own GDS
-(`make check-merge`), the kit's antenna deck with only diodes over
-0.16 um2 counted (`make antenna-strict`), the scan-shift simulation of both
-levels and the four-state check. The partition takes about 25 minutes to
-GDS on 8 threads and its sign-off run about 15 on 4 (run route-7), the top
-about 140 minutes to GDS (run top-route-9) and its sign-off run about 95
-on 10 to 12 cores, most of it DRC. Every stage saves a database, and make
+sign-off command on each level, and runs the project's own checks: flat
+timing across the hierarchy (`make flat-timing`), the partition models
+against flat timing at every boundary pin (`make boundary-timing`), the
+targets that the command does not judge (`make check-targets`: outline,
+pins, clock spread, IR drop across the levels, supply current density,
+feed points, withdrawn cells), each partition copy in the top's GDS
+against the partition's own GDS (`make check-merge`), the kit's antenna
+deck with only diodes over 0.16 um2 counted (`make antenna-strict`), the
+scan-shift simulation of both levels and the four-state check. The steps
+run side by side where they can: the partition's sign-off runs while the
+top is laid out, and the own checks run one after another beside the
+top's sign-off. Each step leaves its exit status and times in
+`build/signoff_steps/`, and the target fails if any step failed.
+
+A release is built the same way:
+
+    make signoff SIGNOFF_FLAGS=--release SIGNOFF_RECORD=1
+
+The sign-off command compares a release with `runs/signoff.csv` and does
+not record in the same run, so `SIGNOFF_RECORD=1` first records each
+level's figures in a run of its own (`--record --only` on the checks that
+produce them), and then runs the release. Run release-1 gives the time
+of each stage.
+Every stage saves a database, and make
 restarts from the first stage whose inputs' contents changed.
 `make gds-part` and `make gds-top` stream a level's GDS again without the
 stages before it.
