@@ -51,11 +51,14 @@ if {$copies ne $partitions} {
   exit 1
 }
 
-# Annotate the top, and in the flat view every copy, with the routed wires
-read_spef $top_spef
+# Annotate the top, and in the flat view every copy, with the routed wires.
+# Coupling capacitors are kept as such, because folded to ground those at
+# a partition pin's node are lost where a copy's wires meet the top's, and
+# the flat view then drove the partition's outputs too lightly.
+read_spef -keep_capacitive_coupling $top_spef
 if {$view eq "flat"} {
   foreach copy $partitions {
-    read_spef -path $copy $::env(PART_SPEF)
+    read_spef -keep_capacitive_coupling -path $copy $::env(PART_SPEF)
   }
 }
 
@@ -77,6 +80,13 @@ if {[llength $sdc_misses] > 0} {
   }
   exit 1
 }
+
+# Time without clock reconvergence pessimism removal. A pin's slack is read
+# from required times that carry the removal of any path sharing an
+# endpoint, and inside a copy that removal on the copy's own tree made the
+# flat view read inputs too well. A boundary path's own removal lies on
+# the top's trunk and is the same in both views.
+set ::sta_crpr_enabled 0
 
 # Leaf pins on the net of a partition pin, on one side of the edge
 proc side_loads {pin copy inside} {
