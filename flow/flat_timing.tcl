@@ -74,15 +74,17 @@ if {$copies ne $partitions} {
 }
 pass "four copies of dht_part: [join $copies {, }]"
 
-# Annotate each level with its own SPEF
+# Annotate each level with its own SPEF. Coupling capacitors are kept as
+# such, because folded to ground those at a partition pin's node are lost
+# where a copy's wires meet the top's (run model-2).
 if {$top_spef ne ""} {
-  read_spef $top_spef
+  read_spef -keep_capacitive_coupling $top_spef
   puts "\[flat\] read $top_spef"
 } else {
   fail "no top SPEF given, so the top's nets carry pin loads only"
 }
 foreach copy $partitions {
-  read_spef -path $copy $part_spef
+  read_spef -keep_capacitive_coupling -path $copy $part_spef
   puts "\[flat\] read $part_spef into $copy"
 }
 
