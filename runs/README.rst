@@ -339,6 +339,17 @@ top-route-5 are its reason).
      -
      -
      - `model-1 <model-1.rst>`_
+   * - model-2
+     - partition
+     - views again from the release partition, checked on the release top before its ECO
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `model-2 <model-2.rst>`_
    * - merge-1
      - both
      - GDS streams again from route-6 and top-route-8
