@@ -197,8 +197,9 @@ Not run
   SPEF files the same way the check did. It now keeps the coupling
   capacitors too (commit 5b55aac), which left its worst figures on the
   same routed top unchanged. It keeps the reconvergence pessimism
-  removal, since its worst paths are measured by path searches and not
-  read from pin slacks.
+  removal, because it reads slack at endpoints, where the removal
+  belongs to each path's own launch and capture clocks, and not at
+  intermediate pins.
 - A top layout built against the new views. This top's tree was balanced
   and its hold repaired against the views of run model-1.
 
