@@ -92,7 +92,13 @@ Misses and weaknesses, each with its cause:
   0.400 ns in the flow's measure (run top-route-9). What is left sits in
   tap 9, behind the configuration table's clock gate, and needs its gated
   branches rebalanced. Hold at the fast corner, where the spread is about
-  0.4 times the slow one, stays within its 0.166 ns budget.
+  0.4 times the slow one, stays within its 0.166 ns budget. A second
+  attempt (run spread-2, branch `spread2`) balances the taps again on the
+  global routes, with delay cells taken out, sized or added. At the
+  detailed-route stage it read 0.280 ns against 0.607 ns for the release
+  build, but two partition copies then fell outside the registers'
+  window, because the step counts a copy at its late pin arrival and the
+  check at its midway arrival. It is not in the flow yet.
 - The partition's timing models read boundary paths up to 84.4 ps better
   than flat timing (output hold on `clu_data[2]` at the slow corner,
   30.9 ps at the fast corner, 30.0 ps on input setup), against a goal of
@@ -104,6 +110,16 @@ Misses and weaknesses, each with its cause:
   shift mode the view has no arc through the reset bypass, so
   `rst_core_n` reads 1.7 ns better than flat timing, on a path with 34 ns
   of slack. Flat timing, which passes, is the reference at the boundary.
+  A second attempt (run model-2, branch `model2`) measures the clock arcs
+  with the top's own buffer driving the clock pin, adds each output's
+  driver-to-pin wire and times `rst_core_n` in shift mode against the
+  top's bound on the reset bypass. It also found two faults in the check
+  itself, which are fixed on `main`: coupling capacitors at the pin nodes
+  were dropped and reconvergence credit leaked between paths. Most of the
+  84.4 ps came from the first. On the release build's routed top before
+  its repair round, the new views read every boundary path within 8.1 ps
+  of flat timing. The views are not in the flow yet, and the figure has
+  not been measured on a final top.
 - Flat hold at the fast corner is +0.006 ns, on `u_cmd.word[14]`, a path
   from the command port inside the top.
 - The strict antenna deck (the kit's deck with only diodes over 0.16 um2
