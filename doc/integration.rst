@@ -679,6 +679,13 @@ through the reset bypass, which reads 1.8 ns better than flat timing on a
 path with 34 ns of slack. Time boundary hold with flat timing, or keep
 85 ps of margin at the slow corner and 31 ps at the fast corner.
 
+These figures were read by the first version of the check, whose flat
+view dropped the coupling capacitors at each partition pin's node. Read
+by the corrected check on the same views and the release build's routed
+top, the slow-corner output hold figure is 22.8 ps and input setup
+30.1 ps (run model-2). Views that read every boundary path within 8.1 ps
+there are written by a newer view writer that is not yet in the build.
+
 In run ``top-route-8`` the top's sign-off read +0.084 ns of hold through
 the partitions' models, where flat timing across the hierarchy read
 +0.018 ns.
