@@ -394,3 +394,14 @@ top-route-5 are its reason).
      - 11,258 synthesized
      - 411,526
      - `release-1 <release-1.rst>`_
+   * - pspread-1
+     - partition
+     - final, from the release build's route stage
+     - +0.401
+     - 0
+     - +0.026
+     -
+     - 0
+     - 11,258 synthesized
+     - 411,709
+     - `pspread-1 <pspread-1.rst>`_

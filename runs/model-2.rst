@@ -188,10 +188,9 @@ not.
 Not run
 -------
 
-- ``make boundary-timing`` on the release top's final database
-  (``final.v``, ``final_slow.spef``, ``final_fast.spef``), which was not
-  written yet. The ECO, the fix stage and the final extraction of the top
-  can move these figures, and the check must be run again on them.
+- ``make boundary-timing`` on the release top's final database was not
+  written yet when the figures above were taken. It was run afterwards
+  (next section).
 - The typical corner, which the check does not time.
 - The top's sign-off on the new views. The flat-timing script read the
   SPEF files the same way the check did. It now keeps the coupling
@@ -202,6 +201,52 @@ Not run
   intermediate pins.
 - A top layout built against the new views. This top's tree was balanced
   and its hold repaired against the views of run model-1.
+
+On the release top's final database
+-----------------------------------
+
+Once the release build's top had passed its fix stage, ``make
+boundary-timing`` (commit 7935442) ran on its final netlist and SPEF, first
+with the release build's views (the view writer of run model-1) and then
+with the views of branch ``model2``:
+
+.. list-table:: Largest optimism (ps), release views / model2 views, final top
+   :header-rows: 1
+
+   * - Mode, corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - func, slow
+     - +29.6 / +7.4
+     - +1.2 / +4.6
+     - +12.6 / +6.5
+     - +22.8 / +7.3
+   * - func, fast
+     - +16.1 / +2.9
+     - +0.8 / +5.1
+     - +5.8 / +4.0
+     - +13.2 / +4.2
+   * - shift, slow
+     - +1713.1 / +7.4
+     - +1.1 / +4.6
+     - +12.6 / +6.5
+     - +22.8 / +7.3
+   * - shift, fast
+     - +731.7 / +2.8
+     - +0.7 / +4.9
+     - +5.8 / +4.0
+     - +13.2 / +4.2
+
+.. code-block:: text
+
+   [boundary] boundary timing passed, no path more than 10 ps optimistic in the model
+
+The release build's own run of the check, on commit ecba749 before its
+two fixes, read 84.4 ps of output hold on ``u_part0/clu_data[2]`` on the
+same database. The top was still laid out and repaired against the
+release views, so its sign-off on the new views was not run.
 
 Where the change is kept
 ------------------------
