@@ -206,15 +206,16 @@ foreach line [split $report "\n"] {
   }
   dict set drivers [get_full_name $pin] $section
 }
-# A flop has no size above 2, so a flop near its capacitance limit gets a
-# buffer beside it that takes all its loads. A configuration register's Q
-# read 600.2 fF against 600 at sign-off (run top-route-7).
+# A driver with no stronger size gets a buffer beside it that takes all its
+# loads, where its path has the slack. A configuration register's Q read
+# 600.2 fF against 600 at sign-off (run top-route-7), and a mux output
+# 1.334 ns against 1.263 (run release-1).
 set strengthened 0
 set buffered 0
 dict for {pin_name section} $drivers {
   set inst [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
   set master [stronger_master [[$inst getMaster] getName]]
-  if {$master eq "" && $section eq "capacitance" && [string match *dfrbpq* [[$inst getMaster] getName]]
+  if {$master eq "" && ($section eq "slew" || [string match *dfrbpq* [[$inst getMaster] getName]])
       && [get_property [get_pins $pin_name] slack_max] > 0.5} {
     set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -240,7 +241,7 @@ dict for {pin_name section} $drivers {
   incr strengthened
 }
 puts "\[flow\] fix: $strengthened of [dict size $drivers] drivers near their capacitance or slew limit sized up"
-puts "\[flow\] fix: $buffered flops near their capacitance limit buffered"
+puts "\[flow\] fix: $buffered drivers with no stronger size buffered"
 
 # Put a repeater beside every such load that lies over 1,000 um from its
 # driver, for the loads of its net within 300 um. The test_mode branch to
