@@ -207,16 +207,18 @@ foreach line [split $report "\n"] {
   dict set drivers [get_full_name $pin] $section
 }
 # A driver with no stronger size gets a buffer beside it that takes all its
-# loads, where its path has the slack. A configuration register's Q read
-# 600.2 fF against 600 at sign-off (run top-route-7), and a mux output
-# 1.334 ns against 1.263 (run release-1).
+# loads. A configuration register's Q read 600.2 fF against 600 at sign-off
+# (run top-route-7), and a sg13g2_nand4_1 driving 73 fF of wire 1.334 ns
+# against 1.263 (run release-1). A flop's buffer only adds delay, so it
+# needs slack, while a weak gate's buffer also shortens its own slow edge.
 set strengthened 0
 set buffered 0
 dict for {pin_name section} $drivers {
   set inst [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
   set master [stronger_master [[$inst getMaster] getName]]
-  if {$master eq "" && ($section eq "slew" || [string match *dfrbpq* [[$inst getMaster] getName]])
-      && [get_property [get_pins $pin_name] slack_max] > 0.5} {
+  set flop [string match *dfrbpq* [[$inst getMaster] getName]]
+  if {$master eq "" && ($section eq "slew"
+      || ($flop && [get_property [get_pins $pin_name] slack_max] > 0.5))} {
     set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] load_buffer_[incr buffered]]

@@ -37,9 +37,14 @@ models, and `make antenna-strict` on five partition inputs; each miss is
 listed below with its cause. `signoff/pending` is empty.
 
 Release 1.0 is not made yet. Its clean build from an empty build folder
-(run release-1) reproduced the partition of run route-7 figure for figure
-and signed it off at the release bars (SIGNOFF PASS, 30 checks), and the
-top's layout had not finished when the build was stopped.
+(run release-1, commit ecba749) reproduced the partition of run route-7
+figure for figure and signed it off at the release bars (SIGNOFF PASS,
+30 checks). The top, laid out once on the partition's final views, fails
+the release on one slew (a `sg13g2_nand4_1` at 1.334 ns against 1.263,
+which the fix stage listed and left), and flat timing fails hold by
+0.038 ns on a command port path. The fix stage now buffers such drivers.
+Runs spread-2, model-2 and pspread-1 hold the next changes to the flow,
+each on its own branch, and the release waits for a build with them.
 
 ## Targets
 
@@ -121,7 +126,12 @@ Misses and weaknesses, each with its cause:
   of flat timing. The views are not in the flow yet, and the figure has
   not been measured on a final top.
 - Flat hold at the fast corner is +0.006 ns, on `u_cmd.word[14]`, a path
-  from the command port inside the top.
+  from the command port inside the top, and -0.038 ns on `u_cmd.word[12]`
+  in the clean build (run release-1). The SDC counts port delays from the
+  register nearest the mean clock arrival, which in flat timing is a
+  partition register, so flat timing and the top's own timing on the
+  partition models start the same input path from different edges. The
+  fix stage repairs hold on the models' reference only.
 - The strict antenna deck (the kit's deck with only diodes over 0.16 um2
   counted, `make antenna-strict`) reads 5 gates over 200, all behind
   `u_part0`'s north-edge inputs near x = 850 to 880 um: 236.2 at
@@ -166,11 +176,8 @@ Misses and weaknesses, each with its cause:
   partition's views of the first pass of run route-7. The repair round and
   the fix stage ran on the final views, which differ in seven window
   drivers sized up inside the partition and in the new view writer.
-- Release 1.0 has not been made. The clean build from an empty build
-  folder (run release-1, commit ecba749) rebuilt the partition exactly as
-  run route-7 and signed it off at the release bars, but the top's layout
-  had not finished when the build was stopped (see run release-1). On the
-  final views from the start, the top's global route repaired 74 antenna
+- Release 1.0 has not been made (run release-1, see above). On the
+  partition's final views from the start, the top's global route repaired 74 antenna
   nets with 187 diodes (19 nets and 24 diodes in run top-route-9), and its
   detailed route took 2 hours 5 minutes against about 20 minutes, most of
   it in single-threaded passes over 32 shorts and spacing markers on
