@@ -17,9 +17,13 @@ read_db $build/$stage.odb
 set abstract_sdc $view_dir/abstract_$corner.sdc
 set source [open $sdc_file]
 set target [open $abstract_sdc w]
+set derate_lines {}
 foreach line [split [read $source] "\n"] {
   if {![regexp {^\s*(set_driving_cell|set_load|set_input_delay|set_output_delay|set_multicycle_path)\s} $line]} {
     puts $target $line
+  }
+  if {[regexp {^\s*set_timing_derate\s} $line]} {
+    lappend derate_lines $line
   }
 }
 close $source
@@ -59,7 +63,6 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 set output_pins [lmap port [all_outputs] {sta::get_port_pin $port}]
-set clock_slews {0.005 0.05 0.10 0.20}
 set data_slews {0.005 0.10 0.25 0.50 1.00}
 set_clock_uncertainty -setup 0 [get_clocks clk_core]
 set_clock_uncertainty -hold 0 [get_clocks clk_core]
@@ -84,35 +87,28 @@ proc margins {pins period} {
   return $found
 }
 
-# Measure the check margins with the SDC's derates, over the clock and
-# data transitions at the pins
-set check_table {}
-foreach clock_slew $clock_slews {
-  set_input_transition $clock_slew [get_ports clk_core]
-  foreach data_slew $data_slews {
-    set_input_transition $data_slew [all_inputs -no_clocks]
-    dict set check_table $clock_slew $data_slew [margins $data_pins $period]
-  }
-}
-puts "\[flow\] measured the input margins at [llength $clock_slews] clock and [llength $data_slews] data transitions"
-
-# Measure the clock-to-output arrivals without derates, because the top
-# derates these arcs itself
+# Measure at zero transitions from an ideal clock pin without derates, as
+# the model was written
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set_input_transition 0 [all_inputs]
 set plain_margins [margins $data_pins $period]
-set arrivals {}
-foreach clock_slew [concat 0 $clock_slews] {
-  set_input_transition $clock_slew [get_ports clk_core]
-  foreach pin $output_pins {
-    foreach side {min max} {
-      foreach edge {rise fall} {
-        dict set arrivals $clock_slew [get_full_name $pin] $side $edge [get_property $pin arrival_${side}_$edge]
-      }
-    }
+set plain_arrivals {}
+foreach pin $output_pins {
+  foreach edge {rise fall} {
+    dict set plain_arrivals [get_full_name $pin] $edge [get_property $pin arrival_max_$edge]
   }
 }
+set clock_net_loads {}
+set iterator [$clock_pin connected_pin_iterator]
+while {[$iterator has_next]} {
+  set pin [$iterator next]
+  if {$pin ne $clock_pin && [get_property $pin direction] eq "input"} {
+    lappend clock_net_loads $pin
+  }
+}
+$iterator finish
+set plain_clock_arrivals [lmap pin $clock_net_loads {get_property $pin arrival_max_rise}]
 
 # Find the group of a pin in the Liberty text, as the span of its braces
 proc pin_span {text name} {
@@ -174,6 +170,163 @@ if {$largest > 0.0005} {
 }
 puts "\[flow\] measured margins equal the model's within [format %.1f [expr {$largest * 1000}]] ps without derates"
 
+# Read a delay or transition table of a kit cell as {slews loads values}
+proc cell_table {file cell kind} {
+  set channel [open $file]
+  set library [read $channel]
+  close $channel
+  set start [string first "cell ($cell)" $library]
+  set at [expr {$start < 0 ? -1 : [string first "$kind (" $library $start]}]
+  if {$at < 0 || ![regexp -start $at {index_1 \("([^"]+)"\);\s*index_2 \("([^"]+)"\);\s*values \(([^;]*)\);} \
+        $library -> slews loads rows]} {
+    error "$file has no $kind table for $cell"
+  }
+  set values [lmap row [regexp -all -inline {"[^"]+"} $rows] {split [string map {{"} {} { } {}} $row] ,}]
+  return [list [split [string map {{ } {}} $slews] ,] [split [string map {{ } {}} $loads] ,] $values]
+}
+
+# Interpolate a table as the timer does, linearly on both axes
+proc table_value {table slew load} {
+  lassign $table slews loads values
+  set i [expr {max(0, min([llength $slews] - 2, [lsearch -real -sorted -increasing -bisect $slews $slew]))}]
+  set j [expr {max(0, min([llength $loads] - 2, [lsearch -real -sorted -increasing -bisect $loads $load]))}]
+  set u [expr {($slew - [lindex $slews $i]) / ([lindex $slews $i+1] - [lindex $slews $i])}]
+  set v [expr {($load - [lindex $loads $j]) / ([lindex $loads $j+1] - [lindex $loads $j])}]
+  return [expr {(1 - $u) * (1 - $v) * [lindex $values $i $j] + (1 - $u) * $v * [lindex $values $i $j+1] \
+    + $u * (1 - $v) * [lindex $values $i+1 $j] + $u * $v * [lindex $values $i+1 $j+1]}]
+}
+
+# The top drives each partition clock pin from an sg13g2_buf_8 of its own
+# over the pin. Lumped into the pin capacitance, the clock wire behind the
+# pin slows that buffer against flat timing, where the wire's resistance
+# shields part of it. The clock arcs are therefore measured with that
+# buffer as the pin's driving cell, over its input transition.
+set tap_cell sg13g2_buf_8
+set tap_slews {0.02 0.08 0.16 0.33}
+set kit_lib $pdk_ref/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib
+set tap_delay_table [cell_table $kit_lib $tap_cell cell_rise]
+set tap_slew_table [cell_table $kit_lib $tap_cell rise_transition]
+
+# Measure the tap's delay on the routed wire and the output arrivals,
+# still without derates. OpenSTA adds only a driving cell's delay over its
+# delay at no load, and on the wires from the pin, so that part is read at
+# the clock net's loads against the ideal pin.
+set wire_delays {}
+set arrivals {}
+foreach tap_slew $tap_slews {
+  set_driving_cell -lib_cell $tap_cell -pin X -input_transition_rise $tap_slew -input_transition_fall $tap_slew \
+    [get_ports clk_core]
+  set differences [lmap pin $clock_net_loads plain $plain_clock_arrivals {
+    expr {[get_property $pin arrival_max_rise] - $plain}
+  }]
+  dict set wire_delays $tap_slew [expr {[tcl::mathop::+ {*}$differences] / [llength $differences]}]
+  foreach pin $output_pins {
+    foreach side {min max} {
+      foreach edge {rise fall} {
+        dict set arrivals $tap_slew [get_full_name $pin] $side $edge [get_property $pin arrival_${side}_$edge]
+      }
+    }
+  }
+}
+
+# Find the effective load of the clock pin, at which the tap's table
+# delay matches the routed wire, as the mean over the tap transitions.
+# Every clock arc is counted from the tap's table delay at that load,
+# which takes up the rest of the difference.
+lassign [pin_span $text clk_core] start end
+if {$start eq "" || ![regexp {capacitance : ([-0-9.e]+);} [string range $text $start $end] -> lumped_load]} {
+  error "$raw_lib has no capacitance on clk_core"
+}
+set propagated [get_property [get_clocks clk_core] is_propagated]
+if {$propagated} {
+  set loads {}
+  foreach tap_slew $tap_slews {
+    set low 0.0
+    set high $lumped_load
+    set target [expr {[dict get $wire_delays $tap_slew] + [table_value $tap_delay_table $tap_slew 0.0]}]
+    for {set step 0} {$step < 40} {incr step} {
+      set middle [expr {($low + $high) / 2}]
+      if {[table_value $tap_delay_table $tap_slew $middle] < $target} {
+        set low $middle
+      } else {
+        set high $middle
+      }
+    }
+    lappend loads $middle
+  }
+  set clock_load [expr {[tcl::mathop::+ {*}$loads] / [llength $loads]}]
+} else {
+  set clock_load $lumped_load
+}
+
+# Tap delay over no load and pin transition for each tap transition
+set tap_shifts {}
+foreach tap_slew $tap_slews {
+  dict set tap_shifts $tap_slew [expr {$propagated ? [table_value $tap_delay_table $tap_slew $clock_load] \
+    - [table_value $tap_delay_table $tap_slew 0.0] : 0.0}]
+}
+set pin_slews [lmap tap_slew $tap_slews {table_value $tap_slew_table $tap_slew $clock_load}]
+set residual [tcl::mathfunc::max {*}[lmap tap_slew $tap_slews {
+  expr {abs([dict get $tap_shifts $tap_slew] - [dict get $wire_delays $tap_slew])}
+}]]
+if {$propagated} {
+  puts "\[flow\] clk_core pin load [format %.4f $clock_load] pF against [format %.4f $lumped_load] pF lumped,\
+    tap delay [format %.1f [expr {1000 * [dict get $tap_shifts [lindex $tap_slews 1]]}]] ps over no load,\
+    [format %.1f [expr {1000 * $residual}]] ps left"
+} else {
+  puts "\[flow\] clk_core is ideal, pin load [format %.4f $clock_load] pF kept"
+}
+
+# Measure the check margins with the SDC's derates, over the tap and data
+# transitions, counted from the tap's table delay
+set early_derate 1.0
+set late_derate 1.0
+foreach line $derate_lines {
+  eval $line
+  regexp -- {-early\s+([0-9.]+)} $line -> early_derate
+  regexp -- {-late\s+([0-9.]+)} $line -> late_derate
+}
+set check_table {}
+foreach tap_slew $tap_slews {
+  set_driving_cell -lib_cell $tap_cell -pin X -input_transition_rise $tap_slew -input_transition_fall $tap_slew \
+    [get_ports clk_core]
+  set early [expr {$early_derate * [dict get $tap_shifts $tap_slew]}]
+  set late [expr {$late_derate * [dict get $tap_shifts $tap_slew]}]
+  foreach data_slew $data_slews {
+    set_input_transition $data_slew [all_inputs -no_clocks]
+    set found [margins $data_pins $period]
+    dict for {name checks} $found {
+      dict for {check edges} $checks {
+        dict for {edge margin} $edges {
+          dict set found $name $check $edge [expr {$check eq "setup" ? $margin + $early : $margin - $late}]
+        }
+      }
+    }
+    dict set check_table $tap_slew $data_slew $found
+  }
+}
+puts "\[flow\] measured the input margins at [llength $tap_slews] tap and [llength $data_slews] data transitions"
+
+# In shift mode the top's reset bypass times rst_core_n from its port with
+# set_max_delay -ignore_clock_latency, which leaves out the partition's
+# clock insertion that the functional margin counts. Measure the margin
+# under the same bound for arcs under test_mode.
+set reset_pin [sta::get_port_pin [get_ports rst_core_n]]
+set_case_analysis 1 [get_ports test_mode]
+set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] $period
+set shift_table {}
+foreach tap_slew $tap_slews {
+  set_driving_cell -lib_cell $tap_cell -pin X -input_transition_rise $tap_slew -input_transition_fall $tap_slew \
+    [get_ports clk_core]
+  foreach data_slew $data_slews {
+    set_input_transition $data_slew [get_ports rst_core_n]
+    dict set shift_table $tap_slew $data_slew [dict get [margins [list $reset_pin] $period] rst_core_n setup]
+  }
+}
+puts "\[flow\] measured the shift-mode margin of rst_core_n:\
+  [format %.3f [dict get $shift_table [lindex $tap_slews 1] [lindex $data_slews 1] rise]] ns against\
+  [format %.3f [dict get $check_table [lindex $tap_slews 1] [lindex $data_slews 1] rst_core_n setup rise]] ns functional"
+
 # Add the table templates
 set templates [format {  lu_table_template(boundary_check) {
     variable_1 : related_pin_transition;
@@ -181,14 +334,38 @@ set templates [format {  lu_table_template(boundary_check) {
     index_1("%s");
     index_2("%s");
   }
-} [number_list $clock_slews] [number_list $data_slews]]
+} [number_list $pin_slews] [number_list $data_slews]]
 set anchor [string first "  lu_table_template(" $text]
 if {$anchor < 0} {
   error "$raw_lib has no table template"
 }
 set text [string range $text 0 [expr {$anchor - 1}]]$templates[string range $text $anchor end]
 
-# Give every input check a table over the clock and data transitions
+# Write one check group over the tap and data transitions
+proc check_group {type condition table path} {
+  global tap_slews data_slews
+  append group "      timing() \{\n        related_pin : \"clk_core\";\n        timing_type : $type;\n"
+  if {$condition ne ""} {
+    append group "        when : \"$condition\";\n"
+  }
+  foreach edge {rise fall} {
+    if {![dict exists $table [lindex $tap_slews 0] [lindex $data_slews 0] {*}$path $edge]} {
+      continue
+    }
+    set rows {}
+    foreach tap_slew $tap_slews {
+      lappend rows "\"[number_list [lmap data_slew $data_slews {dict get $table $tap_slew $data_slew {*}$path $edge}]]\""
+    }
+    append group "        ${edge}_constraint(boundary_check) \{\n          values([join $rows ", \\\n            "]);\n        \}\n"
+  }
+  append group "      \}\n"
+  return $group
+}
+
+# Give every input check a table over the clock and data transitions, and
+# rst_core_n its shift-mode arcs. OpenSTA disables every unconditioned arc
+# between two pins while a conditioned one between them is true, so the
+# functional hold is repeated under test_mode.
 set replaced 0
 foreach pin $data_pins {
   set name [get_full_name $pin]
@@ -200,31 +377,75 @@ foreach pin $data_pins {
   set head "[string trimright [string range $group 0 [expr {[string first "timing()" $group] - 1}]]]\n"
   set body ""
   foreach {check type} {hold hold_rising setup setup_rising} {
-    if {![dict exists $plain_margins $name $check]} {
-      continue
+    if {[dict exists $plain_margins $name $check]} {
+      append body [check_group $type "" $check_table [list $name $check]]
     }
-    append body "      timing() \{\n        related_pin : \"clk_core\";\n        timing_type : $type;\n"
-    foreach edge {rise fall} {
-      if {![dict exists $plain_margins $name $check $edge]} {
-        continue
-      }
-      set rows {}
-      foreach clock_slew $clock_slews {
-        lappend rows "\"[number_list [lmap data_slew $data_slews {dict get $check_table $clock_slew $data_slew $name $check $edge}]]\""
-      }
-      append body "        ${edge}_constraint(boundary_check) \{\n          values([join $rows ", \\\n            "]);\n        \}\n"
-    }
-    append body "      \}\n"
+  }
+  if {$name eq "rst_core_n"} {
+    append body [check_group hold_rising test_mode $check_table [list $name hold]]
+    append body [check_group setup_rising test_mode $shift_table {}]
   }
   set text [string replace $text $start $end "$head$body    \}"]
   incr replaced
 }
 
+# Give the clock pin its effective load
+lassign [pin_span $text clk_core] start end
+set group [regsub {capacitance : [-0-9.e]+;} [string range $text $start $end] "capacitance : [format %.6f $clock_load];"]
+set text [string replace $text $start $end $group]
+
+# Find the wire resistance from each output's driver to its pin in the
+# SPEF, in kohm. The model's tables hold the driver's delay over load but
+# not the wire between driver and pin, which the top's load charges
+# through, so each output was read 2 to 10 ps early against flat timing.
+proc output_resistances {file} {
+  set channel [open $file]
+  set spef [read $channel]
+  close $channel
+  regexp {\*R_UNIT\s+([0-9.e]+)\s+(\w+)} $spef -> scale unit
+  set scale [expr {$scale * ($unit eq "KOHM" ? 1.0 : 1e-3)}]
+  set found {}
+  foreach block [lrange [split [string map [list "\n*D_NET " \x01] $spef] \x01] 1 end] {
+    if {![regexp -line {^\*P (\S+) O} $block -> port] || ![regexp -line {^\*I (\S+) O} $block -> driver]} {
+      continue
+    }
+    set wires {}
+    regexp {\*RES\n(.*?)\*END} $block -> section
+    foreach line [split [string trim $section] "\n"] {
+      lassign $line index from to value
+      dict lappend wires $from [list $to $value]
+      dict lappend wires $to [list $from $value]
+    }
+    set reached [dict create $driver 0.0]
+    set queue [list $driver]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue node]
+      if {![dict exists $wires $node]} {
+        continue
+      }
+      foreach wire [dict get $wires $node] {
+        lassign $wire next value
+        if {![dict exists $reached $next]} {
+          dict set reached $next [expr {[dict get $reached $node] + $value * $scale}]
+          lappend queue $next
+        }
+      }
+    }
+    if {[dict exists $reached $port]} {
+      dict set found $port [dict get $reached $port]
+    }
+  }
+  return $found
+}
+set resistances [expr {$stage eq "final" ? [output_resistances $build/final_$corner.spef] : {}}]
+puts "\[flow\] read the driver-to-pin resistance of [dict size $resistances] outputs, up to\
+  [format %.0f [expr {1000 * [tcl::mathfunc::max 0 {*}[dict values $resistances]]}]] ohm"
+
 # Give every output a late and an early arc. Each is the model's table
 # over load, moved by the arrival at zero load for its analysis and for
-# each clock transition. OpenSTA keeps two arcs between the same pins only
-# when their conditions differ, so each gets an sdf_cond, which no
-# simulation evaluates.
+# each tap transition, counted from the tap's table delay. OpenSTA keeps
+# two arcs between the same pins only when their conditions differ, so
+# each gets an sdf_cond, which no simulation evaluates.
 set table_pattern {%s\((\w+)\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\)}
 set delay_templates {}
 foreach pin $output_pins {
@@ -251,18 +472,28 @@ foreach pin $output_pins {
     dict set delay_templates $loads boundary_delay_[dict size $delay_templates]
   }
   set template [dict get $delay_templates $loads]
+  regexp {capacitance : ([-0-9.e]+);} $head -> own_load
+  set resistance [expr {[dict exists $resistances $name] ? [dict get $resistances $name] : 0.0}]
+  set load_axis [split [string map {" " ""} $loads] ,]
   set body ""
   foreach side {max min} {
     append body "      timing() \{\n        related_pin : \"clk_core\";\n        timing_type : rising_edge;\n        sdf_cond : \"$side\";\n"
     foreach {kind edge} {cell_rise rise rise_transition rise cell_fall fall fall_transition fall} {
       lassign [dict get $tables $kind] index values
       set rows {}
-      foreach clock_slew $clock_slews {
+      foreach tap_slew $tap_slews {
         set shift 0.0
         if {[string match cell_* $kind]} {
-          set shift [expr {[dict get $arrivals $clock_slew $name $side $edge] - [dict get $arrivals 0 $name max $edge]}]
+          set shift [expr {[dict get $arrivals $tap_slew $name $side $edge] - [dict get $tap_shifts $tap_slew] \
+            - [dict get $plain_arrivals $name $edge]}]
         }
-        lappend rows "\"[number_list [lmap value $values {expr {$value + $shift}}]]\""
+        if {[string match cell_* $kind]} {
+          lappend rows "\"[number_list [lmap value $values load $load_axis {
+            expr {$value + $shift + $resistance * ($load - $own_load)}
+          }]]\""
+        } else {
+          lappend rows "\"[number_list $values]\""
+        }
       }
       append body "        $kind\($template\) \{\n          values([join $rows ", \\\n            "]);\n        \}\n"
     }
@@ -279,7 +510,7 @@ dict for {loads template} $delay_templates {
     index_1("%s");
     index_2("%s");
   }
-} $template [number_list $clock_slews] $loads]
+} $template [number_list $pin_slews] $loads]
 }
 set anchor [string first "  lu_table_template(" $text]
 set text [string range $text 0 [expr {$anchor - 1}]]$templates[string range $text $anchor end]

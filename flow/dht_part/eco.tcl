@@ -97,6 +97,155 @@ proc route_changes {} {
   check_placement -verbose
 }
 
+# Open the repair round
+remove_fillers
+take_snapshot
+global_route -start_incremental
+
+# Balance clk_core on the extracted wires, ahead of the repairs, so that
+# they see the new tree. The routed registers spread over 0.419 ns against
+# the plan's 0.415 ns, from the gated residual registers, which hang low in
+# a short branch, to the walk-correction capture registers at the far
+# south-west corner (run pspread-1). Each step sizes one tree buffer up on
+# the latest register's branch or down on the earliest one's, and is kept
+# only if the spread shrinks. Arrivals are taken as the check takes them,
+# midway between early and late at the slow corner. Buffers above a memory
+# clock pin are left alone, so that the memories keep their early branch.
+proc clock_arrival {pin scene} {
+  set sum 0.0
+  foreach min_max {min max} {
+    set iterator [[lindex [$pin vertices] 0] path_iterator rise $min_max]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      if {[regexp "^\\d+ $scene " [$path tag]]} {
+        set sum [expr {$sum + [$path arrival]}]
+      }
+    }
+    $iterator finish
+  }
+  return [expr {$sum / 2e-9}]
+}
+
+proc register_clock_extremes {scene} {
+  global register_clocks
+  sta::find_timing
+  set earliest 1e9
+  set latest -1e9
+  set sum 0.0
+  set index 0
+  foreach pin $register_clocks {
+    set arrival [clock_arrival $pin $scene]
+    set sum [expr {$sum + $arrival}]
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set first $index
+    }
+    if {$arrival > $latest} {
+      set latest $arrival
+      set last $index
+    }
+    incr index
+  }
+  return [list $earliest $latest [expr {$sum / [llength $register_clocks]}] $first $last]
+}
+
+proc tree_buffers_above {iterm} {
+  set buffers {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend buffers $inst
+    }
+    set input [$inst findITerm [expr {$master eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+  return $buffers
+}
+
+proc report_clock_spread {label} {
+  foreach scene {slow fast} {
+    lassign [register_clock_extremes $scene] earliest latest mean
+    puts "\[flow\] eco: clk_core $label, $scene, [format %.3f $earliest] to [format %.3f $latest] ns,\
+      spread [format %.3f [expr {$latest - $earliest}]] ns, mean [format %.3f $mean] ns"
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      puts "\[flow\] eco: [$inst getName]/A_CLK $label at [format %.3f [clock_arrival [get_pins [$inst getName]/A_CLK] slow]] ns"
+    }
+  }
+}
+
+# List the memories' branches and each register's own. A buffer beside a
+# memory clock pin is left alone as well, because a resized buffer's input
+# net is routed again. In the first pass of run pspread-1 that net came back
+# with 60% more wire and made the walk and TOF clocks 0.06 to 0.08 ns later.
+set memory_branch [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach buffer [tree_buffers_above [$inst findITerm A_CLK]] {
+      dict set memory_branch [$buffer getName] 1
+    }
+    foreach iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
+      dict set memory_branch [[$iterm getInst] getName] 1
+    }
+  }
+}
+set register_clocks {}
+set register_branches {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  lappend register_clocks $pin
+  lappend register_branches [lmap buffer [tree_buffers_above $iterm] {
+    expr {[dict exists $memory_branch [$buffer getName]] ? [continue] : $buffer}}]
+}
+report_clock_spread "before balancing"
+
+# Step the tree buffers. A trial that puts any pin of its net over 0.3 ns
+# of slew is dropped, which keeps the clock inside its 0.3294 ns limit
+# once the resized cell is routed again.
+set buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+lassign [register_clock_extremes slow] earliest latest mean first last
+set steps 0
+for {set round 0} {$round < 30} {incr round} {
+  set spread [expr {$latest - $earliest}]
+  set best {}
+  foreach {sink step} [list $last 1 $first -1] {
+    foreach inst [lindex $register_branches $sink] {
+      set old [[$inst getMaster] getName]
+      set size [expr {[lsearch $buffer_sizes $old] + $step}]
+      if {$size < 0 || $size >= [llength $buffer_sizes]} {
+        continue
+      }
+      replace_cell [$inst getName] [lindex $buffer_sizes $size]
+      set trial [register_clock_extremes slow]
+      set slew 0.0
+      foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/X]]] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+      replace_cell [$inst getName] $old
+      set gain [expr {$spread - ([lindex $trial 1] - [lindex $trial 0])}]
+      if {$slew < 0.3 && $gain > 0.003 && ($best eq "" || $gain > [lindex $best 0])} {
+        set best [list $gain $inst [lindex $buffer_sizes $size] $old]
+      }
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  lassign $best gain inst master old
+  replace_cell [$inst getName] $master
+  incr steps
+  lassign [register_clock_extremes slow] earliest latest mean first last
+  puts "\[flow\] eco: [$inst getName] $old to $master, clk_core spread [format %.3f [expr {$latest - $earliest}]] ns"
+}
+puts "\[flow\] eco: clk_core balanced in $steps steps"
+report_clock_spread "after balancing"
+
 # Repair slew, capacitance and the kit's fanout of 8, then setup at the
 # slow corner and hold at both, on global-route parasitics. With the
 # extracted ones, every net that the repair made had no parasitics at all,
@@ -105,9 +254,6 @@ proc route_changes {} {
 # select fanout about 0.2 ns better than the extraction, hence the setup
 # margin. Hold repair may not take setup slack, because with setup left
 # open it put a 0.6 ns delay cell on a port input whose setup path is long.
-remove_fillers
-take_snapshot
-global_route -start_incremental
 estimate_parasitics -global_routing
 set_max_fanout 8 [current_design]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1}

@@ -1,4 +1,5 @@
 # Top routing
+set route_threads [ord::thread_count]
 source flow/dht_top/setup.tcl
 
 set step $::env(ROUTE_STEP)
@@ -29,6 +30,236 @@ proc report_overflow {stage file} {
     close $channel
   }
   puts "\[flow\] $stage overflow $overflow, report in $file"
+}
+
+# Scale the platform's layer RC by a factor, as the corner extraction does
+proc scale_layer_rc {factor} {
+  set channel [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  foreach line [split $text "\n"] {
+    if {![regexp {^set_(layer|wire)_rc\s} $line]} {
+      continue
+    }
+    set words {}
+    set scaled 0
+    foreach word [regexp -all -inline {\S+} $line] {
+      lappend words [expr {$scaled ? $word * $factor : $word}]
+      set scaled [expr {$word in {-resistance -capacitance}}]
+    }
+    {*}$words
+  }
+}
+
+proc clock_input {inst} {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# List each clk_core sink with its late arrival at the slow corner and the
+# tree cells above it. A partition's flops count at its pin plus the view's
+# latency.
+proc clock_sinks {} {
+  global part_latency
+  set sinks {}
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set latency [expr {[[[$iterm getInst] getMaster] isBlock] ? $part_latency : 0.0}]
+    set cells {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {![regexp {^sg13g2_(buf_|dlygate|slgcp)} [[$inst getMaster] getName]]} {
+        break
+      }
+      lappend cells $inst
+      set net [[clock_input $inst] getNet]
+    }
+    lappend sinks [list $iterm [expr {[get_property $pin arrival_max_rise] + $latency}] $cells]
+  }
+  return $sinks
+}
+
+# Take the median delay of each delay master over the tree's own delay cells
+proc delay_table {masters} {
+  foreach master $masters {
+    set delays($master) {}
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[string match clk_pad_* $name] && [info exists delays($master)]} {
+      lappend delays($master) [expr {[get_property [get_pins $name/X] arrival_max_rise]
+                                     - [get_property [get_pins $name/A] arrival_max_rise]}]
+    }
+  }
+  set table [dict create]
+  foreach master $masters {
+    if {[llength $delays($master)] > 0} {
+      dict set table $master [lindex [lsort -real $delays($master)] [expr {[llength $delays($master)] / 2}]]
+    }
+  }
+  return $table
+}
+
+# Choose delay cell edits that bring the sinks into a window of the given
+# width. The window leaves the least arrival outside it, but its top stays
+# above every sink's arrival without the delay cells above it. Each step
+# takes the edit that moves most arrival into the window: a delay cell
+# taken out or sized down over late sinks, or sized up or put in ahead of a
+# cell or sink over early ones, where two such cells may stack.
+proc plan_clock_edits {sinks table width} {
+  set index 0
+  set floor -1e9
+  set earliest 1e9
+  set latest -1e9
+  foreach sink $sinks {
+    lassign $sink iterm arrival cells
+    set arrivals($index) $arrival
+    set below(sink$index) [list $index]
+    set above($index) [concat $cells [list sink$index]]
+    set bare $arrival
+    foreach inst $cells {
+      lappend below($inst) $index
+      set master [[$inst getMaster] getName]
+      if {[string match clk_pad_* [$inst getName]] && [dict exists $table $master]} {
+        set bare [expr {$bare - [dict get $table $master]}]
+      }
+    }
+    set floor [expr {max($floor, $bare)}]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+    incr index
+  }
+  set count $index
+
+  # Place the window
+  set best_cost 1e9
+  for {set low [expr {max($earliest, $floor - $width)}]} {$low <= $latest} {set low [expr {$low + 0.005}]} {
+    set high [expr {$low + $width}]
+    set cost 0.0
+    for {set index 0} {$index < $count} {incr index} {
+      set cost [expr {$cost + max(0.0, $arrivals($index) - $high) + max(0.0, $low - $arrivals($index))}]
+    }
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best_low $low
+    }
+  }
+  set low $best_low
+  set high [expr {$low + $width}]
+  puts "\[flow\] grt balance: window [format %.3f $low] to [format %.3f $high] ns,\
+    [format %.3f $best_cost] ns of arrival outside it"
+
+  set edits {}
+  set touched [dict create]
+  for {set step 0} {$step < 400} {incr step} {
+    # Collect the cells and sinks above every sink outside the window
+    set nodes [dict create]
+    for {set index 0} {$index < $count} {incr index} {
+      if {$arrivals($index) > $high || $arrivals($index) < $low} {
+        foreach node $above($index) {
+          if {![dict exists $touched $node]} {
+            dict set nodes $node 1
+          }
+        }
+      }
+    }
+
+    # Weigh every edit of those nodes. A cell over most sinks moves the
+    # window along with them and is left alone.
+    set best {}
+    set best_gain 0.02
+    foreach node [dict keys $nodes] {
+      if {[llength $below($node)] > 0.6 * $count} {
+        continue
+      }
+      set options {}
+      set old ""
+      if {![string match sink* $node] && [string match clk_pad_* [$node getName]]} {
+        set old [[$node getMaster] getName]
+      }
+      if {$old ne "" && [dict exists $table $old]} {
+        lappend options [list remove "" [expr {-[dict get $table $old]}]]
+        dict for {master delay} $table {
+          if {$master ne $old} {
+            lappend options [list resize $master [expr {$delay - [dict get $table $old]}]]
+          }
+        }
+      } else {
+        dict for {master delay} $table {
+          lappend options [list insert $master $delay]
+        }
+      }
+      foreach option $options {
+        set shift [lindex $option 2]
+        set gain 0.0
+        foreach index $below($node) {
+          set arrival $arrivals($index)
+          set moved [expr {$arrival + $shift}]
+          set gain [expr {$gain + max(0.0, $arrival - $high) + max(0.0, $low - $arrival)
+                          - max(0.0, $moved - $high) - max(0.0, $low - $moved)}]
+        }
+        if {$gain > $best_gain} {
+          set best_gain $gain
+          set best [list $node {*}$option]
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+
+    # Take the edit and move its sinks
+    lassign $best node kind master shift
+    if {$kind ne "insert"} {
+      dict set touched $node 1
+    }
+    foreach index $below($node) {
+      set arrivals($index) [expr {$arrivals($index) + $shift}]
+    }
+    set target $node
+    if {[string match sink* $node]} {
+      set target [lindex [lindex $sinks [string range $node 4 end]] 0]
+    }
+    lappend edits [list $kind $target $master $shift [llength $below($node)]]
+  }
+  return $edits
+}
+
+# Put a delay cell of the given master ahead of a clock input
+proc insert_clock_delay {iterm master} {
+  global clock_delay_count
+  set block [ord::get_db_block]
+  set name clk_pad_grt_[incr clock_delay_count]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  set net [$iterm getNet]
+  $iterm disconnect
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  $iterm connect $output
+  lassign [$iterm getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $name
+}
+
+# Take a delay cell out and join its loads to its input net
+proc remove_clock_delay {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 # Route on Metal2 to TopMetal1 and leave TopMetal2 to the chip. The band's
@@ -112,6 +343,68 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_corner_timing grt_before_repair
 
+  # Balance clk_core on the global routes. The tree stage lines its taps up
+  # on placement parasitics with one clock wire RC, but the trunk routes on
+  # Metal3 and Metal5 at a fraction of that resistance, so the far taps came
+  # early and the padded centre taps late once routed (run spread-1). The
+  # routes are read here with their own layers at the slow extraction's
+  # scale of 1.11, and each round edits the delay cells and routes the
+  # changed nets again, until the late arrivals spread over at most 0.2 ns.
+  set channel [open build/dht_part/${block_view_dir}dht_part_slow.lib]
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} [read $channel] -> part_latency
+  close $channel
+  set delay_masters {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set balance_width 0.2
+  set clock_delay_count 0
+  scale_layer_rc 1.11
+  estimate_parasitics -global_routing
+  for {set round 1} {$round <= 6} {incr round} {
+    set sinks [clock_sinks]
+    set arrivals [lmap sink $sinks {lindex $sink 1}]
+    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    puts "\[flow\] grt balance: round $round, [llength $sinks] clk_core sinks from\
+      [format %.3f [tcl::mathfunc::min {*}$arrivals]] to [format %.3f [tcl::mathfunc::max {*}$arrivals]] ns,\
+      spread [format %.3f $spread] ns"
+    if {$spread <= $balance_width} {
+      break
+    }
+    set table [delay_table $delay_masters]
+    dict for {master delay} $table {
+      puts "\[flow\] grt balance: $master [format %.3f $delay] ns"
+    }
+    set edits [plan_clock_edits $sinks $table $balance_width]
+    if {[llength $edits] == 0} {
+      break
+    }
+
+    # Make the edits and route their nets
+    global_route -start_incremental
+    foreach edit $edits {
+      lassign $edit kind target master shift count
+      if {$kind eq "insert"} {
+        set iterm [expr {[string match *dbITerm* $target] ? $target : [clock_input $target]}]
+        set label "[insert_clock_delay $iterm $master] ahead of [[$iterm getInst] getName]"
+      } elseif {$kind eq "resize"} {
+        set label "[$target getName] [[$target getMaster] getName] to $master"
+        replace_cell [$target getName] $master
+      } else {
+        set label "[$target getName] [[$target getMaster] getName] taken out"
+        remove_clock_delay $target
+      }
+      puts "\[flow\] grt balance: $label, [format %+.3f $shift] ns on $count sinks"
+    }
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+  }
+
+  # Restore the platform's wire RC for the repairs. The placement estimate
+  # comes first because only it clears the estimator's list of edited nets,
+  # and repair_design stops on that list otherwise (EST-0104).
+  scale_layer_rc 1.0
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  report_corner_timing grt_balanced
+
   # Repair what the routed wires broke, then route the changes again. Setup
   # keeps 0.3 ns, because the routed top read up to 0.76 ns worse than its
   # global route on the readout's FIFO read mux (run top-route-2).
@@ -139,7 +432,9 @@ if {$step eq "global"} {
   exit
 }
 
-set_thread_count 8
+# Route in detail on the threads given on the command line, because the
+# setup file holds every stage to 4
+set_thread_count $route_threads
 load_top_stage grt
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
