@@ -127,8 +127,8 @@ Result
 Largest optimism in ps (model slack minus flat slack) from
 ``build/boundary/*/summary.txt``, on the route-stage top. Before is the
 views of the model-1 writer (those of the release build), after is the
-views of commit 91bc9eb. Both are read by the corrected check (commit
-8c5061f).
+views of the new writer (in the flow from commit 1fca103). Both are read by the corrected check (commit
+7935442).
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +208,7 @@ On the release top's final database
 Once the release build's top had passed its fix stage, ``make
 boundary-timing`` (commit 7935442) ran on its final netlist and SPEF, first
 with the release build's views (the view writer of run model-1) and then
-with the views of branch ``model2``:
+with the views of the new writer (taken into the flow by commit 1fca103):
 
 .. list-table:: Largest optimism (ps), release views / model2 views, final top
    :header-rows: 1
@@ -251,8 +251,6 @@ release views, so its sign-off on the new views was not run.
 Where the change is kept
 ------------------------
 
-The check's two fixes are on ``main`` (commit 7935442). The view writer's
-changes (commits 99f5112 and 91bc9eb) are on branch ``model2``, on top of
-commit a0facc1. They are not in the flow of ``main`` yet, because release
-1.0 is being built on the views of run model-1, and new views would send
-the top back to its floorplan. They go into the build after the release.
+The check's two fixes went in with commit 7935442 and the view writer
+with commit 1fca103, after the release build had run on the views of run
+model-1. No top has been laid out against the new views yet.

@@ -5,8 +5,9 @@ pspread-1: the partition's clk_core balanced in the repair round
 the release build of commit ecba749. This run adds a balancing step to the
 repair round (``flow/dht_part/eco.tcl``) and reruns the repair round and
 the final stage from that build's ``route.odb``, in two passes: the first
-with commit ade1af4, the second with commit 8515c60, which leaves the
-buffers beside a memory clock pin alone. The kit and every partition stage
+with the step alone, the second with the step as it is in the flow now
+(commit 1fca103), which leaves the buffers beside a memory clock pin
+alone. The kit and every partition stage
 up to detailed routing were copied from the release build, and their stamps
 matched, so only ``eco`` and ``final`` ran (followed by the GDS stream of
 ``final-part``). The repair round ran on 8 threads and took 1,186 s and
@@ -266,8 +267,6 @@ for the figures above.
 Where the change is kept
 ------------------------
 
-The balancing step is commit 8515c60 on branch ``pspread``, on top of
-commit ecba749. It is not in the flow of ``main`` yet, because release 1.0
-is being built without it and a new partition sends the top back to its
-floorplan. It goes into the build after the release, together with the
-views of run model-2.
+The balancing step was written on a branch from commit ecba749 and
+taken into the flow by commit 1fca103, after the release build had run
+without it. Its partition has not been signed off or placed in a top.

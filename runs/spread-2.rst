@@ -194,9 +194,9 @@ its spread of 0.417 ns against 0.415 ns stays open.
 Where the change is kept
 ------------------------
 
-The balancing step is commit 7bf8782 on branch ``spread2``, on top of
-commit a0facc1. It is not in the flow of ``main``, because it breaks the
-partition copy check, and because release 1.0 is being built on the flow
-without it. Counting each partition copy as the check does (its pin's
-midway arrival plus the partition's own mean) is the next step, then a
-full run through the repair round and the fix stage.
+The balancing step was written on a branch from commit a0facc1 and
+taken into the flow by commit 1fca103, after the release build had run
+without it. It still breaks the partition copy check. Counting each
+partition copy as the check does (its pin's midway arrival plus the
+partition's own mean) is the next step, then a full run through the
+repair round and the fix stage.

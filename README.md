@@ -43,8 +43,9 @@ figure for figure and signed it off at the release bars (SIGNOFF PASS,
 the release on one slew (a `sg13g2_nand4_1` at 1.334 ns against 1.263,
 which the fix stage listed and left), and flat timing fails hold by
 0.038 ns on a command port path. The fix stage now buffers such drivers.
-Runs spread-2, model-2 and pspread-1 hold the next changes to the flow,
-each on its own branch, and the release waits for a build with them.
+The flow changes of runs spread-2, model-2 and pspread-1 are now in the
+flow (commit 1fca103), but have not run together in a full build, and
+the release waits for a clean build with them.
 
 ## Targets
 
@@ -98,12 +99,13 @@ Misses and weaknesses, each with its cause:
   tap 9, behind the configuration table's clock gate, and needs its gated
   branches rebalanced. Hold at the fast corner, where the spread is about
   0.4 times the slow one, stays within its 0.166 ns budget. A second
-  attempt (run spread-2, branch `spread2`) balances the taps again on the
+  attempt (run spread-2) balances the taps again on the
   global routes, with delay cells taken out, sized or added. At the
   detailed-route stage it read 0.280 ns against 0.607 ns for the release
   build, but two partition copies then fell outside the registers'
   window, because the step counts a copy at its late pin arrival and the
-  check at its midway arrival. It is not in the flow yet.
+  check at its midway arrival. It is in the flow from commit 1fca103,
+  with that fault still in it, and has not run in a full build.
 - The partition's timing models read boundary paths up to 84.4 ps better
   than flat timing (output hold on `clu_data[2]` at the slow corner,
   30.9 ps at the fast corner, 30.0 ps on input setup), against a goal of
@@ -115,7 +117,7 @@ Misses and weaknesses, each with its cause:
   shift mode the view has no arc through the reset bypass, so
   `rst_core_n` reads 1.7 ns better than flat timing, on a path with 34 ns
   of slack. Flat timing, which passes, is the reference at the boundary.
-  A second attempt (run model-2, branch `model2`) measures the clock arcs
+  A second attempt (run model-2) measures the clock arcs
   with the top's own buffer driving the clock pin, adds each output's
   driver-to-pin wire and times `rst_core_n` in shift mode against the
   top's bound on the reset bypass. It also found two faults in the check
@@ -123,8 +125,9 @@ Misses and weaknesses, each with its cause:
   were dropped and reconvergence credit leaked between paths. Most of the
   84.4 ps came from the first. On the release build's routed top before
   its repair round, the new views read every boundary path within 8.1 ps
-  of flat timing. The views are not in the flow yet, and the figure has
-  not been measured on a final top.
+  of flat timing, and within 7.4 ps on its final database. The new view
+  writer is in the flow from commit 1fca103, and no top has been laid
+  out against its views yet.
 - Flat hold at the fast corner is +0.006 ns, on `u_cmd.word[14]`, a path
   from the command port inside the top, and -0.038 ns on `u_cmd.word[12]`
   in the clean build (run release-1). The SDC counts port delays from the
