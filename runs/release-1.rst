@@ -234,7 +234,23 @@ kept by their stamps), it buffered 8 drivers, ``_21311_`` among them:
    PASS  slack        39 of 39 items passed, 220 s
    PASS  routing      6 of 6 items passed, 263 s
 
-Sign-off there reads setup +0.361 ns and hold +0.062 ns. This is an
-incremental build, not the clean build a release needs, and only the
-electrical, slack and routing checks were run on it when this record
-was written.
+A full release run on that copy (``signoff run signoff/dht_top.toml
+--release -j 11``, with the partition's release report of this build and
+the figures recorded above) then passes:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 67 s
+   PASS  electrical   19 of 19 items passed, 182 s
+   PASS  ir           2 of 2 items passed, 968 s
+   PASS  lvs          10 of 10 items passed, 1092 s
+   PASS  drc          3 of 3 items passed, 1169 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dht_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+It reads setup +0.361 ns, hold +0.062 ns, 141.99 mW, IR drop 0.042%, port
+skew 0.037 ns and cell area 629,533 um2. This is an incremental build
+(the fix stage and those after it rerun on the clean build's repair
+round), so it is no release. The fix stage's comment was reworded after
+this copy was built, without a change to its commands. The own checks
+were not run on this copy.

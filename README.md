@@ -42,7 +42,9 @@ figure for figure and signed it off at the release bars (SIGNOFF PASS,
 30 checks). The top, laid out once on the partition's final views, fails
 the release on one slew (a `sg13g2_nand4_1` at 1.334 ns against 1.263,
 which the fix stage listed and left), and flat timing fails hold by
-0.038 ns on a command port path. The fix stage now buffers such drivers.
+0.038 ns on a command port path. The fix stage now buffers such drivers,
+and the same top with its fix stage run again passes the release run
+(SIGNOFF PASS, 31 checks), as an incremental build.
 The flow changes of runs spread-2, model-2 and pspread-1 are now in the
 flow (commit 1fca103), but have not run together in a full build, and
 the release waits for a clean build with them.
