@@ -442,6 +442,7 @@ gds-top:
 # Flat timing of the top with its four partition copies, in one sta
 # session for each mode and corner, so that no latency mixes corners
 FLAT_OUT ?= build/flat
+FLAT_SDC ?= constraints/dht_top.sdc
 FLAT_TOP_NETLIST ?= $(TOP)/final.v
 FLAT_TOP_SPEF ?= $(TOP)/final
 FLAT_PART_NETLIST ?= $(PART)/final.v
@@ -457,7 +458,7 @@ flat-timing:
 	  for corner in $(FLAT_CORNERS); do \
 	    sessions=$$((sessions + 1)); \
 	    log=$(FLAT_OUT)/$${mode}_$$corner.log; \
-	    MODE=$$mode CORNER=$$corner OUT_DIR=$(FLAT_OUT) \
+	    MODE=$$mode CORNER=$$corner OUT_DIR=$(FLAT_OUT) FLAT_SDC=$(FLAT_SDC) \
 	      TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(if $(FLAT_TOP_SPEF),$(FLAT_TOP_SPEF)_$$corner.spef) \
 	      PART_NETLIST=$(FLAT_PART_NETLIST) PART_SPEF=$(FLAT_PART_SPEF)_$$corner.spef \
 	      sta -no_init -no_splash -threads 4 -exit flow/flat_timing.tcl >$$log 2>&1; \
@@ -503,6 +504,14 @@ test-flat-timing:
 	  && grep -q 'pass every connected driver in top annotated' $(FLAT_TEST)/spef/func_slow.log; then \
 	  echo "[check] pass the unannotated partition nets were found"; \
 	else echo "[check] FAIL the unannotated partition nets were not found"; exit 1; fi
+	@sed 's|^source /opt/signoff/sdc.tcl$$|&\n&|' constraints/dht_top.sdc >$(FLAT_TEST)/dht_top_twice.sdc
+	@echo "[check] expecting a failure on $(FLAT_TEST)/dht_top_twice.sdc, which sources the SDC helper twice"
+	@$(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow FLAT_OUT=$(FLAT_TEST)/sdc \
+	  FLAT_TOP_NETLIST=$(FLAT_TEST)/dht_top.v FLAT_TOP_SPEF=$(FLAT_TEST)/dht_top FLAT_SDC=$(FLAT_TEST)/dht_top_twice.sdc 2>&1 \
+	  | grep -v '^make.*\*\*\*' || true
+	@if grep -q 'FAIL .*dht_top_twice.sdc sources the SDC helper 2 times' $(FLAT_TEST)/sdc/func_slow.log 2>/dev/null; then \
+	  echo "[check] pass the port budgets' reference could not be narrowed and the check failed"; \
+	else echo "[check] FAIL the doubled SDC helper was not found"; exit 1; fi
 
 # Write the supply feed points of both levels into signoff/*.toml, from the
 # routed databases: the partition at the top's TopMetal1 crossings, the top

@@ -91,12 +91,47 @@ foreach copy $partitions {
 # Read the mode's constraints with propagated clocks
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-set sdc_text [captured {read_sdc constraints/dht_top.sdc}]
+# The port budgets count from the top's own registers, as in the sign-off
+# command's run at the top (flow/flat_reference.tcl says why). A copy of the
+# constraints sources the narrowing right after the helper.
+set sdc_file [expr {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne "" ? $::env(FLAT_SDC) : "constraints/dht_top.sdc"}]
+set channel [open $sdc_file]
+set sdc_source [read $channel]
+close $channel
+set hooks [regsub -all -line {^source /opt/signoff/sdc\.tcl$} $sdc_source \
+  "&\nsource flow/flat_reference.tcl" sdc_source]
+if {$hooks != 1} {
+  fail "$sdc_file sources the SDC helper $hooks times, expected once"
+  puts "\[flat\] $mode $corner check FAILED with $failures errors"
+  exit 1
+}
+set sdc_copy $out_dir/${mode}_${corner}_dht_top.sdc
+set channel [open $sdc_copy w]
+puts -nonewline $channel $sdc_source
+close $channel
+set sdc_text [captured {read_sdc $sdc_copy}]
 set sdc_misses [regexp -all -inline -line {.*(not found|no valid objects).*} $sdc_text]
 foreach {line code} $sdc_misses {
   fail "sdc: $line"
 }
-puts "\[flat\] read constraints/dht_top.sdc in mode $mode"
+puts "\[flat\] read $sdc_file in mode $mode"
+
+# Name each clock's reference register, which must be one of the top's own
+if {![info exists ::flat_reference_left] || $::flat_reference_left == 0} {
+  fail "the port budgets' reference took no partition register out of the mean"
+}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  set reference [lindex [split $key ,] 1]
+  if {[regexp {^u_part[0-3]/} $reference]} {
+    fail "port budgets of [lindex [split $key ,] 0] count from a partition register, $reference"
+  } else {
+    pass "port budgets of [lindex [split $key ,] 0] count from $reference,\
+      [format %.0f $::flat_reference_left] partition register pins left out of the mean"
+  }
+}
+if {[array size ::clock_arrival::chosen] == 0} {
+  fail "no clock's port budgets have a reference register"
+}
 
 # Count unannotated drivers per level. A driver whose output reaches no
 # other pin (the tree's dummy loads, unread SRAM data bits) has no wire to

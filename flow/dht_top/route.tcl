@@ -58,11 +58,18 @@ proc clock_input {inst} {
   return [$inst findITerm A]
 }
 
-# List each clk_core sink with its late arrival at the slow corner and the
-# tree cells above it. A partition's flops count at its pin plus the view's
-# latency.
+# List each clk_core sink with its arrival at the slow corner and the tree
+# cells above it, in the measure that the target check uses: midway between
+# the early and late arrival. The session times both corners, so a pin's
+# early arrival is the fast corner's; the midway arrival is taken instead as
+# the late one over the late derate, since the SDC derates every clock cell
+# and wire by 0.95 early and 1.05 late. A partition's flops count at their
+# pin's midway arrival plus the view's latency, which lay within 10 ps of
+# the partition's own routed register mean in the release build (2.028
+# against 2.038 ns). Counting a partition at its late pin arrival put
+# u_part0 and u_part1 after the top's latest register (run spread-2).
 proc clock_sinks {} {
-  global part_latency
+  global part_latency late_derate
   set sinks {}
   foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -77,12 +84,13 @@ proc clock_sinks {} {
       lappend cells $inst
       set net [[clock_input $inst] getNet]
     }
-    lappend sinks [list $iterm [expr {[get_property $pin arrival_max_rise] + $latency}] $cells]
+    lappend sinks [list $iterm [expr {[get_property $pin arrival_max_rise] / $late_derate + $latency}] $cells]
   }
   return $sinks
 }
 
-# Take the median delay of each delay master over the tree's own delay cells
+# Take the median delay of each delay master over the tree's own delay cells,
+# in the sinks' midway measure
 proc delay_table {masters} {
   foreach master $masters {
     set delays($master) {}
@@ -91,8 +99,8 @@ proc delay_table {masters} {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
     if {[string match clk_pad_* $name] && [info exists delays($master)]} {
-      lappend delays($master) [expr {[get_property [get_pins $name/X] arrival_max_rise]
-                                     - [get_property [get_pins $name/A] arrival_max_rise]}]
+      lappend delays($master) [expr {([get_property [get_pins $name/X] arrival_max_rise]
+                                      - [get_property [get_pins $name/A] arrival_max_rise]) / $::late_derate}]
     }
   }
   set table [dict create]
@@ -355,6 +363,7 @@ if {$step eq "global"} {
   close $channel
   set delay_masters {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set balance_width 0.2
+  set late_derate 1.05
   set clock_delay_count 0
   scale_layer_rc 1.11
   estimate_parasitics -global_routing
@@ -395,6 +404,23 @@ if {$step eq "global"} {
     }
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
+  }
+
+  # Show where each partition copy landed against the top's own registers,
+  # in the measure of the target check
+  set own {}
+  set copies {}
+  foreach sink [clock_sinks] {
+    lassign $sink iterm arrival
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend copies [list [[$iterm getInst] getName] $arrival]
+    } else {
+      lappend own $arrival
+    }
+  }
+  foreach copy [lsort -index 0 $copies] {
+    puts "\[flow\] grt balance: [lindex $copy 0] registers at [format %.3f [lindex $copy 1]] ns,\
+      top registers from [format %.3f [tcl::mathfunc::min {*}$own]] to [format %.3f [tcl::mathfunc::max {*}$own]] ns"
   }
 
   # Restore the platform's wire RC for the repairs. The placement estimate
