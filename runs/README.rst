@@ -405,3 +405,25 @@ top-route-5 are its reason).
      - 11,258 synthesized
      - 411,709
      - `pspread-1 <pspread-1.rst>`_
+   * - spread-3
+     - top
+     - global route from the release build's tree stage
+     - +0.056
+     - 0
+     - +0.044
+     - 0
+     -
+     - 20,253 synthesized
+     -
+     - `spread-3 <spread-3.rst>`_
+   * - flat-ref-1
+     - both
+     - flat timing again on the release build's final databases
+     -
+     -
+     - +0.012 (flat, func/fast)
+     -
+     -
+     -
+     -
+     - `flat-ref-1 <flat-ref-1.rst>`_
