@@ -254,7 +254,7 @@ cts-part: place-part
 	  $(OPENROAD_ROUTE) flow/dht_part/cts.tcl
 
 grt-part: cts-part
-	@$(STAGE) grt $(PART)/grt.odb "$(PART)/cts.odb flow/dht_part/route.tcl $(PART_FLOW)" \
+	@$(STAGE) grt $(PART)/grt.odb "$(PART)/cts.odb flow/dht_part/route.tcl flow/dht_part/pin_diodes.tcl $(PART_FLOW)" \
 	  env ROUTE_STEP=global $(OPENROAD_ROUTE) flow/dht_part/route.tcl
 
 route-part: grt-part
@@ -262,7 +262,7 @@ route-part: grt-part
 	  env ROUTE_STEP=detail $(OPENROAD_ROUTE) flow/dht_part/route.tcl
 
 eco-part: route-part
-	@$(STAGE) eco $(PART)/eco.odb "$(PART)/route.odb flow/dht_part/eco.tcl $(PART_FLOW)" \
+	@$(STAGE) eco $(PART)/eco.odb "$(PART)/route.odb flow/dht_part/eco.tcl flow/dht_part/pin_diodes.tcl $(PART_FLOW)" \
 	  $(OPENROAD_ROUTE) flow/dht_part/eco.tcl
 
 # The layer file names its LEFs relative to the DEF's folder, because a DEF

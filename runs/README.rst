@@ -405,3 +405,14 @@ top-route-5 are its reason).
      - 11,258 synthesized
      - 411,709
      - `pspread-1 <pspread-1.rst>`_
+   * - antenna-2
+     - partition
+     - views, from the release build's tree stage, with the release top streamed again
+     - +0.532
+     - 0
+     - +0.043
+     -
+     - 0 markers
+     - 11,258 synthesized
+     - 411,199
+     - `antenna-2 <antenna-2.rst>`_

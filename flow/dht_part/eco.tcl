@@ -1,5 +1,6 @@
 # Partition repair after detailed routing
 source flow/dht_part/setup.tcl
+source flow/dht_part/pin_diodes.tcl
 set_thread_count 8
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -337,6 +338,13 @@ foreach path [find_timing_paths -path_delay min -slack_max 0.05 -group_path_coun
     -location [list [microns $x] [microns $y]] -buffer_name hold_mend_[incr mended] -net_name hold_mend_net_$mended
 }
 puts "\[flow\] eco: $mended hold misses mended at their load pins"
+place_changes
+
+# Seat the input diodes again, because the hold repair puts delay cells
+# between some pins and the gates beside their diodes. Without this step
+# 11 diodes were joined to the first gate behind their pin only through
+# Metal4 or Metal5 (run antenna-2).
+seat_pin_diodes eco
 place_changes
 route_changes
 save_stage $stage

@@ -1,5 +1,6 @@
 # Partition routing
 source flow/dht_part/setup.tcl
+source flow/dht_part/pin_diodes.tcl
 set_thread_count 8
 set step $::env(ROUTE_STEP)
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -27,6 +28,17 @@ if {$step eq "global"} {
   repair_design -max_wire_length 400
   repair_timing -setup -setup_margin 0.05 -skip_pin_swap
   repair_timing -hold -hold_margin 0.05
+
+  # Put a diode beside the first gate behind each signal input. The strict
+  # deck failed five gates behind the north-edge inputs at up to 248 on the
+  # top's Metal4 wires, with the top's own diode beside each pin (run
+  # release-1). A diode joined to the gate here on the lowest metals does
+  # not depend on the layers that the top's router chooses. The repair's
+  # buffers are legalized first, because the diodes are seated on a legal
+  # placement.
+  detailed_placement
+  seat_pin_diodes grt
+
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $build/logs/grt_congestion_repair.rpt
