@@ -8,8 +8,9 @@ edge. You place it in the chip as one macro, clock it with ``clk_core`` and
 ``clk_link``, feed it on TopMetal1 from your TopMetal2 grid and route to its
 pins on the south, north, west and east edges.
 
-Unless a row names another run, the figures below come from the partition
-run ``route-7`` and the top run ``top-route-9``. The floorplans, pins and
+Unless a row names another run, the figures below come from the clean
+build of release 1.0 (run ``release-2``) or, where a table names them, the
+partition run ``route-7`` and the top run ``top-route-9``. The floorplans, pins and
 straps of both levels are those of runs ``route-6`` and ``top-route-8``,
 which the tables that name those runs were read from. After a new run,
 rebuild the views with ``make views`` and refresh the figures from its
@@ -71,8 +72,49 @@ beside its DEF. The partition's abstract and models are written by
 The last step of ``make views`` runs the GDS merge check (``make
 check-merge``), which compares every partition copy in the top's GDS with
 the partition's own GDS. ``MERGE_CHECK=`` on the command line leaves it out,
-and the target then prints that the check was not run. Until the merge check
-is in the Makefile, ``make views`` stops at that step.
+and the target then prints that the check was not run.
+
+The read-back links each level's abstract and models in a wrapper and times
+it in OpenROAD at every corner. On the views of run ``release-2`` it read:
+
+.. list-table:: Read-back of the models (run ``release-2``, ``func``)
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - ``dht_part``
+     - slow
+     - +0.531
+     - +0.464
+   * - ``dht_part``
+     - typ
+     - +1.559
+     - +0.240
+   * - ``dht_part``
+     - fast
+     - +2.074
+     - +0.134
+   * - ``dht_top``
+     - slow
+     - +0.442
+     - +0.669
+   * - ``dht_top``
+     - typ
+     - +1.749
+     - +0.360
+   * - ``dht_top``
+     - fast
+     - +2.396
+     - +0.210
+
+The wrapper's clocks are created at the block's clock pins, and the chip's
+registers sit on a virtual clock at the mean register arrival, as a tree
+balanced to the block would clock them. The port budgets, loads and drivers
+are those of the hand-off constraints. The figures are the port paths as
+the chip sees them through the models, not the block's internal paths,
+which the sign-off runs time.
 
 ``make test-views`` shows the read-back failing on a top abstract without
 the pin ``trg_valid``, on one in which ``hit0_data[5]`` has no antenna area,
@@ -330,92 +372,82 @@ block that much later than the edge at the block's clock pin. The table
 gives, for each clock and corner, the mean arrival and the earliest and
 latest register, each midway between its early and late arrival, with
 clock gates and the partitions left out. It was printed by ``make views``
-(``flow/views_sdc.tcl``) on the flow's extracted SPEF. The sign-off run's
-own mean is given beside it. At the typical corner the two differ by 1.5
-to 3.5%, because the flow's typical SPEF is about 10% under the rules'
+(``flow/views_sdc.tcl``) on the flow's extracted SPEF. The typical rows
+rest on the flow's typical SPEF, which is about 10% under the rules'
 nominal values (see the last section).
 
-.. list-table:: Register clock arrival after the clock pin (runs ``route-6``, ``top-route-8``)
+.. list-table:: Register clock arrival after the clock pin (run ``release-2``)
    :header-rows: 1
 
    * - Level and clock
      - Corner
      - Mean (ns)
-     - Mean in sign-off (ns)
      - Earliest (ns)
      - Latest (ns)
      - Spread (ns)
    * - ``dht_top`` ``clk_core``
      - slow
-     - 3.627
-     - 3.625
-     - 3.278
-     - 3.943
-     - 0.666
+     - 3.641
+     - 3.507
+     - 3.750
+     - 0.243
    * - ``dht_top`` ``clk_core``
      - typ
-     - 2.235
-     - 2.270
-     - 2.021
-     - 2.432
-     - 0.411
+     - 2.243
+     - 2.163
+     - 2.299
+     - 0.136
    * - ``dht_top`` ``clk_core``
      - fast
-     - 1.514
-     - 1.520
-     - 1.377
-     - 1.643
-     - 0.265
+     - 1.519
+     - 1.462
+     - 1.562
+     - 0.100
    * - ``dht_top`` ``clk_link``
      - slow
-     - 0.567
-     - 0.568
-     - 0.561
-     - 0.576
+     - 0.583
+     - 0.572
+     - 0.597
+     - 0.025
+   * - ``dht_top`` ``clk_link``
+     - typ
+     - 0.346
+     - 0.340
+     - 0.357
+     - 0.017
+   * - ``dht_top`` ``clk_link``
+     - fast
+     - 0.229
+     - 0.223
+     - 0.237
      - 0.014
-   * - ``dht_top`` ``clk_link``
-     - typ
-     - 0.337
-     - 0.349
-     - 0.333
-     - 0.342
-     - 0.009
-   * - ``dht_top`` ``clk_link``
-     - fast
-     - 0.223
-     - 0.223
-     - 0.220
-     - 0.227
-     - 0.007
    * - ``dht_part`` ``clk_core``
      - slow
-     - 2.027
-     - 2.027
-     - 1.826
-     - 2.204
-     - 0.378
+     - 2.047
+     - 1.928
+     - 2.209
+     - 0.281
    * - ``dht_part`` ``clk_core``
      - typ
-     - 1.249
-     - 1.274
-     - 1.122
-     - 1.340
-     - 0.218
+     - 1.260
+     - 1.178
+     - 1.347
+     - 0.169
    * - ``dht_part`` ``clk_core``
      - fast
-     - 0.849
-     - 0.853
-     - 0.760
-     - 0.911
-     - 0.151
+     - 0.856
+     - 0.804
+     - 0.918
+     - 0.113
 
 The top's ``clk_core`` rows count only the top's own registers. The
 registers inside the partitions are clocked through each copy's
-``clk_core`` pin, which the top's tree reaches at 1.66 to 1.72 ns at
-the slow corner on placement parasitics (tree stage of run top-route-9), plus the partition's own insertion above. The tree stage
-balances the top's taps on placement parasitics, and the fix stage then
-steps the tree's delay cells on the extracted wires (runs spread-1 and
-top-route-9).
+``clk_core`` pin, and the models give the partition's insertion from that
+pin (1.269 to 1.990 ns at the slow corner, 0.557 to 0.853 ns at the fast
+corner, run ``release-2``). The global-route stage balances the top's taps
+on the routed wires with each copy counted at its pin plus that insertion,
+and the fix stage steps the tree's delay cells on the extracted wires
+(runs spread-3 and release-2).
 
 Resets and test controls
 ------------------------
@@ -652,43 +684,28 @@ partition's models and its slack in flat timing is measured by
 ``make boundary-timing``, one sta session per mode and corner. A positive
 figure means that the model reads the path better than flat timing does.
 
-.. list-table:: Largest boundary slack difference, models against flat timing (run ``top-route-9``, ``func``)
+.. list-table:: Largest boundary slack difference, models against flat timing (run ``release-2``, ``func``)
    :header-rows: 1
 
    * - Corner
      - Setup (ps)
      - Hold (ps)
-     - Run
    * - slow
-     - 30.0 (input, ``cfg_clu_tol[2]``), 10.7 (output, ``scan_out[0]``)
-     - under 10 (input), 84.3 (output, ``clu_data[2]``)
-     - ``top-route-9``
+     - 6.8 (input, ``cfg_clu_tol[3]``), 5.0 (output, ``scan_out[7]``)
+     - 4.9 (input, ``scan_in[6]``), 8.7 (output, ``clu_data[69]``)
    * - typ
      - not measured
      - not measured
-     -
    * - fast
-     - 15.6 (input, ``xing_num[6]``), under 10 (output)
-     - under 10 (input), 30.9 (output, ``clu_data[2]``)
-     - ``top-route-9``
+     - 2.8 (input, ``scan_in[1]``), 3.5 (output, ``clu_data[77]``)
+     - 5.5 (input, ``scan_in[5]``), 5.5 (output, ``scan_out[5]``)
 
-The models miss the 10 ps goal on output hold and input setup, because the
-top sees each partition pin, the clock pin included, as one lumped
-capacitance. In shift mode the view has no path from ``rst_core_n``
-through the reset bypass, which reads 1.8 ns better than flat timing on a
-path with 34 ns of slack. Time boundary hold with flat timing, or keep
-85 ps of margin at the slow corner and 31 ps at the fast corner.
-
-These figures were read by the first version of the check, whose flat
-view dropped the coupling capacitors at each partition pin's node. Read
-by the corrected check on the same views and the release build's routed
-top, the slow-corner output hold figure is 22.8 ps and input setup
-30.1 ps (run model-2). Views that read every boundary path within 8.1 ps
-there are written by a newer view writer that is not yet in the build.
-
-In run ``top-route-8`` the top's sign-off read +0.084 ns of hold through
-the partitions' models, where flat timing across the hierarchy read
-+0.018 ns.
+Every boundary path of the release build reads within 10 ps of flat
+timing through the models, in both modes (shift mode within 8.5 ps). The
+views are written with the top's own clock buffer driving ``clk_core``,
+each output's wire from its driver to the pin in its arcs, and a shift-mode
+arc through the reset bypass on ``rst_core_n``. Keep at least 9 ps of
+margin on boundary hold at the slow corner when you time with the models.
 
 Latency-buffer memory map
 -------------------------
@@ -707,19 +724,17 @@ The following must be done or checked at the chip:
   not check density.
 - Antennas beyond the block's pins. Your check must use the abstract's
   antenna values, which give each pin its gate area, diffusion area and the
-  block's own metal per layer. On the GDS of
-  run ``top-route-9``, the kit's antenna deck with only diodes over
-  0.16 um2 counted read 5 gates over 200 behind ``u_part0``'s north-edge
-  inputs (worst 236.2 at ``input44``, on Metal4 from the top), and none
-  elsewhere (``make antenna-strict``).
+  block's own metal per layer. The kit's antenna deck with only diodes over
+  0.16 um2 counted (``make antenna-strict``) is run on the block's GDS;
+  its figures for the release build are in the README.
 - The TopMetal1 straps overhang the die by 0.63 um (``VDD`` at the north
   edge, ``VSS`` at the south edge). Keep that room free, or check the
   abutment in your DRC.
 - Static IR drop at your own TopMetal2 grid, if it is sparser than the one
   assumed above, and the drop in your TopMetal2 and bumps.
-- The top's ``clk_core`` spread (0.374 ns at the slow corner, run ``top-route-9``), which is over the 0.287 ns
-  that the plan allows for the top's own registers. Your hold margin on
-  paths into and out of the block should allow for it.
+- The spread of the block's ``clk_core`` registers, given per corner
+  under Clocks. Your hold margin on paths into and out of the block should
+  allow for it.
 - Typical parasitics. The flow's typical SPEF of both levels, and so the
   typical models, lie about 10% under the rules' nominal values, while the
   slow and fast ones are 1.11 and 0.89 times nominal as intended. The

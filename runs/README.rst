@@ -438,3 +438,14 @@ top-route-5 are its reason).
      - 11,258 synthesized
      - 411,199
      - `antenna-2 <antenna-2.rst>`_
+   * - release-2
+     - both
+     - sign-off at the release bars, clean build, release 1.0
+     - +0.499 / +0.296
+     - 0
+     - +0.047 / +0.058
+     - 0
+     - 0
+     - 11,258 / 20,249 synthesized
+     - 411,709 / 626,590
+     - `release-2 <release-2.rst>`_
