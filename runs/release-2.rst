@@ -154,9 +154,26 @@ Own checks
      - passes: 4 of 4 copies and 314 of 314 shared cells equal
    * - ``make antenna-strict``
      - fails: 2 gates over 200, 252.1 at ``u_part0/hold7543`` (behind a north-edge input, Metal4) and 200.6 at ``u_trigger.u_lane2.vertex_copy[183]`` (top logic); the partition's logic and memory inputs pass
-SCANROW
-XCHECKROW
-TARGETSROW
+   * - ``make scan-sim-part``, ``make scan-sim-top``
+     - pass
+   * - ``make xcheck``
+     - passes
+   * - ``make check-targets``
+     - fails on three partition copies: the flop means of ``u_part0``, ``u_part1`` and ``u_part2`` (3.879, 3.883, 3.810 ns) lie after the top's latest register (3.750 ns); spreads pass (partition 0.281 ns, top ``clk_core`` 0.243 ns, ``clk_link`` 0.025 ns), as do outline, channels, pins, current density (worst 19.9%) and withdrawn cells
+
+.. code-block:: text
+
+   [check] FAIL u_part0 registers from 3.761 to 4.042 ns, mean 3.879 ns (1.832 ns at the pin), top registers from 3.507 to 3.750 ns
+   [check] pass dht_top clk_core spread 0.243 ns, at most 0.287: 5485 registers from 3.507 ns (u_config.g_vertex[1].stored[11]$_DFF_PN0_) to 3.750 ns (u_trigger.u_fifo.g_entry[3].words[86]$_DFF_P_), mean 3.641 ns
+   [signoff] finished 2026-12-24 10:50:43 UTC
+
+The global-route stage counted each copy at its pin plus the view's clock
+tree path (1.990 ns), which lies 57 ps under this partition's own register
+mean (2.047 ns). The step put the copies at 3.66 to 3.70 ns within 3.577 to
+3.781 ns on the global routes, and on the extracted wires after the fix
+stage the top's registers lay 0.07 ns earlier while the copies did not
+move. ``make signoff`` ended at 10:50, 6 hours 4 minutes after the first
+stage started, and failed on the two own checks above.
 
 Views
 -----

@@ -31,7 +31,9 @@ pass the sign-off command at the release bars: the partition with
 SIGNOFF PASS in 30 checks and the top with SIGNOFF PASS in 31 checks, DRC
 and LVS included. Flat timing, the boundary check of the partition's
 models, the merge check, the scan-shift simulations and the four-state
-check ran on the same build, and the record runs wrote `runs/signoff.csv`.
+check pass on the same build, and the record runs wrote `runs/signoff.csv`.
+`make antenna-strict` fails on two gates and `make check-targets` on three
+partition copies' clock window, as listed below.
 `make views` wrote the hand-off views of both levels from it, and
 `doc/integration.rst` gives their figures. What the release misses is
 listed below with its cause. `signoff/pending` is empty.
@@ -61,21 +63,33 @@ release-2, commit 11ea35f) unless the row names another check or run.
 | Top cells of its own | 20,249 planned (plan, Levels) | 20,249 synthesized | release-2, 11ea35f |
 | Outline | partition at most 1,633,000 um2, top at most 8,917,000 um2 | 1,632,307 um2 (1814.40 x 899.64 um), 8,916,315 um2 (7394.40 x 1205.82 um) | release-2, 11ea35f |
 | Partition utilization | 52% routed | 52.1% | release-2, 11ea35f |
-| Aspect ratio, channels | about 6, at most 40 um | 6.132, channels 21.6 um | `make check-targets`, top-route-9 |
-| Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 through the partitions' chains (top) | `make scan-sim-part scan-sim-top`, top-route-9 |
-| Clock spread | partition 0.415 ns, top clk_core 0.287 ns, clk_link 0.372 ns (plan, Clock trees and spread) | partition 0.281 ns, top clk_core 0.243 ns, clk_link 0.025 ns (flow's extracted wires, `make views`) | release-2 |
+| Aspect ratio, channels | about 6, at most 40 um | 6.132, channels 21.6 um | `make check-targets`, release-2 |
+| Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 through the partitions' chains (top); every chain shifts | `make scan-sim-part scan-sim-top`, release-2 |
+| Clock spread | partition 0.415 ns, top clk_core 0.287 ns, clk_link 0.372 ns (plan, Clock trees and spread) | partition 0.281 ns, top clk_core 0.243 ns, clk_link 0.025 ns; missed: the flops of `u_part0`, `u_part1` and `u_part2` lie 0.060 to 0.133 ns (means) after the top's latest register | `make check-targets`, release-2 |
 | Static IR drop | 1.5% per level, 3% per rail | partition 0.150%, top 0.042%, fed at the TopMetal1 crossings and at an assumed chip TopMetal2 grid | release-2, 11ea35f |
-| Supply current density | technology LEF limits | worst 19.5% of the limit (top VDD Metal1 at a minimum-width cell pin), every layer and cut passes | `make check-targets`, top-route-9 |
+| Supply current density | technology LEF limits | worst 19.9% of the limit (top VDD Metal1 at a minimum-width cell pin), every layer and cut passes | `make check-targets`, release-2 |
 | Strict antennas | no ratio over 200 | missed: 2 gates, 252.1 at `u_part0/hold7543` (behind a north-edge input, Metal4) and 200.6 in the top's logic; none inside the partition (the diodes of run antenna-2 are not in this build) | `make antenna-strict`, release-2 |
 | Merged GDS | each copy equals the partition's GDS | 4 of 4 copies, 32 of 32 layers equal, 314 of 314 shared cells equal | `make check-merge`, release-2 |
 | Partition models at the boundary | within 10 ps of flat timing | 8.7 ps (output hold, `clu_data[69]`, slow), 5.6 ps (fast) | `make boundary-timing`, release-2 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | at the release bars partition 90% and 90% (27 of 30, 18 of 20), top 100% and 95% | release-2 |
 | Coverage | 90% of lines and branches | partition 99.3% and 96.5%, top 99.7% and 98.2% | release-1 |
 | No unknown control output after reset | none | none in 400 cycles (Icarus, four states) | `make xcheck` |
-| Withdrawn macros | none anywhere | none in either level's netlist, DEF or GDS | `make check-targets`, top-route-9 |
+| Withdrawn macros | none anywhere | none in either level's netlist, DEF or GDS | `make check-targets`, release-2 |
 
 Misses and weaknesses, each with its cause:
 
+- The partition copies' registers miss the top's register window in
+  release 1.0. `make check-targets` wants each copy's register mean
+  within the top's own earliest and latest register (3.507 to 3.750 ns at
+  the slow corner). The means of `u_part0`, `u_part1` and `u_part2` are
+  3.879, 3.883 and 3.810 ns (`u_part3` passes). The global-route stage
+  counts a copy at its pin plus the view's clock tree path (1.990 ns),
+  which in this partition lies 57 ps under the partition's own register
+  mean (2.047 ns), and on the extracted wires after the fix stage the
+  top's registers lay 0.07 ns earlier than on the global routes while the
+  copies did not move. The step should take the partition's own mean and
+  hold the copies to the middle of the window. Hold across the edge is
+  met in flat timing (+0.018 ns) and the boundary check.
 - The clock spreads are met in release 1.0, on the third attempt. The
   tree stage balances the top's taps on placement parasitics, while the
   trunk is routed on Metal3 and Metal5 at a fraction of the estimated
