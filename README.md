@@ -131,7 +131,7 @@ Misses and weaknesses, each with its cause:
   router passes over a few dozen markers (56 in the fix stage's reroute),
   against about 20 and 10 minutes in earlier runs. Where those markers lie,
   and why, was not traced. A clean build of both levels with sign-off and
-  views takes about 5 hours 50 minutes.
+  views takes about 6 hours.
 - The 8 Metal2 minimum-area markers (M2.d) that one deck of the top's DRC
   lists inside the partition copies are in the sign-off command's own
   reduced view of the top, where each copy is a black box with only its
