@@ -167,7 +167,7 @@ views-part: final-part spef-typ-part
 # ---------------------------------------------------------------- top
 
 TOP := build/dht_top
-TOP_FLOW = flow/dht_top/setup.tcl $(FLOW_LIB) $(wildcard constraints/dht_top*.sdc) \
+TOP_FLOW = flow/dht_top/setup.tcl flow/dht_top/partition_diodes.tcl flow/dht_top/copy_clock.tcl $(FLOW_LIB) $(wildcard constraints/dht_top*.sdc) \
   $(PART_VIEW_DIR)/dht_part.lef $(PART_VIEW_DIR)/dht_part_slow.lib $(PART)/scan_chains.txt
 
 synth-top: kit
@@ -390,7 +390,7 @@ test-scan-sim: scan-netlist-part
 .PHONY: cts-top grt-top route-top eco-top fix-top final-top gds-top
 
 # The top's routing stages stay on the 4 threads of $(OPENROAD)
-TOP_VIEWS := $(PART_VIEW_DIR)/dht_part_slow.lib $(PART_VIEW_DIR)/dht_part_fast.lib
+TOP_VIEWS := $(PART_VIEW_DIR)/dht_part_slow.lib $(PART_VIEW_DIR)/dht_part_fast.lib $(PART_VIEW_DIR)/dht_part_clock.txt
 
 cts-top: place-top
 	@$(STAGE) cts $(TOP)/cts.odb "$(TOP)/detail_place.odb flow/dht_top/cts.tcl $(TOP_FLOW) $(TOP_VIEWS)" \

@@ -41,6 +41,33 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 
+# Write the registers' clock arrivals from the pin at the slow corner, in
+# the target check's measure (midway between early and late, with the
+# SDC's derates), for the top's clock balancing. The view's clock tree
+# path read 1.990 ns where the registers' mean was 2.047 ns, and the top
+# balanced to the first (run release-2).
+if {$stage eq "final" && $corner eq "slow"} {
+  set register_arrivals {}
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    lappend register_arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  }
+  if {[llength $register_arrivals] == 0} {
+    error "no clk_core register found for the clock readout"
+  }
+  set clock_file $view_dir/${design}_clock.txt
+  set channel [open $clock_file w]
+  puts $channel "# clk_core register arrivals from the pin, slow corner, midway between early and late, ns"
+  puts $channel "registers [llength $register_arrivals]"
+  puts $channel "earliest [format %.4f [tcl::mathfunc::min {*}$register_arrivals]]"
+  puts $channel "mean [format %.4f [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]]"
+  puts $channel "latest [format %.4f [tcl::mathfunc::max {*}$register_arrivals]]"
+  close $channel
+  puts "\[flow\] wrote $clock_file"
+}
+
 # Write the tool's model, which gives the pins, their capacitance and the
 # clock tree arcs
 set raw_lib $view_dir/${design}_${corner}_model.lib

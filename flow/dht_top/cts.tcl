@@ -13,6 +13,14 @@ foreach corner {slow fast} {
   puts "\[flow\] dht_part $corner view: clock latency $latency ns"
 }
 
+# The taps are lined up on late arrivals, so a partition's flops count at
+# its own register mean from the pin under the SDC's late clock derate of
+# 1.05. The view's clock tree path (1.990 ns) lay 0.16 ns under that, and
+# the copies' flops came 0.13 to 0.2 ns after the top's latest register on
+# the routed wires (run release-2).
+dict set part_latency slow [expr {1.05 * [partition_clock_mean]}]
+puts "\[flow\] dht_part flops counted [format %.3f [dict get $part_latency slow]] ns behind the pin at the slow corner"
+
 # Read the placed top at the slow and fast corners
 read_lefs
 read_corner_libraries {slow fast}

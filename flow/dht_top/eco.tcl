@@ -1,5 +1,7 @@
 # Top repair after detailed routing
 source flow/dht_top/setup.tcl
+source flow/dht_top/partition_diodes.tcl
+source flow/dht_top/copy_clock.tcl
 set_thread_count 8
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -50,6 +52,7 @@ foreach net [$block getNets] {
 # every net, so the extracted parasitics stay valid. The incremental
 # global route must be open, because each swap marks its nets for it.
 global_route -start_incremental
+align_partition_copies eco [partition_clock_mean]
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 report_corner_timing eco_sized
 
@@ -100,6 +103,7 @@ puts "\[flow\] eco: $split buffers split nets over a fanout of 8"
 # take setup slack, as at the tree.
 repair_timing -setup -setup_margin 0.3 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
+seat_partition_diodes eco
 
 # Legalize the new and resized cells only
 set locked {}

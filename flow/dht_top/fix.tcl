@@ -1,5 +1,7 @@
 # Top setup fix on the repaired top
 source flow/dht_top/setup.tcl
+source flow/dht_top/partition_diodes.tcl
+source flow/dht_top/copy_clock.tcl
 set_thread_count 8
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -53,11 +55,10 @@ global_route -start_incremental
 # over 0.697 ns against 0.477 ns at the tree (run top-route-8). Each step
 # moves one of the tree's own delay cells a size down on the latest
 # register's branch or a size up on the earliest one's, and is kept only if
-# the spread shrinks. Partition flops count at their pin plus the view's
-# latency.
-set channel [open build/dht_part/${block_view_dir}dht_part_slow.lib]
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} [read $channel] -> part_latency
-close $channel
+# the spread shrinks. The partition copies are left out: the repair round
+# placed them in the window on the extracted wires, and the window is
+# judged on the top's own registers.
+set part_mean [partition_clock_mean]
 
 # Note each clk_core sink's clock pin and delay cells, and every tree cell
 # of both clocks, which the sizing and repeater steps below leave alone
@@ -75,9 +76,8 @@ foreach clock_name {clk_core clk_link} {
       set input [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
       set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
     }
-    if {$clock_name eq "clk_core"} {
-      set latency [expr {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] ? $part_latency : 0.0}]
-      lappend sink_pins [list $pin $latency]
+    if {$clock_name eq "clk_core" && ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend sink_pins [list $pin 0.0]
       lappend sink_branches [lmap inst $branch {expr {[string match clk_pad_* [$inst getName]] ? $inst : [continue]}}]
     }
   }
@@ -139,6 +139,11 @@ for {set round 0} {$round < 40} {incr round} {
 }
 puts "\[flow\] fix: clk_core after $steps steps [format %.3f $earliest] to [format %.3f $latest] ns,\
   spread [format %.3f [expr {$latest - $earliest}]] ns"
+lassign [copy_positions $part_mean] earliest latest copies
+dict for {copy mean} $copies {
+  puts "\[flow\] fix: $copy registers at [format %.3f $mean] ns, top registers\
+    [format %.3f $earliest] to [format %.3f $latest] ns"
+}
 report_corner_timing fix_balanced
 
 # Size up the cells of the paths that still miss on the extracted wires.
@@ -333,6 +338,7 @@ foreach end $ends {
   puts "\[flow\] fix: hold_delay_$delays ahead of $name, hold slack [format %.3f $slack] ns"
 }
 puts "\[flow\] fix: $delays hold delays"
+seat_partition_diodes fix
 report_corner_timing fix_sized
 
 # Legalize the new and resized cells only

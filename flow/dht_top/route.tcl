@@ -1,6 +1,7 @@
 # Top routing
 set route_threads [ord::thread_count]
 source flow/dht_top/setup.tcl
+source flow/dht_top/partition_diodes.tcl
 
 set step $::env(ROUTE_STEP)
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -64,16 +65,23 @@ proc clock_input {inst} {
 # early arrival is the fast corner's; the midway arrival is taken instead as
 # the late one over the late derate, since the SDC derates every clock cell
 # and wire by 0.95 early and 1.05 late. A partition's flops count at their
-# pin's midway arrival plus the view's latency, which lay within 10 ps of
-# the partition's own routed register mean in the release build (2.028
-# against 2.038 ns). Counting a partition at its late pin arrival put
-# u_part0 and u_part1 after the top's latest register (run spread-2).
+# pin's midway arrival plus the partition's own register mean from its pin,
+# as the target check counts them. Counting a partition at its late pin
+# arrival put u_part0 and u_part1 after the top's latest register (run
+# spread-2), and counting it at the view's clock tree path (1.990 ns, 57 ps
+# under the mean) left three copies after it on the routed wires (run
+# release-2). Each sink also carries an inset: a copy must land within
+# copy_band of the window's middle, since the routed trunk to the copies
+# read 0.09 to 0.15 ns later than its global route (run release-2), and the
+# fix stage moves the copies again on the extracted wires.
 proc clock_sinks {} {
-  global part_latency late_derate
+  global part_latency late_derate balance_width copy_band
   set sinks {}
   foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    set latency [expr {[[[$iterm getInst] getMaster] isBlock] ? $part_latency : 0.0}]
+    set copy [[[$iterm getInst] getMaster] isBlock]
+    set latency [expr {$copy ? $part_latency : 0.0}]
+    set inset [expr {$copy ? ($balance_width - $copy_band) / 2 : 0.0}]
     set cells {}
     set net [$iterm getNet]
     while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
@@ -84,7 +92,7 @@ proc clock_sinks {} {
       lappend cells $inst
       set net [[clock_input $inst] getNet]
     }
-    lappend sinks [list $iterm [expr {[get_property $pin arrival_max_rise] / $late_derate + $latency}] $cells]
+    lappend sinks [list $iterm [expr {[get_property $pin arrival_max_rise] / $late_derate + $latency}] $cells $inset]
   }
   return $sinks
 }
@@ -124,8 +132,9 @@ proc plan_clock_edits {sinks table width} {
   set earliest 1e9
   set latest -1e9
   foreach sink $sinks {
-    lassign $sink iterm arrival cells
+    lassign $sink iterm arrival cells inset
     set arrivals($index) $arrival
+    set insets($index) $inset
     set below(sink$index) [list $index]
     set above($index) [concat $cells [list sink$index]]
     set bare $arrival
@@ -149,7 +158,8 @@ proc plan_clock_edits {sinks table width} {
     set high [expr {$low + $width}]
     set cost 0.0
     for {set index 0} {$index < $count} {incr index} {
-      set cost [expr {$cost + max(0.0, $arrivals($index) - $high) + max(0.0, $low - $arrivals($index))}]
+      set cost [expr {$cost + max(0.0, $arrivals($index) - $high + $insets($index))
+                      + max(0.0, $low + $insets($index) - $arrivals($index))}]
     }
     if {$cost < $best_cost} {
       set best_cost $cost
@@ -167,7 +177,7 @@ proc plan_clock_edits {sinks table width} {
     # Collect the cells and sinks above every sink outside the window
     set nodes [dict create]
     for {set index 0} {$index < $count} {incr index} {
-      if {$arrivals($index) > $high || $arrivals($index) < $low} {
+      if {$arrivals($index) > $high - $insets($index) || $arrivals($index) < $low + $insets($index)} {
         foreach node $above($index) {
           if {![dict exists $touched $node]} {
             dict set nodes $node 1
@@ -207,8 +217,10 @@ proc plan_clock_edits {sinks table width} {
         foreach index $below($node) {
           set arrival $arrivals($index)
           set moved [expr {$arrival + $shift}]
-          set gain [expr {$gain + max(0.0, $arrival - $high) + max(0.0, $low - $arrival)
-                          - max(0.0, $moved - $high) - max(0.0, $low - $moved)}]
+          set top [expr {$high - $insets($index)}]
+          set bottom [expr {$low + $insets($index)}]
+          set gain [expr {$gain + max(0.0, $arrival - $top) + max(0.0, $bottom - $arrival)
+                          - max(0.0, $moved - $top) - max(0.0, $bottom - $moved)}]
         }
         if {$gain > $best_gain} {
           set best_gain $gain
@@ -284,42 +296,11 @@ if {$step eq "global"} {
   set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
 
   # Put a diode beside each partition input and beside each gate that a
-  # partition drives. The partition's abstract carries no antenna areas, so
-  # the checks here cannot see the gates and diffusions behind its pins.
+  # partition drives. The partition's abstract carries no antenna areas for
+  # its outputs, so the checks here cannot see the gates behind its pins.
   set block [ord::get_db_block]
-  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-  set diodes 0
-  foreach partition [$block getInsts] {
-    if {![[$partition getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$partition getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set targets {}
-      if {[$iterm isInputSignal]} {
-        lappend targets $iterm
-      } else {
-        foreach sink [$net getITerms] {
-          if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-            lappend targets $sink
-          }
-        }
-      }
-      foreach target $targets {
-        lassign [$target getAvgXY] found x y
-        set diode [odb::dbInst_create $block $diode_master partition_diode_[incr diodes]]
-        [$diode findITerm A] connect $net
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-      }
-    }
-  }
-  global_connect
+  seat_partition_diodes grt
   detailed_placement
-  puts "\[flow\] placed $diodes diodes at partition pins and at the gates they drive"
 
   # Keep signal wires on Metal4 off the via stacks under every TopMetal1
   # strap. The stacks' Metal4 pads are as wide as the strap, and the
@@ -357,12 +338,12 @@ if {$step eq "global"} {
   # early and the padded centre taps late once routed (run spread-1). The
   # routes are read here with their own layers at the slow extraction's
   # scale of 1.11, and each round edits the delay cells and routes the
-  # changed nets again, until the late arrivals spread over at most 0.2 ns.
-  set channel [open build/dht_part/${block_view_dir}dht_part_slow.lib]
-  regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} [read $channel] -> part_latency
-  close $channel
+  # changed nets again, until no edit brings 0.02 ns more arrival into a
+  # window of 0.2 ns, each partition copy within 0.03 ns of its middle.
+  set part_latency [partition_clock_mean]
   set delay_masters {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set balance_width 0.2
+  set copy_band 0.06
   set late_derate 1.05
   set clock_delay_count 0
   scale_layer_rc 1.11
@@ -374,9 +355,6 @@ if {$step eq "global"} {
     puts "\[flow\] grt balance: round $round, [llength $sinks] clk_core sinks from\
       [format %.3f [tcl::mathfunc::min {*}$arrivals]] to [format %.3f [tcl::mathfunc::max {*}$arrivals]] ns,\
       spread [format %.3f $spread] ns"
-    if {$spread <= $balance_width} {
-      break
-    }
     set table [delay_table $delay_masters]
     dict for {master delay} $table {
       puts "\[flow\] grt balance: $master [format %.3f $delay] ns"
@@ -439,6 +417,7 @@ if {$step eq "global"} {
   repair_design
   repair_timing -setup -setup_margin 0.3 -skip_pin_swap
   repair_timing -hold -hold_margin 0.05
+  seat_partition_diodes grt_repair
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -allow_congestion -congestion_report_file $build/logs/grt_congestion_repair.rpt

@@ -86,3 +86,21 @@ proc register_unit {name} {
   }
   return trigger
 }
+
+# The partition's own clk_core register mean from its clock pin, at the
+# slow corner in the target check's measure, as its views stage wrote it
+proc partition_clock_mean {} {
+  global block_view_dir
+  set file build/dht_part/${block_view_dir}dht_part_clock.txt
+  if {![file exists $file]} {
+    error "no partition clock readout in $file: write the partition's views first"
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^mean ([0-9.]+)$} $text -> mean] || $mean <= 0.0} {
+    error "no register mean in $file"
+  }
+  puts "\[flow\] partition registers at [format %.3f $mean] ns from the clock pin ($file)"
+  return $mean
+}
