@@ -452,7 +452,7 @@ FLAT_CORNERS ?= slow fast
 
 flat-timing:
 	@test -n "$(FLAT_MODES)" || { echo "[flat] FAIL no modes found in signoff/dht_top.toml"; exit 1; }
-	@mkdir -p $(FLAT_OUT) && rm -f $(FLAT_OUT)/*.summary $(FLAT_OUT)/summary.txt
+	@mkdir -p $(FLAT_OUT) && rm -f $(FLAT_OUT)/*.summary $(FLAT_OUT)/summary.txt $(FLAT_OUT)/clock_window.txt
 	@status=0; sessions=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
@@ -545,6 +545,7 @@ TARGET_PART_DB ?= $(PART)/final.odb
 TARGET_TOP_DB ?= $(TOP)/final.odb
 TARGET_PART_SPEF ?= $(PART)/final_slow.spef
 TARGET_TOP_SPEF ?= $(TOP)/final_slow.spef
+TARGET_CLOCK_WINDOW ?= $(FLAT_OUT)/clock_window.txt
 SIGNOFF_PART_RUN ?= build/signoff/dht_part
 SIGNOFF_TOP_RUN ?= build/signoff/dht_top
 TARGET_FILES ?= $(foreach level,$(PART) $(TOP),$(level)/final.v $(level)/final.def $(level)/final.gds)
@@ -555,7 +556,7 @@ check-targets:
 	LEVEL=dht_part DB=$(TARGET_PART_DB) SPEF=$(TARGET_PART_SPEF) FIGURES=$(TARGETS_OUT) \
 	  $(OPENROAD) flow/check_targets.tcl >$(TARGETS_OUT)/dht_part.log 2>&1 || failed=1; \
 	grep -E '^\[check\]|^Error' $(TARGETS_OUT)/dht_part.log; \
-	LEVEL=dht_top DB=$(TARGET_TOP_DB) SPEF=$(TARGET_TOP_SPEF) FIGURES=$(TARGETS_OUT) \
+	LEVEL=dht_top DB=$(TARGET_TOP_DB) SPEF=$(TARGET_TOP_SPEF) FIGURES=$(TARGETS_OUT) CLOCK_WINDOW=$(TARGET_CLOCK_WINDOW) \
 	  $(OPENROAD) flow/check_targets.tcl >$(TARGETS_OUT)/dht_top.log 2>&1 || failed=1; \
 	grep -E '^\[check\]|^Error' $(TARGETS_OUT)/dht_top.log; \
 	python3 flow/check_targets.py $(SIGNOFF_PART_RUN) $(SIGNOFF_TOP_RUN) || failed=1; \
@@ -572,7 +573,8 @@ check-targets:
 
 # Show the check failing on a partition thinned below 45% with one register
 # clocked 0.6 ns late, a top with u_part2 moved 20 um east, a GDS that holds
-# a withdrawn macro, a partition run whose VDD drop is raised over its share
+# a withdrawn macro, flat clock arrivals with u_part2's register mean after
+# the top's latest register, a partition run whose VDD drop is raised over its share
 # and which has no current files, a top run with one VDD segment's current
 # raised a thousandfold, and a partition configuration that lacks one feed
 # point
@@ -586,18 +588,21 @@ test-check-targets:
 	  $(OPENROAD) tests/targets/faults.tcl 2>&1 | grep '^\[flow\]'; exit $${PIPESTATUS[0]}
 	@$(PYTHON_EXE) tests/targets/faults.py withdrawn-gds $(TARGET_TEST)/withdrawn.gds
 	@python3 tests/targets/faults.py ir-over $(SIGNOFF_PART_RUN) $(TARGET_TEST)/ir_run 1.6
+	@python3 tests/targets/faults.py window-late $(TARGET_CLOCK_WINDOW) $(TARGET_TEST)/clock_window.txt u_part2
 	@python3 tests/targets/power_faults.py current-over $(SIGNOFF_TOP_RUN) $(TARGET_TEST)/current_run
 	@python3 tests/targets/power_faults.py feed-dropped signoff $(TARGET_TEST)/feed_config
 	@echo "[check] expecting failures on the faults in $(TARGET_TEST)"
 	@$(MAKE) --no-print-directory check-targets TARGETS_OUT=$(TARGET_TEST) TARGET_PART_DB=$(TARGET_TEST)/dht_part_thin.odb \
 	  TARGET_TOP_DB=$(TARGET_TEST)/dht_top_moved.odb SIGNOFF_PART_RUN=$(TARGET_TEST)/ir_run \
 	  SIGNOFF_TOP_RUN=$(TARGET_TEST)/current_run FEED_CONFIG=$(TARGET_TEST)/feed_config \
+	  TARGET_CLOCK_WINDOW=$(TARGET_TEST)/clock_window.txt \
 	  TARGET_FILES=$(TARGET_TEST)/withdrawn.gds >$(TARGET_TEST)/check.log 2>&1 || true
 	@grep '^\[check\]' $(TARGET_TEST)/check.log
 	@missed=0; \
 	for expected in "FAIL dht_part routed utilization $$(cat $(TARGET_TEST)/dht_part_thin.txt)%" \
 	                "FAIL dht_part clk_core spread" "($$(cat $(TARGET_TEST)/dht_part_late.txt))" \
 	                "FAIL dht_top channel between u_part1 and u_part2" \
+	                "FAIL u_part2 registers from" \
 	                "FAIL $(TARGET_TEST)/withdrawn.gds has the cell" \
 	                "FAIL dht_part IR drop on VDD 1.600%" \
 	                "FAIL dht_part: $(TARGET_TEST)/ir_run/ir/VDD.current.csv is missing" \

@@ -238,33 +238,49 @@ if {$level eq "dht_part"} {
   }
 }
 
-# Check that each partition copy's registers arrive in step with the top's.
-# A copy's registers see its pin arrival plus the partition's own arrivals,
-# measured on its routed wires above, and their mean must lie within the
-# top's own register window. Paths across the edge are judged by flat timing.
+# Check that each partition copy's registers arrive in step with the top's:
+# each copy's register mean must lie within the window of the top's own
+# registers. Both are read from flat timing (func mode, slow corner), where
+# a copy's registers see the top's tap driving the copy's clock pin. The
+# check counted a copy before as its pin's arrival plus the partition's own
+# register mean, which carries the partition SDC's driving cell at the pin
+# on top of the tap that the pin's arrival already holds: it read the
+# copies of release-2 0.17 to 0.18 ns later than flat timing (3.879 against
+# 3.703 ns for u_part0, run release-3).
 if {$level eq "dht_top"} {
-  set file $figures_dir/dht_part_insertion.txt
-  set figures {}
+  set file $::env(CLOCK_WINDOW)
+  set groups [dict create]
   if {[file exists $file]} {
     set channel [open $file]
-    set figures [string trim [read $channel]]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+      }
+      if {[llength $line] != 5 || ![string is integer -strict [lindex $line 1]]
+          || [lsearch -not [lmap value [lrange $line 2 4] {string is double -strict $value}] 1] >= 0} {
+        fail "dht_top: unparsed line in $file: $line"
+        continue
+      }
+      dict set groups [lindex $line 0] [lrange $line 1 4]
+    }
     close $channel
   }
-  if {[llength $figures] != 3 || [lsearch -not [lmap figure $figures {string is double -strict $figure}] 1] >= 0} {
-    fail "dht_top: no partition clock arrivals in $file (read \"$figures\"), check dht_part first"
+  if {![dict exists $groups top]} {
+    fail "dht_top: no flat clock arrivals of the top's registers in $file, run make flat-timing first"
   } else {
-    lassign $figures part_earliest part_latest part_mean
-    lassign [clock_arrivals clk_core] count earliest mean latest
+    lassign [dict get $groups top] count earliest mean latest
     set flat_earliest $earliest
     set flat_latest $latest
     foreach copy {u_part0 u_part1 u_part2 u_part3} {
-      set pin_arrival [clock_arrival [get_pins $copy/clk_core]]
-      set copy_mean [expr {$pin_arrival + $part_mean}]
-      set flat_earliest [expr {min($flat_earliest, $pin_arrival + $part_earliest)}]
-      set flat_latest [expr {max($flat_latest, $pin_arrival + $part_latest)}]
-      set line "$copy registers from [format %.3f [expr {$pin_arrival + $part_earliest}]] to\
-        [format %.3f [expr {$pin_arrival + $part_latest}]] ns, mean [format %.3f $copy_mean] ns\
-        ([format %.3f $pin_arrival] ns at the pin), top registers from [format %.3f $earliest] to [format %.3f $latest] ns"
+      if {![dict exists $groups $copy]} {
+        fail "dht_top: no flat clock arrivals of $copy in $file"
+        continue
+      }
+      lassign [dict get $groups $copy] copy_count copy_earliest copy_mean copy_latest
+      set flat_earliest [expr {min($flat_earliest, $copy_earliest)}]
+      set flat_latest [expr {max($flat_latest, $copy_latest)}]
+      set line "$copy registers from [format %.3f $copy_earliest] to [format %.3f $copy_latest] ns,\
+        mean [format %.3f $copy_mean] ns (flat), top registers from [format %.3f $earliest] to [format %.3f $latest] ns"
       if {$copy_mean < $earliest || $copy_mean > $latest} {
         fail $line
       } else {

@@ -237,6 +237,41 @@ foreach min_max {max min} {
 }
 puts "\[flat\] paths in $report"
 
+# Write the clk_core register arrivals of the top's own registers and of
+# each partition copy at the slow corner, midway between early and late,
+# for the target check's copy window. Timed flat, a copy's registers see
+# the top's own tap driving its clock pin; the partition's own run adds the
+# SDC's driving cell at that pin instead, which put the copies 0.17 ns late
+# when counted on top of the pin's arrival (run release-2). Memory clock
+# pins are left out.
+if {$mode eq "func" && $corner eq "slow"} {
+  set window_arrivals [dict create]
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set group [expr {[regexp {^(u_part[0-3])/} $name -> copy] ? $copy : "top"}]
+    dict lappend window_arrivals $group [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  }
+  set channel [open $out_dir/clock_window.txt w]
+  puts $channel "# clk_core register arrivals in flat timing, func mode, slow corner, midway between early and late, ns"
+  puts $channel "# group registers earliest mean latest"
+  foreach group [concat top $partitions] {
+    if {![dict exists $window_arrivals $group]} {
+      fail "no clk_core register found in $group"
+      continue
+    }
+    set arrivals [dict get $window_arrivals $group]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $channel [format "%s %d %.4f %.4f %.4f" $group [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+    puts "\[flat\] clk_core $group: [llength $arrivals] registers from [format %.3f [tcl::mathfunc::min {*}$arrivals]]\
+      to [format %.3f [tcl::mathfunc::max {*}$arrivals]] ns, mean [format %.3f $mean] ns"
+  }
+  close $channel
+}
+
 # Write this session's summary line
 set channel [open $out_dir/${mode}_$corner.summary w]
 puts $channel [format "%-6s %-5s %10s %10s %10s %10s %8d" $mode $corner {*}$results $unconstrained]

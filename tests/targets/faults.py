@@ -1,8 +1,37 @@
 #!/usr/bin/env python3
-# Withdrawn cell and IR-drop faults
+# Withdrawn cell, IR-drop and clock window faults
 import json
 import sys
 from pathlib import Path
+
+
+def window_late(source, output, copy):
+    """Copy the flat clock arrivals with one copy's register mean put 0.05 ns
+    after the top's latest register"""
+    path = Path(source)
+    if not path.is_file():
+        sys.exit(f"[flow] FAIL no flat clock arrivals at {source}, run make flat-timing first")
+    lines = path.read_text().splitlines()
+    latest = None
+    for line in lines:
+        fields = line.split()
+        if fields and fields[0] == "top":
+            latest = float(fields[4])
+    if latest is None:
+        sys.exit(f"[flow] FAIL no top line in {source}")
+    written = []
+    moved = False
+    for line in lines:
+        fields = line.split()
+        if fields and fields[0] == copy:
+            fields[3] = f"{latest + 0.05:.4f}"
+            line = " ".join(fields)
+            moved = True
+        written.append(line)
+    if not moved:
+        sys.exit(f"[flow] FAIL no {copy} line in {source}")
+    Path(output).write_text("\n".join(written) + "\n")
+    print(f"[flow] wrote {output} with the {copy} register mean at {latest + 0.05:.3f} ns")
 
 
 def withdrawn_gds(output):
@@ -41,7 +70,9 @@ def ir_over(run_dir, output_dir, percent):
 if __name__ == "__main__":
     if len(sys.argv) == 3 and sys.argv[1] == "withdrawn-gds":
         withdrawn_gds(sys.argv[2])
+    elif len(sys.argv) == 5 and sys.argv[1] == "window-late":
+        window_late(sys.argv[2], sys.argv[3], sys.argv[4])
     elif len(sys.argv) == 5 and sys.argv[1] == "ir-over":
         ir_over(sys.argv[2], sys.argv[3], sys.argv[4])
     else:
-        sys.exit("usage: faults.py withdrawn-gds OUT | ir-over RUN_DIR OUT_DIR PERCENT")
+        sys.exit("usage: faults.py withdrawn-gds OUT | window-late WINDOW_FILE OUT COPY | ir-over RUN_DIR OUT_DIR PERCENT")
