@@ -445,9 +445,12 @@ registers inside the partitions are clocked through each copy's
 ``clk_core`` pin, and the models give the partition's insertion from that
 pin (1.269 to 1.990 ns at the slow corner, 0.557 to 0.853 ns at the fast
 corner, run ``release-2``). The global-route stage balances the top's taps
-on the routed wires with each copy counted at its pin plus that insertion,
-and the fix stage steps the tree's delay cells on the extracted wires
-(runs spread-3 and release-2).
+on the routed wires with each copy counted at its pin plus the partition's
+register mean from the pin, the repair round moves each copy to the middle
+of the top's register window on the extracted wires with delay cells that
+serve copies alone, and the fix stage steps the tree's delay cells of the
+top's own registers (runs spread-3 and release-3). The copies' window is
+judged in flat timing (plan, Clock trees and spread).
 
 Resets and test controls
 ------------------------

@@ -253,10 +253,21 @@ A spread within the limit lets every register pair meet setup and hold
 wherever its two registers hang in the tree. Note that the top's
 ``clk_core`` budget rests on the longest path of the routed top, so every
 setup repair that shortens that path raises it. A partition copy's
-registers arrive at its clock pin plus the partition's own arrivals (1.826
-to 2.204 ns in run route-6). They are not counted in the top's spread,
-because paths across the partition edge are timed by flat timing, and each
-copy's mean arrival must lie within the top's own register window.
+registers arrive at its clock pin plus the partition's own arrivals from
+that pin. They are not counted in the top's spread, because paths across
+the partition edge are timed by flat timing, and each copy's mean arrival
+must lie within the top's own register window. Both are read from flat
+timing (func mode, slow corner, midway between early and late), where the
+copy's pin is driven by the top's own tap. The partition's own run drives
+its clock pin from the SDC's ``sg13g2_buf_4`` instead, and its register
+mean from the pin (2.047 ns in run release-2) counts that driver's delay
+into the pin's load a second time when added to the pin's arrival at the
+top: flat timing read the copies of release-2 0.17 to 0.18 ns earlier than
+that sum (run window-1). The layout steps aim the copies with the partition's register
+mean from the pin at an ideal transition, which its views stage writes
+(``dht_part_clock.txt``, 1.8185 ns on the release-2 partition); flat
+timing read that partition's registers 1.879 to 1.888 ns after the tap's
+output (run window-1).
 
 Partition pipeline
 ------------------
