@@ -246,7 +246,7 @@ if {$level eq "dht_part"} {
 # register mean, which carries the partition SDC's driving cell at the pin
 # on top of the tap that the pin's arrival already holds: it read the
 # copies of release-2 0.17 to 0.18 ns later than flat timing (3.879 against
-# 3.703 ns for u_part0, run release-3).
+# 3.703 ns for u_part0, run window-1).
 if {$level eq "dht_top"} {
   set file $::env(CLOCK_WINDOW)
   set groups [dict create]

@@ -449,3 +449,25 @@ top-route-5 are its reason).
      - 11,258 / 20,249 synthesized
      - 411,709 / 626,590
      - `release-2 <release-2.rst>`_
+   * - window-1
+     - top
+     - probes on release-2's databases: the copies' clock window read flat
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `window-1 <window-1.rst>`_
+   * - release-3
+     - both
+     - sign-off at the release bars, incremental build, release 1.1
+     - +0.532 / +0.350
+     - 0
+     - +0.043 / +0.078
+     - 0
+     - 0
+     - 11,258 / 20,249 synthesized
+     - 411,199 / 625,540
+     - `release-3 <release-3.rst>`_

@@ -2,31 +2,31 @@ name,figure,value
 dht_part,bench_hit_rate_pct,100
 dht_part,bench_readout_latency_cycles,11
 dht_part,bench_trigger_latency_cycles,20
-dht_part,cell_area_um2,411709
+dht_part,cell_area_um2,411199
 dht_part,core_area_um2,1.63231e+06
 dht_part,die_area_um2,1.63231e+06
 dht_part,excepted_endpoints,0
 dht_part,exceptions,4
-dht_part,hold_slack_ns,0.047211
+dht_part,hold_slack_ns,0.043232
 dht_part,period_ns,8.3167
-dht_part,power_mw,28.2397
-dht_part,setup_slack_ns,0.498687
+dht_part,power_mw,28.2266
+dht_part,setup_slack_ns,0.532377
 dht_part,synth_cells,11258
 dht_part,timed_endpoints,16152
-dht_part,wire_length_um,1.3007e+06
+dht_part,wire_length_um,1.29637e+06
 dht_top,bench_hit_rate_pct,100
 dht_top,bench_readout_latency_cycles,11
 dht_top,bench_trigger_latency_cycles,20
-dht_top,cell_area_um2,626590
+dht_top,cell_area_um2,625536
 dht_top,core_area_um2,8.91632e+06
 dht_top,die_area_um2,8.91632e+06
 dht_top,excepted_endpoints,1391
 dht_top,exceptions,14
-dht_top,hold_slack_ns,0.057705
+dht_top,hold_slack_ns,0.078213
 dht_top,max_delays_ns,59.5542
 dht_top,period_ns,8.3167
-dht_top,power_mw,141.926
-dht_top,setup_slack_ns,0.29579
+dht_top,power_mw,141.851
+dht_top,setup_slack_ns,0.349803
 dht_top,synth_cells,20249
 dht_top,timed_endpoints,24628
-dht_top,wire_length_um,3.73597e+06
+dht_top,wire_length_um,3.73045e+06

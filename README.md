@@ -11,10 +11,10 @@ the top level `dht_top`.
 
 ![Routed top](runs/dht_top_layout.png)
 
-The picture is the routed top of release 1.0 (run release-2), drawn from
+The picture is the routed top of release 1.1 (run release-3), drawn from
 its GDS by `make picture-final`. The four partitions lie in a row under the band of
 the top's own logic along the north edge. `runs/dht_part_layout.png` shows
-the routed partition (run release-2), with the two latency-buffer banks on
+the routed partition (run release-3), with the two latency-buffer banks on
 its north edge and the walk-correction and time-of-flight tables on its
 south edge, and `runs/dht_part_placed.png` and `runs/dht_top_placed.png`
 show the placed cells by unit.
@@ -25,72 +25,91 @@ commit eade597 gives each lane its own limit adders (setup in run
 top-route-4), and commit 463ba0b declares the scan links between the
 partition copies in the top RTL (equiv and rtl in run top-route-5).
 
-Release 1.0 is commit 11ea35f, tagged `v1.0`. It was built once from a
-fresh clone with an empty build folder (run release-2), and both levels
-pass the sign-off command at the release bars: the partition with
-SIGNOFF PASS in 30 checks and the top with SIGNOFF PASS in 31 checks, DRC
-and LVS included. Flat timing, the boundary check of the partition's
-models, the merge check, the scan-shift simulations and the four-state
-check pass on the same build, and the record runs wrote `runs/signoff.csv`.
-`make antenna-strict` fails on two gates and `make check-targets` on three
-partition copies' clock window, as listed below.
-`make views` wrote the hand-off views of both levels from it, and
-`doc/integration.rst` gives their figures. What the release misses is
-listed below with its cause. `signoff/pending` is empty.
+Release 1.1 is commit ae33226, tagged `v1.1` (run release-3). Both levels
+pass the sign-off command at the release bars: the partition with SIGNOFF
+PASS in 30 checks and the top with SIGNOFF PASS in 31 checks, DRC and LVS
+included, and the record runs wrote `runs/signoff.csv`. On the same
+layouts flat timing, the merge check, the strict antenna deck, the
+scan-shift simulations, the four-state check and `make check-targets`
+pass; `make boundary-timing` fails on 5 pins by 2 to 16 ps over its 10 ps
+limit, as listed below. Release 1.1 is an incremental build: its partition
+stages were taken over by their content stamps from the build of run
+antenna-2 or ran again to the same bytes, and the top was laid out from
+synthesis. `make views` wrote the hand-off views of both levels from it;
+the figures in `doc/integration.rst` are still those of release 1.0 (run
+release-2). `signoff/pending` is empty.
 
-Since the release, the flow places a diode beside the first gate of each
-partition input (run antenna-2). That change is not in release 1.0.
+Release 1.0 is commit 11ea35f, tagged `v1.0`, built once from a fresh
+clone with an empty build folder (run release-2).
 
 ## Targets
 
-Figures come from the sign-off command's runs of release 1.0 (run
-release-2, commit 11ea35f) unless the row names another check or run.
+Figures come from the sign-off command's runs of release 1.1 (run
+release-3, commit ae33226) unless the row names another check or run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition setup, routed, slow, OCV | 8.3167 ns | WNS +0.499 ns | release-2, 11ea35f |
-| Partition hold, fast | met | +0.047 ns | release-2, 11ea35f |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-2, 11ea35f |
-| Top setup, routed, slow, OCV | 8.3167 ns (core), 6.2375 ns (link) | WNS +0.296 ns | release-2, 11ea35f |
-| Top hold, fast | met | +0.058 ns | release-2, 11ea35f |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-2, 11ea35f |
-| Flat timing, both levels, both modes | met | setup +0.209 ns at func/slow, hold +0.018 ns at func/fast | `make flat-timing`, release-2 |
-| Design rules | data 1.263 ns, clock 0.329 ns, 0.6 pF (plan, Design rules) | met at both levels (electrical check) | release-2, 11ea35f |
-| Throughput | one hit per cycle per partition | 100% | bench `test=workload`, release-2 |
-| Trigger latency | at most 27 cycles | 20 cycles | bench `test=latency`, release-2 |
-| Readout latency | at most 15 cycles | 11 cycles | bench `test=latency`, release-2 |
-| Partition cells | 11,258 planned (plan, Levels) | 11,258 synthesized | release-2, 11ea35f |
-| Top cells of its own | 20,249 planned (plan, Levels) | 20,249 synthesized | release-2, 11ea35f |
-| Outline | partition at most 1,633,000 um2, top at most 8,917,000 um2 | 1,632,307 um2 (1814.40 x 899.64 um), 8,916,315 um2 (7394.40 x 1205.82 um) | release-2, 11ea35f |
-| Partition utilization | 52% routed | 52.1% | release-2, 11ea35f |
-| Aspect ratio, channels | about 6, at most 40 um | 6.132, channels 21.6 um | `make check-targets`, release-2 |
-| Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 through the partitions' chains (top); every chain shifts | `make scan-sim-part scan-sim-top`, release-2 |
-| Clock spread | partition 0.415 ns, top clk_core 0.287 ns, clk_link 0.372 ns (plan, Clock trees and spread) | partition 0.281 ns, top clk_core 0.243 ns, clk_link 0.025 ns; missed: the flops of `u_part0`, `u_part1` and `u_part2` lie 0.060 to 0.133 ns (means) after the top's latest register | `make check-targets`, release-2 |
-| Static IR drop | 1.5% per level, 3% per rail | partition 0.150%, top 0.042%, fed at the TopMetal1 crossings and at an assumed chip TopMetal2 grid | release-2, 11ea35f |
-| Supply current density | technology LEF limits | worst 19.9% of the limit (top VDD Metal1 at a minimum-width cell pin), every layer and cut passes | `make check-targets`, release-2 |
-| Strict antennas | no ratio over 200 | missed: 2 gates, 252.1 at `u_part0/hold7543` (behind a north-edge input, Metal4) and 200.6 in the top's logic; none inside the partition (the diodes of run antenna-2 are not in this build) | `make antenna-strict`, release-2 |
-| Merged GDS | each copy equals the partition's GDS | 4 of 4 copies, 32 of 32 layers equal, 314 of 314 shared cells equal | `make check-merge`, release-2 |
-| Partition models at the boundary | within 10 ps of flat timing | 8.7 ps (output hold, `clu_data[69]`, slow), 5.6 ps (fast) | `make boundary-timing`, release-2 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | at the release bars partition 90% and 90% (27 of 30, 18 of 20), top 100% and 95% | release-2 |
+| Core clock, partition setup, routed, slow, OCV | 8.3167 ns | WNS +0.532 ns | release-3, ae33226 |
+| Partition hold, fast | met | +0.043 ns | release-3, ae33226 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-3, ae33226 |
+| Top setup, routed, slow, OCV | 8.3167 ns (core), 6.2375 ns (link) | WNS +0.350 ns | release-3, ae33226 |
+| Top hold, fast | met | +0.078 ns | release-3, ae33226 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-3, ae33226 |
+| Flat timing, both levels, both modes | met | setup +0.258 ns at func/slow, hold +0.022 ns at func/fast and shift/fast | `make flat-timing`, release-3 |
+| Design rules | data 1.263 ns, clock 0.329 ns, 0.6 pF (plan, Design rules) | met at both levels (electrical check): worst slew 1.254 ns (partition), 1.157 ns (top), worst capacitance 523 fF (top) | release-3, ae33226 |
+| Throughput | one hit per cycle per partition | 100% | bench `test=workload`, release-3 |
+| Trigger latency | at most 27 cycles | 20 cycles | bench `test=latency`, release-3 |
+| Readout latency | at most 15 cycles | 11 cycles | bench `test=latency`, release-3 |
+| Partition cells | 11,258 planned (plan, Levels) | 11,258 synthesized | release-3, ae33226 |
+| Top cells of its own | 20,249 planned (plan, Levels) | 20,249 synthesized | release-3, ae33226 |
+| Outline | partition at most 1,633,000 um2, top at most 8,917,000 um2 | 1,632,307 um2 (1814.40 x 899.64 um), 8,916,315 um2 (7394.40 x 1205.82 um) | release-3, ae33226 |
+| Partition utilization | 52% routed | 52.1% | `make check-targets`, release-3 |
+| Aspect ratio, channels | about 6, at most 40 um | 6.132, channels 21.6 um | `make check-targets`, release-3 |
+| Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 through the partitions' chains (top); every chain shifts | `make scan-sim-part scan-sim-top`, release-3 |
+| Clock spread | partition 0.415 ns, top clk_core 0.287 ns, clk_link 0.372 ns (plan, Clock trees and spread); each copy's register mean within the top's register window | partition 0.259 ns, top clk_core 0.258 ns, clk_link 0.024 ns; copies' means 3.598 to 3.664 ns in flat timing, window 3.431 to 3.689 ns | `make check-targets`, release-3 |
+| Static IR drop | 1.5% per level, 3% per rail | partition 0.151%, top 0.042%, summed 0.190% (VSS), fed at the TopMetal1 crossings and at an assumed chip TopMetal2 grid | release-3, ae33226 |
+| Supply current density | technology LEF limits | worst 19.9% of the limit (top VDD Metal1 at a minimum-width cell pin), every layer and cut passes | `make check-targets`, release-3 |
+| Strict antennas | no ratio over 200 | met: no gate over its limit in any class (top logic, partition inputs with the top's nets, partition logic, memory inputs) | `make antenna-strict`, release-3 |
+| Merged GDS | each copy equals the partition's GDS | 4 of 4 copies, 32 of 32 layers equal, 314 of 314 shared cells equal | `make check-merge`, release-3 |
+| Partition models at the boundary | within 10 ps of flat timing | missed: 5 pins 12.0 to 25.7 ps optimistic in hold (worst `u_part1/rst_core_n`, func/slow, 1.80 ns of slack); 8.7 ps in release-2 | `make boundary-timing`, release-3 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | at the release bars partition 90% and 90% (27 of 30, 18 of 20), top 100% and 95% | release-3 |
 | Coverage | 90% of lines and branches | partition 99.3% and 96.5%, top 99.7% and 98.2% | release-1 |
-| No unknown control output after reset | none | none in 400 cycles (Icarus, four states) | `make xcheck` |
-| Withdrawn macros | none anywhere | none in either level's netlist, DEF or GDS | `make check-targets`, release-2 |
+| No unknown control output after reset | none | none in 400 cycles (Icarus, four states) | `make xcheck`, release-3 |
+| Withdrawn macros | none anywhere | none in either level's netlist, DEF or GDS | `make check-targets`, release-3 |
 
 Misses and weaknesses, each with its cause:
 
-- The partition copies' registers miss the top's register window in
-  release 1.0. `make check-targets` wants each copy's register mean
-  within the top's own earliest and latest register (3.507 to 3.750 ns at
-  the slow corner). The means of `u_part0`, `u_part1` and `u_part2` are
-  3.879, 3.883 and 3.810 ns (`u_part3` passes). The global-route stage
-  counts a copy at its pin plus the view's clock tree path (1.990 ns),
-  which in this partition lies 57 ps under the partition's own register
-  mean (2.047 ns), and on the extracted wires after the fix stage the
-  top's registers lay 0.07 ns earlier than on the global routes while the
-  copies did not move. The step should take the partition's own mean and
-  hold the copies to the middle of the window. Hold across the edge is
-  met in flat timing (+0.018 ns) and the boundary check.
-- The clock spreads are met in release 1.0, on the third attempt. The
+- The partition copies' registers lie inside the top's register window in
+  release 1.1: flat timing puts their means at 3.598 to 3.664 ns against
+  3.431 to 3.689 ns (run release-3). Release 1.0 missed this target in
+  `make check-targets`, but the check was wrong: it counted a copy at its
+  pin's arrival plus the partition's own register mean, which holds the
+  partition SDC's clock driver at the pin as well as the top's tap. Flat
+  timing put release 1.0's copies inside its window too, 0.17 to 0.18 ns
+  earlier than the check had read (run window-1). The check now reads
+  both windows from flat timing, and the repair round moves each copy to
+  the window's middle on the extracted wires, because the routed trunk to
+  the copies reads 0.09 to 0.15 ns later than its global route. The
+  layout steps aim with the partition's register mean at an ideal pin
+  transition, which flat timing reads 0.03 to 0.06 ns early, so
+  `u_part0`'s mean lies 0.025 ns under the window's top.
+- The global-route balancing cannot hold the copies to its band of
+  0.06 ns: its delay steps are 0.109 ns and more, and in run release-3 it
+  toggled one cell over all four copies between two sizes until its last
+  round, which left the copies at the window's lower edge. The repair
+  round corrected them with two edits. Not changed.
+- The boundary check of the partition's models fails in release 1.1
+  (`make boundary-timing`): 5 pins read 12.0 to 25.7 ps better in the
+  models than flat, against the limit of 10 ps, all in hold
+  (`u_part1/rst_core_n` 25.7 ps at func/slow, `u_part1/scan_out[0]`
+  12.0 ps, `u_part2/rst_core_n` 13.4 ps at func/fast, and the shift-mode
+  pin budget of `u_part0/scan_in[6]` 16.8 ps). Release 1.0 read the same
+  `u_part1` pins within 4.1 and 2.1 ps. Since then the partition has input
+  diodes (run antenna-2) and the repair round has changed the delay cells
+  ahead of the copies' taps; which of the two moves the models was not
+  traced. The functional pins keep 0.48 ns of hold slack or more, and
+  flat timing passes (run release-3).
+- The clock spreads are met in releases 1.0 and 1.1, on the third attempt. The
   tree stage balances the top's taps on placement parasitics, while the
   trunk is routed on Metal3 and Metal5 at a fraction of the estimated
   resistance, so the far taps came early and the padded centre taps late
@@ -112,26 +131,26 @@ Misses and weaknesses, each with its cause:
   out of that mean (run flat-ref-1). With them in, the reference became a
   partition flop 0.244 ns early at the fast corner, and a command port
   path failed hold by 0.038 ns in run release-1. Its margin is +0.018 ns
-  in release 1.0. The fix stage repairs hold against the models only.
+  in release 1.0 and +0.022 ns in release 1.1. The fix stage repairs hold
+  against the models only.
 - The strict antenna deck (the kit's deck with only diodes over 0.16 um2
-  counted, `make antenna-strict`) reads 2 gates over 200 in release 1.0: 252.1 at
-  `u_part0/hold7543`, behind a north-edge input on a Metal4 wire from the
-  top, and 200.6 at `u_trigger.u_lane2.vertex_copy[183]` in the top's
-  logic. The sign-off command's antenna check passes both. The top's diode
-  beside each partition input is joined by whatever layers the top's
-  router picks, so it does not protect the Metal4 wire. Run antenna-2
-  seats a diode beside the first gate of each partition input inside the
-  partition, and on the release-1 top streamed again with it the deck
-  passes every partition input. It then failed a top gate on a partition
-  output at 257.8, because the output's driver reached its pin through
-  Metal5 only. A diode on each output is the next step. Run antenna-2 came
-  after the release build and is not in release 1.0.
-- The top's detailed route took 79 minutes and its fix stage 2 hours 13
-  minutes in release 1.0 (run release-2), most of it in single-threaded
-  router passes over a few dozen markers (56 in the fix stage's reroute),
-  against about 20 and 10 minutes in earlier runs. Where those markers lie,
-  and why, was not traced. A clean build of both levels with sign-off and
-  views takes about 6 hours.
+  counted, `make antenna-strict`) finds no gate over its limit in release
+  1.1 (run release-3). Release 1.0 read 252.1 at `u_part0/hold7543`,
+  behind a north-edge input on a Metal4 wire from the top, and 200.6 at
+  `u_trigger.u_lane2.vertex_copy[183]` in the top's logic. The partition
+  now seats a diode beside the first gate of each input (run antenna-2),
+  and the top seats one at each partition pin and each top gate on a
+  partition net at the global route and again after every later hold
+  repair, because a hold buffer added after the global route on a
+  partition output failed at 257.8 in run antenna-2. The sign-off
+  command's antenna check passes in both releases.
+- The top's detailed route took 113 minutes in release 1.1 (79 in
+  release 1.0), and release 1.0's fix stage 2 hours 13 minutes (25
+  minutes in release 1.1). In both builds the router's last markers lay
+  at the same spot, x = 3139 to 3152 um and y = 1034 to 1051 um, where a
+  VSS TopMetal1 strap with its Metal4 keep-out and Metal5 via pads every
+  7.56 um crosses the trigger unit at 81% local cell density (run
+  release-3). Why this strap and not the other 413 was not traced.
 - The 8 Metal2 minimum-area markers (M2.d) that one deck of the top's DRC
   lists inside the partition copies are in the sign-off command's own
   reduced view of the top, where each copy is a black box with only its
@@ -162,8 +181,9 @@ Misses and weaknesses, each with its cause:
   in `flow/lib/kit.tcl`). Sign-off extracts its own parasitics, so only the
   typical views are affected. `flow/views_spef.tcl` extracts a nominal one
   for the hand-off.
-- The top's sign-off DRC took 1,261 s in run release-2 and 5,860 s in run
-  top-route-9. The difference was not looked into.
+- The top's sign-off DRC took 1,261 s in run release-2, 1,402 s in run
+  release-3 and 5,860 s in run top-route-9. The difference was not looked
+  into.
 - Two control mutants survived at the top. A testbench check now catches
   the one in the frame builder (`ro_data` must hold its last word while
   `ro_valid` is low, a behaviour the specification now states). The other
@@ -261,8 +281,8 @@ A release is built the same way:
 The sign-off command compares a release with `runs/signoff.csv` and does
 not record in the same run, so `SIGNOFF_RECORD=1` first records each
 level's figures in a run of its own (`--record --only` on the checks that
-produce them), and then runs the release. Run release-2 gives the time
-of each stage.
+produce them), and then runs the release. Runs release-2 (clean build)
+and release-3 give the time of each stage.
 Every stage saves a database, and make
 restarts from the first stage whose inputs' contents changed.
 `make gds-part` and `make gds-top` stream a level's GDS again without the
