@@ -212,3 +212,21 @@ of hold slack in the functional mode; the shift-mode figure of
 ``scan_in[6]`` is the boundary check's own pin budget, which reads
 -2.0 ns in both views, while flat timing of the shift mode passes
 (+0.186 ns at the slow corner).
+
+Views
+-----
+
+``make -o final-part -o final-top views`` then wrote every view of both
+levels from this build and read the models back, with no violated
+endpoint at any corner (17:02 UTC, exit 0):
+
+.. code-block:: text
+
+   [flow] dht_part slow setup worst slack 0.564 ns, 0 endpoints violated
+   [flow] dht_part fast hold worst slack 0.134 ns, 0 endpoints violated
+   [flow] dht_top slow setup worst slack 0.461 ns, 0 endpoints violated
+   [flow] dht_top fast hold worst slack 0.231 ns, 0 endpoints violated
+   [views] views of dht_part dht_top in build/views
+
+The figures of ``doc/integration.rst`` were not brought up to this build;
+they are release-2's.
