@@ -471,3 +471,14 @@ top-route-5 are its reason).
      - 11,258 / 20,249 synthesized
      - 411,199 / 625,540
      - `release-3 <release-3.rst>`_
+   * - model-3
+     - partition
+     - views again with a capacitance range on each input, checked on release-3's top
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `model-3 <model-3.rst>`_

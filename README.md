@@ -98,17 +98,18 @@ Misses and weaknesses, each with its cause:
   toggled one cell over all four copies between two sizes until its last
   round, which left the copies at the window's lower edge. The repair
   round corrected them with two edits. Not changed.
-- The boundary check of the partition's models fails in release 1.1
-  (`make boundary-timing`): 5 pins read 12.0 to 25.7 ps better in the
-  models than flat, against the limit of 10 ps, all in hold
-  (`u_part1/rst_core_n` 25.7 ps at func/slow, `u_part1/scan_out[0]`
-  12.0 ps, `u_part2/rst_core_n` 13.4 ps at func/fast, and the shift-mode
-  pin budget of `u_part0/scan_in[6]` 16.8 ps). Release 1.0 read the same
-  `u_part1` pins within 4.1 and 2.1 ps. Since then the partition has input
-  diodes (run antenna-2) and the repair round has changed the delay cells
-  ahead of the copies' taps; which of the two moves the models was not
-  traced. The functional pins keep 0.48 ns of hold slack or more, and
-  flat timing passes (run release-3).
+- The boundary check of the partition's models failed in release 1.1
+  (`make boundary-timing`, run release-3): 5 hold figures read 12.0 to
+  25.7 ps better in the models than flat, worst `u_part1/rst_core_n` at
+  func/slow. The cause was the diode beside each partition input (run
+  antenna-2): its capacitance ranges from 0.22 to 1.89 fF in the kit's
+  Liberty, flat timing takes the smallest in hold, and the views lumped
+  the largest into the pin's one capacitance, so a weak top driver into
+  the pin was read 20.7 ps late. The views now give each input a
+  capacitance range from the net's smallest total to its largest (run
+  model-3). With them, release 1.1's own top reads every boundary path
+  within 7.8 ps of flat timing (model-3), and the top laid out on the new
+  views is run release-4.
 - The clock spreads are met in releases 1.0 and 1.1, on the third attempt. The
   tree stage balances the top's taps on placement parasitics, while the
   trunk is routed on Metal3 and Metal5 at a fraction of the estimated
