@@ -147,7 +147,7 @@ endif
 abstract-part: place-part
 	@for corner in slow typ fast; do \
 	  $(STAGE) abstract_$$corner $(PART)/placed/dht_part_$$corner.lib \
-	    "$(PART)/detail_place.odb flow/dht_part/abstract.tcl $(PART_FLOW)" \
+	    "$(PART)/detail_place.odb flow/dht_part/abstract.tcl flow/views_caps.tcl $(PART_FLOW)" \
 	    env CORNER=$$corner VIEW_STAGE=detail_place $(OPENROAD) flow/dht_part/abstract.tcl || exit 1; \
 	done
 	@$(STAGE) lef $(PART)/placed/dht_part.lef "$(PART)/placed/bloated/dht_part.lef flow/lef_notch.py" \
@@ -156,7 +156,7 @@ abstract-part: place-part
 views-part: final-part spef-typ-part
 	@for corner in slow typ fast; do \
 	  $(STAGE) views_$$corner $(PART)/dht_part_$$corner.lib \
-	    "$(PART)/final.odb $(PART)/final_$$corner.spef flow/dht_part/abstract.tcl $(PART_FLOW)" \
+	    "$(PART)/final.odb $(PART)/final_$$corner.spef flow/dht_part/abstract.tcl flow/views_caps.tcl $(PART_FLOW)" \
 	    env CORNER=$$corner VIEW_STAGE=final $(OPENROAD) flow/dht_part/abstract.tcl || exit 1; \
 	done
 	@$(STAGE) lef $(PART)/dht_part.lef "$(PART)/bloated/dht_part.lef $(PART)/final.def flow/lef_notch.py flow/lef_antenna.py" \
@@ -859,7 +859,7 @@ spef-typ-top: final-top
 views-top: views-part spef-typ-top
 	@for corner in $(VIEW_CORNERS); do \
 	  $(STAGE) abstract_$$corner $(TOP_HANDOFF)/dht_top_$$corner.lib \
-	    "$(TOP)/final.odb $(TOP)/final_$$corner.spef $(PART)/dht_part_$$corner.lib $(PART)/dht_part.lef flow/dht_top/abstract.tcl $(TOP_FLOW)" \
+	    "$(TOP)/final.odb $(TOP)/final_$$corner.spef $(PART)/dht_part_$$corner.lib $(PART)/dht_part.lef flow/dht_top/abstract.tcl flow/views_caps.tcl $(TOP_FLOW)" \
 	    env CORNER=$$corner $(OPENROAD) flow/dht_top/abstract.tcl || exit 1; \
 	done
 	@$(STAGE) lef $(TOP_HANDOFF)/dht_top.lef \

@@ -1,5 +1,6 @@
 # Partition views
 source flow/dht_part/setup.tcl
+source flow/views_caps.tcl
 set corner $::env(CORNER)
 set stage $::env(VIEW_STAGE)
 set view_dir $build/[expr {$stage eq "final" ? "" : "placed/"}]
@@ -136,27 +137,6 @@ while {[$iterator has_next]} {
 }
 $iterator finish
 set plain_clock_arrivals [lmap pin $clock_net_loads {get_property $pin arrival_max_rise}]
-
-# Find the group of a pin in the Liberty text, as the span of its braces
-proc pin_span {text name} {
-  set start [string first "pin(\"$name\")" $text]
-  if {$start < 0} {
-    return {}
-  }
-  set depth 0
-  for {set index [string first "\{" $text $start]} {$index < [string length $text]} {incr index} {
-    set char [string index $text $index]
-    if {$char eq "\{"} {
-      incr depth
-    } elseif {$char eq "\}"} {
-      incr depth -1
-      if {$depth == 0} {
-        return [list $start $index]
-      }
-    }
-  }
-  return {}
-}
 
 proc number_list {values} {
   return [join [lmap value $values {format %.5f $value}] ", "]
@@ -416,63 +396,10 @@ foreach pin $data_pins {
   incr replaced
 }
 
-# Give every data input its capacitance range. The tool's model lumps the
-# wire behind the pin and the largest capacitance of each load into one
-# value, which the top then uses in hold analysis too. The diode beside
-# each input (sg13g2_antennanp) ranges from 0.22 to 1.89 fF, so a weak top
-# driver into the pin was read up to 21 ps late in hold against flat
-# timing (run model-3). The range runs from the wire and the loads'
-# smallest capacitance to the model's own value.
-proc net_caps {name} {
-  # report_net finds a port's net by its name, bus index included
-  sta::redirect_string_begin
-  report_net -digits 7 $name
-  set report [sta::redirect_string_end]
-  if {![regexp -line "^ *[regsub -all {[][\\.]} $name {\\&}] input port" $report]
-      || ![regexp {Pin capacitance: ([0-9.]+(?:e[-+]?[0-9]+)?)(?:-([0-9.]+(?:e[-+]?[0-9]+)?))?\n} $report -> pin_min pin_max]
-      || ![regexp {Wire capacitance: ([0-9.]+(?:e[-+]?[0-9]+)?)(?:-([0-9.]+(?:e[-+]?[0-9]+)?))?\n} $report -> wire_min wire_max]} {
-    error "no capacitance for the net of port $name in report_net:\n$report"
-  }
-  if {$pin_max eq ""} {
-    set pin_max $pin_min
-  }
-  if {$wire_max eq ""} {
-    set wire_max $wire_min
-  }
-  return [list [expr {$pin_min + $wire_min}] [expr {$pin_max + $wire_max}]]
-}
-set ranged 0
-set widest 0.0
-set largest_gap 0.0
-foreach port [all_inputs -no_clocks] {
-  set pin [sta::get_port_pin $port]
-  set name [get_full_name $pin]
-  lassign [pin_span $text $name] start end
-  if {$start eq ""} {
-    error "pin $name is missing from $raw_lib"
-  }
-  set group [string range $text $start $end]
-  if {![regexp -indices {capacitance : ([-0-9.e]+);\n} $group found value_at]} {
-    error "$name has no capacitance in $raw_lib"
-  }
-  set lumped [string range $group {*}$value_at]
-  lassign [net_caps $name] low high
-  # The model's value is the largest capacitance; a gap shows a different count
-  set largest_gap [expr {max($largest_gap, abs($high - $lumped))}]
-  if {abs($high - $lumped) > 0.0002} {
-    error "$name: the model's capacitance [format %.5f $lumped] pF differs from the net's largest [format %.5f $high] pF"
-  }
-  set low [expr {min($low, $lumped)}]
-  set widest [expr {max($widest, $lumped - $low)}]
-  set ranges [format "      rise_capacitance_range (%.6f, %.6f);\n      fall_capacitance_range (%.6f, %.6f);\n" \
-    $low $lumped $low $lumped]
-  set insert_at [expr {[lindex $found 1] + 1}]
-  set group [string range $group 0 [expr {$insert_at - 1}]]$ranges[string range $group $insert_at end]
-  set text [string replace $text $start $end $group]
-  incr ranged
-}
-puts "\[flow\] gave $ranged inputs a capacitance range, up to [format %.2f [expr {1000 * $widest}]] fF wide;\
-  the largest equals the model's within [format %.2f [expr {1000 * $largest_gap}]] fF"
+# Give every data input its capacitance range (flow/views_caps.tcl). The
+# diode beside each input made the lumped value up to 21 ps optimistic in
+# the top's hold analysis (run model-3).
+set text [add_capacitance_ranges $text [all_inputs -no_clocks] $raw_lib]
 
 # Give the clock pin its effective load
 lassign [pin_span $text clk_core] start end

@@ -1,5 +1,6 @@
 # Top views
 source flow/dht_top/setup.tcl
+source flow/views_caps.tcl
 set corner $::env(CORNER)
 set view_dir $build/handoff
 file mkdir $view_dir
@@ -28,8 +29,19 @@ set ::clock_tree_built 1
 read_spef $build/final_$corner.spef
 read_constraints $abstract_sdc
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
-puts "\[flow\] wrote $view_dir/${design}_$corner.lib from final"
+set view_lib $view_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_lib
+
+# Give every input its capacitance range, as the partition's views do: the
+# diodes on the top's input nets range from 0.22 to 1.89 fF
+set channel [open $view_lib]
+set text [read $channel]
+close $channel
+set text [add_capacitance_ranges $text [all_inputs -no_clocks] $view_lib]
+set channel [open $view_lib w]
+puts -nonewline $channel $text
+close $channel
+puts "\[flow\] wrote $view_lib from final"
 
 # Keep the bloated abstract out of the DEF's folder, where KLayout reads
 # every LEF and stops on a second definition of the block
