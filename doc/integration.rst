@@ -580,6 +580,16 @@ pin, the earliest and latest insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. It holds no path between two internal registers
 and no crossing between ``clk_core`` and ``clk_link``.
 
+Every input of both levels' models carries ``rise_capacitance_range`` and
+``fall_capacitance_range`` beside its ``capacitance``. The range runs from
+the smallest total of the net behind the pin (wire and load pins) to the
+largest, which is the value ``write_timing_model`` gives. Many inputs have
+a diode (``sg13g2_antennanp``) on their net, whose capacitance ranges from
+0.22 to 1.89 fF, and a timer that reads only the lumped value uses the
+largest in hold analysis too: a weak driver into a partition pin was then
+read 20.7 ps late in hold (run model-3). Use a timer that reads the ranges,
+as OpenSTA does.
+
 Balance your tree to the mean arrival in the table above, not to the
 model's insertion arcs. The top's ``min_clock_tree_path`` on ``clk_core``
 (1.399 ns at slow) is the arrival at ``u_part0``'s clock pin and leaves out
