@@ -75,9 +75,10 @@ the partition's own GDS. ``MERGE_CHECK=`` on the command line leaves it out,
 and the target then prints that the check was not run.
 
 The read-back links each level's abstract and models in a wrapper and times
-it in OpenROAD at every corner. On the views of run ``release-2`` it read:
+it in OpenROAD at every corner. On the views of release 1.2 (run ``release-4``,
+written at commit 34d92a9) it read:
 
-.. list-table:: Read-back of the models (run ``release-2``, ``func``)
+.. list-table:: Read-back of the models (run ``release-4``, ``func``)
    :header-rows: 1
 
    * - Level
@@ -86,28 +87,28 @@ it in OpenROAD at every corner. On the views of run ``release-2`` it read:
      - Hold WNS (ns)
    * - ``dht_part``
      - slow
-     - +0.531
-     - +0.464
+     - +0.564
+     - +0.445
    * - ``dht_part``
      - typ
-     - +1.559
-     - +0.240
+     - +1.578
+     - +0.236
    * - ``dht_part``
      - fast
-     - +2.074
-     - +0.134
+     - +2.085
+     - +0.132
    * - ``dht_top``
      - slow
-     - +0.442
-     - +0.669
+     - +0.443
+     - +0.702
    * - ``dht_top``
      - typ
-     - +1.749
-     - +0.360
+     - +1.748
+     - +0.406
    * - ``dht_top``
      - fast
-     - +2.396
-     - +0.210
+     - +2.394
+     - +0.250
 
 The wrapper's clocks are created at the block's clock pins, and the chip's
 registers sit on a virtual clock at the mean register arrival, as a tree
@@ -376,7 +377,7 @@ clock gates and the partitions left out. It was printed by ``make views``
 rest on the flow's typical SPEF, which is about 10% under the rules'
 nominal values (see the last section).
 
-.. list-table:: Register clock arrival after the clock pin (run ``release-2``)
+.. list-table:: Register clock arrival after the clock pin (run ``release-4``)
    :header-rows: 1
 
    * - Level and clock
@@ -387,64 +388,64 @@ nominal values (see the last section).
      - Spread (ns)
    * - ``dht_top`` ``clk_core``
      - slow
-     - 3.641
-     - 3.507
-     - 3.750
-     - 0.243
+     - 3.579
+     - 3.442
+     - 3.693
+     - 0.251
    * - ``dht_top`` ``clk_core``
      - typ
-     - 2.243
-     - 2.163
-     - 2.299
-     - 0.136
+     - 2.203
+     - 2.124
+     - 2.281
+     - 0.157
    * - ``dht_top`` ``clk_core``
      - fast
-     - 1.519
-     - 1.462
-     - 1.562
-     - 0.100
+     - 1.498
+     - 1.437
+     - 1.565
+     - 0.128
    * - ``dht_top`` ``clk_link``
      - slow
-     - 0.583
-     - 0.572
-     - 0.597
-     - 0.025
+     - 0.569
+     - 0.560
+     - 0.584
+     - 0.024
    * - ``dht_top`` ``clk_link``
      - typ
-     - 0.346
-     - 0.340
-     - 0.357
-     - 0.017
+     - 0.338
+     - 0.332
+     - 0.348
+     - 0.016
    * - ``dht_top`` ``clk_link``
      - fast
-     - 0.229
-     - 0.223
-     - 0.237
+     - 0.224
+     - 0.218
+     - 0.231
      - 0.014
    * - ``dht_part`` ``clk_core``
      - slow
-     - 2.047
-     - 1.928
-     - 2.209
-     - 0.281
+     - 2.048
+     - 1.951
+     - 2.210
+     - 0.259
    * - ``dht_part`` ``clk_core``
      - typ
-     - 1.260
-     - 1.178
-     - 1.347
-     - 0.169
+     - 1.261
+     - 1.190
+     - 1.353
+     - 0.163
    * - ``dht_part`` ``clk_core``
      - fast
-     - 0.856
-     - 0.804
-     - 0.918
-     - 0.113
+     - 0.857
+     - 0.813
+     - 0.921
+     - 0.108
 
 The top's ``clk_core`` rows count only the top's own registers. The
 registers inside the partitions are clocked through each copy's
 ``clk_core`` pin, and the models give the partition's insertion from that
-pin (1.269 to 1.990 ns at the slow corner, 0.557 to 0.853 ns at the fast
-corner, run ``release-2``). The global-route stage balances the top's taps
+pin (1.272 to 1.997 ns at the slow corner, 0.559 to 0.860 ns at the fast
+corner, run ``release-4``). The global-route stage balances the top's taps
 on the routed wires with each copy counted at its pin plus the partition's
 register mean from the pin, the repair round moves each copy to the middle
 of the top's register window on the extracted wires with delay cells that
@@ -592,10 +593,10 @@ as OpenSTA does.
 
 Balance your tree to the mean arrival in the table above, not to the
 model's insertion arcs. The top's ``min_clock_tree_path`` on ``clk_core``
-(1.399 ns at slow) is the arrival at ``u_part0``'s clock pin and leaves out
+(1.631 ns at slow, run ``release-4``) is the arrival at ``u_part0``'s clock pin and leaves out
 the partition's own insertion. On ``clk_link`` and on the partition's
 ``clk_core``, the ``max_clock_tree_path`` even lies under the mean arrival,
-by up to 0.14 ns (0.430 against 0.567 ns on ``clk_link`` at slow). The
+by up to 0.14 ns (0.432 against 0.569 ns on ``clk_link`` at slow). The
 model is written without the port's driving cell and the mean with it,
 which explains part of the difference. The rest was not studied.
 
@@ -697,27 +698,29 @@ partition's models and its slack in flat timing is measured by
 ``make boundary-timing``, one sta session per mode and corner. A positive
 figure means that the model reads the path better than flat timing does.
 
-.. list-table:: Largest boundary slack difference, models against flat timing (run ``release-2``, ``func``)
+.. list-table:: Largest boundary slack difference, models against flat timing (run ``release-4``, ``func``)
    :header-rows: 1
 
    * - Corner
      - Setup (ps)
      - Hold (ps)
    * - slow
-     - 6.8 (input, ``cfg_clu_tol[3]``), 5.0 (output, ``scan_out[7]``)
-     - 4.9 (input, ``scan_in[6]``), 8.7 (output, ``clu_data[69]``)
+     - 6.1 (input, ``cfg_clu_tol[2]``), 3.8 (output, ``clu_data[26]``)
+     - 3.1 (input, ``cfg_clu_tol[4]``), 8.3 (output, ``rd_data[23]``)
    * - typ
      - not measured
      - not measured
    * - fast
-     - 2.8 (input, ``scan_in[1]``), 3.5 (output, ``clu_data[77]``)
-     - 5.5 (input, ``scan_in[5]``), 5.5 (output, ``scan_out[5]``)
+     - 3.3 (input, ``scan_in[7]``), 4.3 (output, ``clu_data[26]``)
+     - 4.3 (input, ``scan_in[0]``), 3.2 (output, ``rd_data[23]``)
 
 Every boundary path of the release build reads within 10 ps of flat
-timing through the models, in both modes (shift mode within 8.5 ps). The
-views are written with the top's own clock buffer driving ``clk_core``,
-each output's wire from its driver to the pin in its arcs, and a shift-mode
-arc through the reset bypass on ``rst_core_n``. Keep at least 9 ps of
+timing through the models, in both modes (shift mode within 8.3 ps as
+well). The views are written with the top's own clock buffer driving
+``clk_core``, each output's wire from its driver to the pin in its arcs, a
+shift-mode arc through the reset bypass on ``rst_core_n``, and a
+capacitance range on each input (see Timing models). Without the ranges,
+release 1.1 read 25.7 ps (run release-3). Keep at least 9 ps of
 margin on boundary hold at the slow corner when you time with the models.
 
 Latency-buffer memory map

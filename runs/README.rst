@@ -482,3 +482,14 @@ top-route-5 are its reason).
      -
      -
      - `model-3 <model-3.rst>`_
+   * - release-4
+     - both
+     - sign-off at the release bars, top laid out again on the ranged views, release 1.2
+     - +0.532 / +0.314
+     - 0
+     - +0.043 / +0.076
+     - 0
+     - 0
+     - 11,258 / 20,249 synthesized
+     - 411,200 / 625,650
+     - `release-4 <release-4.rst>`_

@@ -11,10 +11,10 @@ the top level `dht_top`.
 
 ![Routed top](runs/dht_top_layout.png)
 
-The picture is the routed top of release 1.1 (run release-3), drawn from
+The picture is the routed top of release 1.2 (run release-4), drawn from
 its GDS by `make picture-final`. The four partitions lie in a row under the band of
 the top's own logic along the north edge. `runs/dht_part_layout.png` shows
-the routed partition (run release-3), with the two latency-buffer banks on
+the routed partition (runs release-3 and release-4, the same layout), with the two latency-buffer banks on
 its north edge and the walk-correction and time-of-flight tables on its
 south edge, and `runs/dht_part_placed.png` and `runs/dht_top_placed.png`
 show the placed cells by unit.
@@ -25,19 +25,25 @@ commit eade597 gives each lane its own limit adders (setup in run
 top-route-4), and commit 463ba0b declares the scan links between the
 partition copies in the top RTL (equiv and rtl in run top-route-5).
 
-Release 1.1 is commit ae33226, tagged `v1.1` (run release-3). Both levels
+Release 1.2 is commit e4a95f0, tagged `v1.2` (run release-4). Both levels
 pass the sign-off command at the release bars: the partition with SIGNOFF
 PASS in 30 checks and the top with SIGNOFF PASS in 31 checks, DRC and LVS
 included, and the record runs wrote `runs/signoff.csv`. On the same
-layouts flat timing, the merge check, the strict antenna deck, the
-scan-shift simulations, the four-state check and `make check-targets`
-pass; `make boundary-timing` fails on 5 pins by 2 to 16 ps over its 10 ps
-limit, as listed below. Release 1.1 is an incremental build: its partition
-stages were taken over by their content stamps from the build of run
-antenna-2 or ran again to the same bytes, and the top was laid out from
-synthesis. `make views` wrote the hand-off views of both levels from it;
-the figures in `doc/integration.rst` are still those of release 1.0 (run
-release-2). `signoff/pending` is empty.
+layouts flat timing, the boundary check of the partition's models, the
+merge check, the strict antenna deck, the scan-shift simulations, the
+four-state check and `make check-targets` pass. Release 1.2 gives each
+partition input a capacitance range in the views (run model-3), which
+closes the boundary check that release 1.1 failed. It is an incremental
+build: the partition's layout is release 1.1's to the byte, taken over by
+its content stamps, with its views written again; the top was laid out
+again from its floorplan on the new views. `make views` wrote the hand-off
+views of both levels from it, with commit @VIEWS_COMMIT@, whose top views
+carry the same ranges; `doc/integration.rst` gives their figures.
+`signoff/pending` is empty.
+
+Release 1.1 is commit ae33226, tagged `v1.1` (run release-3). It passed
+the sign-off command at both levels and every own check except the
+boundary check, which read 5 pins 12.0 to 25.7 ps optimistic.
 
 Release 1.0 is commit 11ea35f, tagged `v1.0`, built once from a fresh
 clone with an empty build folder (run release-2).
@@ -45,43 +51,43 @@ clone with an empty build folder (run release-2).
 ## Targets
 
 Figures come from the sign-off command's runs of release 1.1 (run
-release-3, commit ae33226) unless the row names another check or run.
+release-4, commit e4a95f0) unless the row names another check or run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition setup, routed, slow, OCV | 8.3167 ns | WNS +0.532 ns | release-3, ae33226 |
-| Partition hold, fast | met | +0.043 ns | release-3, ae33226 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-3, ae33226 |
-| Top setup, routed, slow, OCV | 8.3167 ns (core), 6.2375 ns (link) | WNS +0.350 ns | release-3, ae33226 |
-| Top hold, fast | met | +0.078 ns | release-3, ae33226 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-3, ae33226 |
-| Flat timing, both levels, both modes | met | setup +0.258 ns at func/slow, hold +0.022 ns at func/fast and shift/fast | `make flat-timing`, release-3 |
-| Design rules | data 1.263 ns, clock 0.329 ns, 0.6 pF (plan, Design rules) | met at both levels (electrical check): worst slew 1.254 ns (partition), 1.157 ns (top), worst capacitance 523 fF (top) | release-3, ae33226 |
-| Throughput | one hit per cycle per partition | 100% | bench `test=workload`, release-3 |
-| Trigger latency | at most 27 cycles | 20 cycles | bench `test=latency`, release-3 |
-| Readout latency | at most 15 cycles | 11 cycles | bench `test=latency`, release-3 |
-| Partition cells | 11,258 planned (plan, Levels) | 11,258 synthesized | release-3, ae33226 |
-| Top cells of its own | 20,249 planned (plan, Levels) | 20,249 synthesized | release-3, ae33226 |
-| Outline | partition at most 1,633,000 um2, top at most 8,917,000 um2 | 1,632,307 um2 (1814.40 x 899.64 um), 8,916,315 um2 (7394.40 x 1205.82 um) | release-3, ae33226 |
-| Partition utilization | 52% routed | 52.1% | `make check-targets`, release-3 |
-| Aspect ratio, channels | about 6, at most 40 um | 6.132, channels 21.6 um | `make check-targets`, release-3 |
-| Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 through the partitions' chains (top); every chain shifts | `make scan-sim-part scan-sim-top`, release-3 |
-| Clock spread | partition 0.415 ns, top clk_core 0.287 ns, clk_link 0.372 ns (plan, Clock trees and spread); each copy's register mean within the top's register window | partition 0.259 ns, top clk_core 0.258 ns, clk_link 0.024 ns; copies' means 3.598 to 3.664 ns in flat timing, window 3.431 to 3.689 ns | `make check-targets`, release-3 |
-| Static IR drop | 1.5% per level, 3% per rail | partition 0.151%, top 0.042%, summed 0.190% (VSS), fed at the TopMetal1 crossings and at an assumed chip TopMetal2 grid | release-3, ae33226 |
-| Supply current density | technology LEF limits | worst 19.9% of the limit (top VDD Metal1 at a minimum-width cell pin), every layer and cut passes | `make check-targets`, release-3 |
-| Strict antennas | no ratio over 200 | met: no gate over its limit in any class (top logic, partition inputs with the top's nets, partition logic, memory inputs) | `make antenna-strict`, release-3 |
-| Merged GDS | each copy equals the partition's GDS | 4 of 4 copies, 32 of 32 layers equal, 314 of 314 shared cells equal | `make check-merge`, release-3 |
-| Partition models at the boundary | within 10 ps of flat timing | missed: 5 pins 12.0 to 25.7 ps optimistic in hold (worst `u_part1/rst_core_n`, func/slow, 1.80 ns of slack); 8.7 ps in release-2 | `make boundary-timing`, release-3 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | at the release bars partition 90% and 90% (27 of 30, 18 of 20), top 100% and 95% | release-3 |
+| Core clock, partition setup, routed, slow, OCV | 8.3167 ns | WNS +0.532 ns | release-4, e4a95f0 |
+| Partition hold, fast | met | +0.043 ns | release-4, e4a95f0 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-4, e4a95f0 |
+| Top setup, routed, slow, OCV | 8.3167 ns (core), 6.2375 ns (link) | WNS +0.314 ns | release-4, e4a95f0 |
+| Top hold, fast | met | +0.076 ns | release-4, e4a95f0 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-4, e4a95f0 |
+| Flat timing, both levels, both modes | met | setup +0.141 ns at func/slow, hold +0.022 ns at func/fast and shift/fast | `make flat-timing`, release-4 |
+| Design rules | data 1.263 ns, clock 0.329 ns, 0.6 pF (plan, Design rules) | met at both levels (electrical check): worst slew 1.254 ns (partition), 1.073 ns (top), worst capacitance 523 fF (top) | release-4, e4a95f0 |
+| Throughput | one hit per cycle per partition | 100% | bench `test=workload`, release-4 |
+| Trigger latency | at most 27 cycles | 20 cycles | bench `test=latency`, release-4 |
+| Readout latency | at most 15 cycles | 11 cycles | bench `test=latency`, release-4 |
+| Partition cells | 11,258 planned (plan, Levels) | 11,258 synthesized | release-4, e4a95f0 |
+| Top cells of its own | 20,249 planned (plan, Levels) | 20,249 synthesized | release-4, e4a95f0 |
+| Outline | partition at most 1,633,000 um2, top at most 8,917,000 um2 | 1,632,307 um2 (1814.40 x 899.64 um), 8,916,315 um2 (7394.40 x 1205.82 um) | release-4, e4a95f0 |
+| Partition utilization | 52% routed | 52.1% | `make check-targets`, release-4 |
+| Aspect ratio, channels | about 6, at most 40 um | 6.132, channels 21.6 um | `make check-targets`, release-4 |
+| Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 through the partitions' chains (top); every chain shifts | `make scan-sim-part scan-sim-top`, release-4 |
+| Clock spread | partition 0.415 ns, top clk_core 0.287 ns, clk_link 0.372 ns (plan, Clock trees and spread); each copy's register mean within the top's register window | partition 0.259 ns, top clk_core 0.251 ns, clk_link 0.024 ns; copies' means 3.598 to 3.663 ns in flat timing, window 3.442 to 3.693 ns | `make check-targets`, release-4 |
+| Static IR drop | 1.5% per level, 3% per rail | partition 0.151%, top 0.042%, summed 0.191% (VSS), fed at the TopMetal1 crossings and at an assumed chip TopMetal2 grid | release-4, e4a95f0 |
+| Supply current density | technology LEF limits | worst 19.9% of the limit (top VDD Metal1 at a minimum-width cell pin), every layer and cut passes | `make check-targets`, release-4 |
+| Strict antennas | no ratio over 200 | met: no gate over its limit in any class (top logic, partition inputs with the top's nets, partition logic, memory inputs) | `make antenna-strict`, release-4 |
+| Merged GDS | each copy equals the partition's GDS | 4 of 4 copies, 32 of 32 layers equal, 314 of 314 shared cells equal | `make check-merge`, release-4 |
+| Partition models at the boundary | within 10 ps of flat timing | met: every boundary path within 8.3 ps (hold of output `u_part0/rd_data[23]`, func/slow); release 1.1 read 25.7 ps | `make boundary-timing`, release-4 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | at the release bars partition 90% and 90% (27 of 30, 18 of 20), top 100% and 95% | release-4 |
 | Coverage | 90% of lines and branches | partition 99.3% and 96.5%, top 99.7% and 98.2% | release-1 |
-| No unknown control output after reset | none | none in 400 cycles (Icarus, four states) | `make xcheck`, release-3 |
-| Withdrawn macros | none anywhere | none in either level's netlist, DEF or GDS | `make check-targets`, release-3 |
+| No unknown control output after reset | none | none in 400 cycles (Icarus, four states) | `make xcheck`, release-4 |
+| Withdrawn macros | none anywhere | none in either level's netlist, DEF or GDS | `make check-targets`, release-4 |
 
 Misses and weaknesses, each with its cause:
 
 - The partition copies' registers lie inside the top's register window in
-  release 1.1: flat timing puts their means at 3.598 to 3.664 ns against
-  3.431 to 3.689 ns (run release-3). Release 1.0 missed this target in
+  releases 1.1 and 1.2: flat timing puts their means at 3.598 to 3.663 ns
+  against 3.442 to 3.693 ns in release 1.2 (run release-4). Release 1.0 missed this target in
   `make check-targets`, but the check was wrong: it counted a copy at its
   pin's arrival plus the partition's own register mean, which holds the
   partition SDC's clock driver at the pin as well as the top's tap. Flat
@@ -92,12 +98,13 @@ Misses and weaknesses, each with its cause:
   the copies reads 0.09 to 0.15 ns later than its global route. The
   layout steps aim with the partition's register mean at an ideal pin
   transition, which flat timing reads 0.03 to 0.06 ns early, so
-  `u_part0`'s mean lies 0.025 ns under the window's top.
+  `u_part0`'s mean lies 0.030 ns under the window's top (release-4).
 - The global-route balancing cannot hold the copies to its band of
-  0.06 ns: its delay steps are 0.109 ns and more, and in run release-3 it
-  toggled one cell over all four copies between two sizes until its last
-  round, which left the copies at the window's lower edge. The repair
-  round corrected them with two edits. Not changed.
+  0.06 ns: its delay steps are 0.109 ns and more, and in runs release-3
+  and release-4 it toggled one cell over all four copies between two
+  sizes until its last round, which left the copies at the window's lower
+  edge. The repair round corrected them with two edits in both runs. Not
+  changed.
 - The boundary check of the partition's models failed in release 1.1
   (`make boundary-timing`, run release-3): 5 hold figures read 12.0 to
   25.7 ps better in the models than flat, worst `u_part1/rst_core_n` at
@@ -107,10 +114,11 @@ Misses and weaknesses, each with its cause:
   the largest into the pin's one capacitance, so a weak top driver into
   the pin was read 20.7 ps late. The views now give each input a
   capacitance range from the net's smallest total to its largest (run
-  model-3). With them, release 1.1's own top reads every boundary path
-  within 7.8 ps of flat timing (model-3), and the top laid out on the new
-  views is run release-4.
-- The clock spreads are met in releases 1.0 and 1.1, on the third attempt. The
+  model-3). With them, release 1.1's own top read every boundary path
+  within 7.8 ps of flat timing (model-3), and the top laid out again on
+  the new views, release 1.2, within 8.3 ps (run release-4). The top's
+  hand-off views carry the same ranges.
+- The clock spreads are met in releases 1.0 to 1.2, on the third attempt. The
   tree stage balances the top's taps on placement parasitics, while the
   trunk is routed on Metal3 and Metal5 at a fraction of the estimated
   resistance, so the far taps came early and the padded centre taps late
@@ -144,14 +152,21 @@ Misses and weaknesses, each with its cause:
   partition net at the global route and again after every later hold
   repair, because a hold buffer added after the global route on a
   partition output failed at 257.8 in run antenna-2. The sign-off
-  command's antenna check passes in both releases.
+  command's antenna check passes in releases 1.0 to 1.2, and the strict
+  deck finds no gate over its limit in release 1.2 either (run release-4).
 - The top's detailed route took 113 minutes in release 1.1 (79 in
   release 1.0), and release 1.0's fix stage 2 hours 13 minutes (25
   minutes in release 1.1). In both builds the router's last markers lay
   at the same spot, x = 3139 to 3152 um and y = 1034 to 1051 um, where a
   VSS TopMetal1 strap with its Metal4 keep-out and Metal5 via pads every
   7.56 um crosses the trigger unit at 81% local cell density (run
-  release-3). Why this strap and not the other 413 was not traced.
+  release-3). Why this strap and not the other 413 was not traced. A
+  count on release-3's routed database found 217 signal pins in the 30 by
+  30 um window centred on that strap at y = 1030 to 1060 um, fourth of
+  the 205 straps along that band (the most 288, then 241 and 220), so pin
+  density alone does not explain it.
+  Release 1.2's detailed route took 107 minutes, its repair round 48 and
+  its fix stage 28 (run release-4).
 - The 8 Metal2 minimum-area markers (M2.d) that one deck of the top's DRC
   lists inside the partition copies are in the sign-off command's own
   reduced view of the top, where each copy is a black box with only its
