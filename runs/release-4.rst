@@ -217,6 +217,5 @@ those that the sign-off runs had read; the top's views are new.
 The figures of ``doc/integration.rst`` (read-back, register arrivals,
 insertion and boundary differences) are this build's. The widest range
 of each level is at ``test_mode`` (8.2 fF at the top, 14.8 fF in the
-partition); every other input of the top ranges over 0.44 fF or less,
-since the top's input ports drive buffers, and of the partition over
-2.0 fF or less.
+partition); every other input ranges over 0.44 fF or less at the top and
+2.0 fF or less in the partition.
