@@ -23,7 +23,8 @@ test:
 	@$(MAKE) --no-print-directory PART_VIEWS=placed checks
 
 checks: lock model-check cases-check function xcheck test-xcheck gpl-part check-floorplan-part \
-      test-check-floorplan place-part scan-sim-part test-scan-sim check-withdrawn test-withdrawn early
+      test-check-floorplan place-part scan-sim-part test-scan-sim check-withdrawn test-withdrawn \
+      check-macro-reset test-check-macro-reset early
 
 # Run the reference model's own checks
 model-check:
@@ -290,6 +291,32 @@ gds-part:
 	@$(STAGE) gds $(PART)/final.gds "$(PART)/stream.gds flow/gds_prefix.py $(KIT_GDS)" \
 	  $(PYTHON_EXE) flow/gds_prefix.py $(PART)/stream.gds $(PART)/final.gds dht_part_ dht_part $(KIT_GDS)
 
+# ---- memory inputs and the core reset
+
+.PHONY: check-macro-reset test-check-macro-reset
+
+# No register that drives a memory input of the partition is cleared by the
+# fall of rst_core_n between clock edges. MACRO_RESET_NETLIST can name
+# another netlist; the release record runs it on the routed database too.
+MACRO_RESET_NETLIST ?= $(PART)/synth.v
+
+check-macro-reset: synth-part
+	@NETLIST=$(MACRO_RESET_NETLIST) openroad -no_init -exit -threads 1 tests/reset/macro_controls.tcl \
+	  >$(PART)/macro_reset.log 2>&1; status=$$?; grep '^\[check\]' $(PART)/macro_reset.log; \
+	  grep -q '^\[check\] pass' $(PART)/macro_reset.log && [ $$status -eq 0 ] || \
+	  { echo "[check] FAIL check-macro-reset on $(MACRO_RESET_NETLIST)"; exit 1; }
+
+# Show the check failing on a netlist whose sampled reset register is renamed,
+# so that nothing holds the pin's fall back
+test-check-macro-reset: synth-part
+	@mkdir -p $(PART)/macro_reset_fault
+	@sed 's/reset_held/reset_kept/g' $(PART)/synth.v >$(PART)/macro_reset_fault/synth.v
+	@echo "[check] expecting FAIL on a netlist without the sampled reset"
+	@if $(MAKE) --no-print-directory check-macro-reset MACRO_RESET_NETLIST=$(PART)/macro_reset_fault/synth.v 2>&1 \
+	  | grep -v '^make.*\*\*\*' | tee $(PART)/macro_reset_fault/check.log | grep -q 'FAIL the fall of rst_core_n reaches'; then \
+	  echo "[check] pass the fall of rst_core_n was found at the memories' drivers"; \
+	else cat $(PART)/macro_reset_fault/check.log; echo "[check] FAIL the unheld reset was not found"; exit 1; fi
+
 # ---- own simulation checks
 
 .PHONY: xcheck test-xcheck scan-netlist-part scan-netlist-top scan-sim-part scan-sim-top test-scan-sim
@@ -356,8 +383,9 @@ scan-sim-part: scan-netlist-part
 	@$(ICARUS) -s dht_scan_tb -o $(SCAN_OUT)/dht_part.vvp tests/scan/dht_scan_tb.sv $(SCAN_PART_NETLIST) $(SIM_MODELS) \
 	  >$(SCAN_OUT)/dht_part_build.log 2>&1 || { grep -v 'sorry: ifnone' $(SCAN_OUT)/dht_part_build.log; \
 	  echo "[scan] FAIL Icarus could not build the netlist"; exit 1; }
+	@python3 tests/scan/chains.py capture $(PART)/scan_chains.txt $(SCAN_OUT)/dht_part_capture.txt
 	@lengths=$$(python3 tests/scan/chains.py lengths $(PART)/scan_chains.txt) || exit 1; \
-	  vvp -n $(SCAN_OUT)/dht_part.vvp $$lengths | tee $(SCAN_OUT)/dht_part.log | grep --line-buffered '^SCAN'
+	  vvp -n $(SCAN_OUT)/dht_part.vvp $$lengths +capture=$(SCAN_OUT)/dht_part_capture.txt | tee $(SCAN_OUT)/dht_part.log | grep --line-buffered '^SCAN'
 	@grep -q '^SCAN PASS$$' $(SCAN_OUT)/dht_part.log
 
 # The partitions' chains run inside the top's, so the top is simulated with
@@ -368,14 +396,16 @@ scan-sim-top: scan-netlist-part scan-netlist-top
 	@$(ICARUS) -s dht_scan_tb -Pdht_scan_tb.TOP_LEVEL=1 -o $(SCAN)/dht_top.vvp tests/scan/dht_scan_tb.sv \
 	  $(SCAN)/dht_top.v $(SCAN)/dht_part.v $(SIM_MODELS) >$(SCAN)/dht_top_build.log 2>&1 || \
 	  { grep -v 'sorry: ifnone' $(SCAN)/dht_top_build.log; echo "[scan] FAIL Icarus could not build the netlists"; exit 1; }
+	@python3 tests/scan/chains.py capture $(PART)/scan_chains.txt $(TOP)/scan_chains.txt $(SCAN)/dht_top_capture.txt
 	@lengths=$$(python3 tests/scan/chains.py lengths $(PART)/scan_chains.txt $(TOP)/scan_chains.txt) || exit 1; \
-	  vvp -n $(SCAN)/dht_top.vvp $$lengths | tee $(SCAN)/dht_top.log | grep --line-buffered '^SCAN'
+	  vvp -n $(SCAN)/dht_top.vvp $$lengths +capture=$(SCAN)/dht_top_capture.txt | tee $(SCAN)/dht_top.log | grep --line-buffered '^SCAN'
 	@grep -q '^SCAN PASS$$' $(SCAN)/dht_top.log
 
-# Show the check failing on a partition with one chain cut and on one with
-# the scan inputs of two cells in different chains swapped
+# Show the check failing on a partition with one chain cut, on one with
+# the scan inputs of two cells in different chains swapped, and on one with
+# every clock gate held open (SCE tied high)
 test-scan-sim: scan-netlist-part
-	@for fault in cut swap; do \
+	@for fault in cut swap open; do \
 	  rm -rf $(SCAN)/$$fault && mkdir -p $(SCAN)/$$fault; \
 	  python3 tests/scan/chains.py $$fault $(PART)/scan_chains.txt $(SCAN)/dht_part.v $(SCAN)/$$fault/dht_part.v || exit 1; \
 	  echo "[check] expecting SCAN FAIL on $(SCAN)/$$fault/dht_part.v"; \

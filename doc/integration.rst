@@ -492,8 +492,14 @@ no hold check.
      - 1
      - every chain shifts, every clock gate is open and the reset
        synchronizers are bypassed by their ports
+   * - capture
+     - 0
+     - 1
+     - every register takes its functional input, each clock gate follows
+       its functional enable, and the reset synchronizers stay bypassed
 
-Drive ``scan_en`` and ``test_mode`` from the tester or a test controller,
+Every clock gate is open while ``scan_en`` is high, and only then. Drive
+``scan_en`` and ``test_mode`` from the tester or a test controller,
 and change them only while the clocks are held, because the block times
 them with no external delay.
 

@@ -125,7 +125,9 @@ four partitions see every broadcast signal in the same cycle.
      - 1
      - north
      - Core reset, active low, asserted asynchronously and released
-       synchronously to ``clk_core`` by the top
+       synchronously to ``clk_core`` by the top. ``hit_ready`` falls with
+       it; the other registers are cleared once two rising edges of
+       ``clk_core`` have sampled it low, or at once in test mode
    * - ``hit_valid``, ``hit_ready``, ``hit_data``
      - in, out, in
      - 1, 1, 32
@@ -799,7 +801,9 @@ short, and no candidate that was not written before the reset is ever sent.
 The link side stays idle until the core domain has left reset. The entries
 waiting in the FIFO are lost, a frame partly sent on ``ro_*`` is cut short,
 and a configuration packet whose data word was not transferred before the
-reset is discarded.
+reset is discarded. A table write whose data word was transferred before the
+fall of ``rst_core_n`` is carried out; one that Run enable would drop may be
+carried out or dropped.
 
 Link reset
 ~~~~~~~~~~
@@ -834,8 +838,9 @@ Modes
      - 1
      - Both clock ports carry the same 25 MHz shift clock
 
-In test mode the reset synchronizers are bypassed by their reset ports, and
-every clock gate is open. There are eight scan chains at the top; chain k runs
+In test mode the reset synchronizers are bypassed by their reset ports.
+Every clock gate is open while ``scan_en`` is high; in a capture cycle
+(``scan_en`` 0, ``test_mode`` 1) each gate follows its functional enable. There are eight scan chains at the top; chain k runs
 from ``scan_in[k]`` through chain k of ``u_part0`` to ``u_part3`` and the top's
 own segment k to ``scan_out[k]``. Each partition has eight chains of its own
 between its ``scan_in`` and ``scan_out``.

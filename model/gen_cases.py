@@ -644,7 +644,10 @@ def core_reset_case():
     for _ in range(4):
         case.accept(cycle, cycle // 3 - D - 2)
         cycle += 40
-    case.end(cycle + 60)
+
+    # Stop the run and write tables across further resets
+    cycle = case.packet(cycle + 60, 0x0000, 0x0)
+    table_writes_across_resets(case, cycle + 20)
     return case
 
 
@@ -994,6 +997,73 @@ def boundaries_case():
         case.accept(cycle + 22 * number, wrap)
     case.end(cycle + 140)
     return case
+
+
+def table_writes_across_resets(case, cycle):
+    """Table writes whose data word comes 1 to 6 cycles before a core reset.
+
+    From cycle on, with RUN at 0, load every pad in use with old entries
+    (walk slope 0 and offset 0, time-of-flight quarters 0), then write new
+    ones that change what a hit gives: a walk offset of 100 moves the
+    candidate's time, and a time-of-flight quarter above the hit's time keeps
+    its cluster from being late. Each core reset follows two packets, whose
+    data words lie g and g + 3 cycles before it, and the pairs (1, 4), (2, 5)
+    and (3, 6) cover g = 1 to 5 in every partition and both tables. The epoch
+    after each reset sends a hit on every pad written before it, with the
+    registers at their reset values (LATE_THR 0, TOT_BREAK 0, every VTX 0),
+    so a hit uses walk entry 2 * pad + 1 and its cluster is late when every
+    residual is above 0.
+    """
+    walk_pads = [[pad_of(0, 2 * k, 1) for k in range(6)] for _ in range(dm.PARTS)]
+    tof_pads = [[pad_of(1, 2 * k, 5) for k in range(6)] for _ in range(dm.PARTS)]
+
+    # Load every pad in use with the old entries
+    for part in range(dm.PARTS):
+        for pad in walk_pads[part] + tof_pads[part]:
+            cycle = case.set_walk(cycle, part, pad, 1, 0, 0)
+            cycle = case.set_tof(cycle, part, pad, [0, 0, 0, 0])
+
+    # The writes near each reset: (table, partition, pad index, g)
+    events = []
+    for table in ('walk', 'tof'):
+        for part in range(dm.PARTS):
+            for low in (1, 2, 3):
+                events.append([(table, part, low - 1, low + 3), (table, part, low + 2, low)])
+
+    def write_new(cycle, table, part, k):
+        if table == 'walk':
+            return case.set_walk(cycle, part, walk_pads[part][k], 1, 0, 100)
+        pad = tof_pads[part][k]
+        z = k % 4
+        return case.packet(cycle, 0x8400 + 0x2000 * part + 4 * pad + z, 400)
+
+    def observe(first, writes):
+        for index, (table, part, k, _) in enumerate(writes):
+            now = first + 9 * index
+            if table == 'walk':
+                case.hit(now, part, hit_word(now // 3, walk_pads[part][k], 600, 50))
+            else:
+                case.hit(now, part, hit_word(now // 3, tof_pads[part][k], 300, 50))
+
+    reset = None
+    for number, writes in enumerate(events):
+        if number == 0:
+            start = cycle + 20
+        else:
+            # Observe the writes before the last reset, then stop the run
+            case.packet(4, 0x0000, 0xF)
+            observe(3 * (D + 4), events[number - 1])
+            start = case.packet(3 * (D + 30), 0x0000, 0x0) + 20
+        # Place the two packets so that their data words lie g cycles before the reset
+        (table_a, part_a, k_a, g_a), (table_b, part_b, k_b, g_b) = writes
+        reset = start + 6 + g_b
+        write_new(reset - g_a - 2, table_a, part_a, k_a)
+        write_new(reset - g_b - 2, table_b, part_b, k_b)
+        case.core_reset(reset, 6)
+
+    case.packet(4, 0x0000, 0xF)
+    observe(3 * (D + 4), events[-1])
+    case.end(3 * (D + 40))
 
 
 CASES = {

@@ -3,7 +3,7 @@
 module dht_accept (
   input  logic        clk_core,
   input  logic        rst_core_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        accept,
   input  logic [11:0] accept_xing,
   input  logic        resync,
@@ -61,7 +61,7 @@ module dht_accept (
     dht_clock_gate u_gate (
       .clk       (clk_core),
       .enable    (push && (tail == 3'(entry))),
-      .test_mode (test_mode),
+      .scan_en (scan_en),
       .gclk      (entry_clock)
     );
 

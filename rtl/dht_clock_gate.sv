@@ -3,15 +3,15 @@
 module dht_clock_gate (
   input  logic clk,
   input  logic enable,
-  input  logic test_mode,
+  input  logic scan_en,
   output logic gclk
 );
 
-  // Open the gate in test mode so that every register shifts
+  // Open the gate while the chains shift. A capture cycle uses the enable.
   sg13g2_slgcp_1 u_icg (
     .CLK  (clk),
     .GATE (enable),
-    .SCE  (test_mode),
+    .SCE  (scan_en),
     .GCLK (gclk)
   );
 

@@ -3,7 +3,7 @@
 module dht_cluster (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_mode,
+  input  logic             scan_en,
   input  logic             run,
   input  logic [7:0]       clu_tol,
   input  logic             close_valid,
@@ -116,7 +116,7 @@ module dht_cluster (
   dht_clock_gate u_slot_gate (
     .clk       (clk),
     .enable    (close_valid && run),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .gclk      (slot_clk)
   );
 
@@ -246,7 +246,7 @@ module dht_cluster (
   dht_clock_gate u_list_gate (
     .clk       (clk),
     .enable    (order_valid || (list_valid[2:1] != 2'd0)),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .gclk      (list_clk)
   );
 

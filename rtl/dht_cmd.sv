@@ -2,7 +2,6 @@
 
 module dht_cmd (
   input  logic        clk_core,
-  input  logic        rst_core_n,
   input  logic        cmd_valid,
   input  logic        cmd_ready,
   input  logic [15:0] cmd_data,
@@ -27,16 +26,13 @@ module dht_cmd (
   logic          command;
 
   // Register the command port
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      word_valid <= 1'b0;
-    end else begin
-      word_valid <= cmd_valid && cmd_ready;
-    end
-  end
-
+  // The word and the packet state have no reset, so that a packet whose data
+  // word came before a core reset is carried out. cmd_ready falls with the
+  // reset, which empties word_valid on the next edge and then returns the
+  // state to the start of a packet.
   always_ff @(posedge clk_core) begin
-    word <= cmd_data;
+    word_valid <= cmd_valid && cmd_ready;
+    word       <= cmd_data;
   end
 
   // Decode commands
@@ -46,8 +42,8 @@ module dht_cmd (
   assign accept_xing = word[11:0];
 
   // Follow the configuration packet
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core) begin
+    if (!word_valid && !cmd_ready) begin
       state <= WAIT_COMMAND;
     end else if (word_valid) begin
       case (state)

@@ -3,7 +3,7 @@
 module dht_config (
   input  logic              clk_core,
   input  logic              rst_core_n,
-  input  logic              test_mode,
+  input  logic              scan_en,
   input  logic              write_valid,
   input  logic [15:0]       write_addr,
   input  logic [15:0]       write_data,
@@ -49,7 +49,7 @@ module dht_config (
     dht_clock_gate u_gate (
       .clk       (clk_core),
       .enable    (vertex_write[index]),
-      .test_mode (test_mode),
+      .scan_en (scan_en),
       .gclk      (vertex_clock)
     );
 
@@ -69,20 +69,18 @@ module dht_config (
   assign table_write = write_valid && write_addr[15] && (write_addr[12:11] == 2'b00)
                        && (write_addr[10] || !write_addr[9]);
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      table_valid <= '0;
-    end else begin
-      for (int partition = 0; partition < 4; partition++) begin
-        table_valid[partition] <= table_write && (write_addr[14:13] == 2'(partition));
-      end
+  // No reset: a table write whose data word came before a core reset is
+  // carried out, and the decoder takes no word while the core is in reset
+  always_ff @(posedge clk_core) begin
+    for (int partition = 0; partition < 4; partition++) begin
+      table_valid[partition] <= table_write && (write_addr[14:13] == 2'(partition));
     end
   end
 
   dht_clock_gate u_table_gate (
     .clk       (clk_core),
     .enable    (table_write),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .gclk      (table_clock)
   );
 

@@ -5,7 +5,8 @@ module dht_front #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_mode,
+  input  logic             ready_rst_n,
+  input  logic             scan_en,
   input  logic             hit_valid,
   output logic             hit_ready,
   input  logic [31:0]      hit_data,
@@ -40,14 +41,22 @@ module dht_front #(
   logic [11:0] pin_number;
   logic        pin_resync;
 
+  // hit_ready falls with the reset at the pin, which reaches the other
+  // registers two edges later
+  always_ff @(posedge clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      hit_ready <= 1'b0;
+    end else begin
+      hit_ready <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hit_ready  <= 1'b0;
       pin_valid  <= 1'b0;
       pin_start  <= 1'b0;
       pin_resync <= 1'b0;
     end else begin
-      hit_ready  <= 1'b1;
       pin_valid  <= hit_valid & hit_ready;
       pin_start  <= xing_start;
       pin_resync <= xing_resync;
@@ -218,7 +227,7 @@ module dht_front #(
   ) u_window (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_mode   (test_mode),
+    .scan_en   (scan_en),
     .write_entry (stage4_entry),
     .write_data  ({stage4_fields, corrected_time}),
     .close       (close),

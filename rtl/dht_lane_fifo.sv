@@ -3,7 +3,7 @@
 module dht_lane_fifo (
   input  logic        clk_core,
   input  logic        rst_core_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [32:0] push_word,
   input  logic        pop,
@@ -27,7 +27,7 @@ module dht_lane_fifo (
     dht_clock_gate u_gate (
       .clk       (clk_core),
       .enable    (push && (write_ptr == 4'(entry))),
-      .test_mode (test_mode),
+      .scan_en (scan_en),
       .gclk      (entry_clock)
     );
 

@@ -3,7 +3,7 @@
 module dht_lb_readout (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        acc_valid,
   input  logic [11:0] acc_xing,
   input  logic        bank_write,
@@ -116,7 +116,7 @@ module dht_lb_readout (
   dht_clock_gate u_read_gate (
     .clk       (clk),
     .enable    (bank_read),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .gclk      (read_clk)
   );
 
@@ -131,7 +131,7 @@ module dht_lb_readout (
   dht_clock_gate u_capture_gate (
     .clk       (clk),
     .enable    (read_pending),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .gclk      (capture_clk)
   );
 

@@ -3,7 +3,7 @@
 module dht_merge (
   input  logic             clk_core,
   input  logic             rst_core_n,
-  input  logic             test_mode,
+  input  logic             scan_en,
   input  logic             xing_start,
   input  logic [3:0]       late_valid,
   input  logic [3:0][27:0] late_fields,
@@ -60,7 +60,7 @@ module dht_merge (
       dht_clock_gate u_slot_gate (
         .clk       (clk_core),
         .enable    (slot_load[k] && late_valid[p]),
-        .test_mode (test_mode),
+        .scan_en (scan_en),
         .gclk      (slot_clk)
       );
 
@@ -115,7 +115,7 @@ module dht_merge (
   dht_clock_gate u_merge_gate (
     .clk       (clk_core),
     .enable    (merge_load),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .gclk      (merge_clk)
   );
 

@@ -26,15 +26,18 @@ module dht_part #(
   input  logic        rd_ready,
   output logic [31:0] rd_data,
   output logic        rd_last,
-  // Scan ports are stitched by the flow
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
   input  logic        test_mode,
+  // Scan chains are stitched by the flow
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out
 );
 
+  logic              part_rst_n;
+  logic              reset_seen;
+  logic              reset_held;
   logic              run;
   logic [8:0]        tot_break;
   logic [7:0]        clu_tol;
@@ -89,10 +92,22 @@ module dht_part #(
   logic [7:0]        overflow_hits;
   logic [7:0]        other_drops;
 
+  // Assert the core reset on a clock edge
+  // The fall at the pin is sampled twice before it reaches the registers,
+  // so no register that drives a macro's controls changes between edges.
+  // The release passes at once: the top releases the pin on a clock edge.
+  // In test mode the tester drives the reset from the pin.
+  always_ff @(posedge clk_core) begin
+    reset_seen <= rst_core_n;
+    reset_held <= reset_seen;
+  end
+
+  assign part_rst_n = rst_core_n | (reset_held & !test_mode);
+
   // Configuration and quiet rule
   dht_part_config u_config (
     .clk           (clk_core),
-    .rst_n         (rst_core_n),
+    .rst_n         (part_rst_n),
     .cfg_run       (cfg_run),
     .cfg_tot_break (cfg_tot_break),
     .cfg_clu_tol   (cfg_clu_tol),
@@ -117,8 +132,9 @@ module dht_part #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_front (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
-    .test_mode      (test_mode),
+    .rst_n          (part_rst_n),
+    .ready_rst_n    (rst_core_n),
+    .scan_en        (scan_en),
     .hit_valid      (hit_valid),
     .hit_ready      (hit_ready),
     .hit_data       (hit_data),
@@ -145,7 +161,7 @@ module dht_part #(
   // Latency-buffer write
   dht_lb_write u_lb_write (
     .clk         (clk_core),
-    .rst_n       (rst_core_n),
+    .rst_n       (part_rst_n),
     .xing_start  (xing_start),
     .xing_resync (xing_resync),
     .close_valid (close_valid),
@@ -190,8 +206,8 @@ module dht_part #(
   // Accepts and records
   dht_lb_readout u_lb_readout (
     .clk           (clk_core),
-    .rst_n         (rst_core_n),
-    .test_mode     (test_mode),
+    .rst_n         (part_rst_n),
+    .scan_en       (scan_en),
     .acc_valid     (acc_valid),
     .acc_xing      (acc_xing),
     .bank_write    (bank_write),
@@ -214,8 +230,8 @@ module dht_part #(
   // Clustering
   dht_cluster u_cluster (
     .clk          (clk_core),
-    .rst_n        (rst_core_n),
-    .test_mode    (test_mode),
+    .rst_n        (part_rst_n),
+    .scan_en      (scan_en),
     .run          (run),
     .clu_tol      (clu_tol),
     .close_valid  (close_valid),
@@ -235,8 +251,8 @@ module dht_part #(
   // Time of flight
   dht_tof u_residuals (
     .clk          (clk_core),
-    .rst_n        (rst_core_n),
-    .test_mode    (test_mode),
+    .rst_n        (part_rst_n),
+    .scan_en      (scan_en),
     .run          (run),
     .seed_valid   (seed_valid),
     .seed_last    (seed_last),
@@ -271,7 +287,7 @@ module dht_part #(
   // Drop counters
   dht_part_counters u_counters (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (part_rst_n),
     .count_late     (count_late),
     .count_overflow (count_overflow),
     .count_guard    (count_guard),

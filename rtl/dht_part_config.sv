@@ -44,17 +44,13 @@ module dht_part_config (
   end
 
   // Register the table write at the pins
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      table_valid <= 1'b0;
-    end else begin
-      table_valid <= cfg_valid;
-    end
-  end
-
+  // No reset: a write whose data word came before a core reset is carried
+  // out, and cfg_valid stays low while the core is in reset, which empties
+  // this register.
   always_ff @(posedge clk) begin
-    table_addr <= cfg_addr;
-    table_data <= cfg_data;
+    table_valid <= cfg_valid;
+    table_addr  <= cfg_addr;
+    table_data  <= cfg_data;
   end
 
   // Count the cycles with the run enable low

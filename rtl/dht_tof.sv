@@ -3,7 +3,7 @@
 module dht_tof (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        run,
   input  logic        seed_valid,
   input  logic        seed_last,
@@ -72,7 +72,7 @@ module dht_tof (
   dht_clock_gate u_read_gate (
     .clk       (clk),
     .enable    (table_read),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .gclk      (read_clk)
   );
 
@@ -87,7 +87,7 @@ module dht_tof (
   dht_clock_gate u_word_gate (
     .clk       (clk),
     .enable    (read_valid),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .gclk      (word_clk)
   );
 
@@ -113,7 +113,7 @@ module dht_tof (
   dht_clock_gate u_output_gate (
     .clk       (clk),
     .enable    (word_valid),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .gclk      (output_clk)
   );
 

@@ -119,7 +119,6 @@ module dht_top (
   // Commands
   dht_cmd u_cmd (
     .clk_core    (clk_core),
-    .rst_core_n  (core_rst_n),
     .cmd_valid   (cmd_valid),
     .cmd_ready   (cmd_ready),
     .cmd_data    (cmd_data),
@@ -146,7 +145,7 @@ module dht_top (
   dht_config u_config (
     .clk_core    (clk_core),
     .rst_core_n  (core_rst_n),
-    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .write_valid (write_valid),
     .write_addr  (write_addr),
     .write_data  (write_data),
@@ -164,7 +163,7 @@ module dht_top (
   dht_accept u_accept (
     .clk_core    (clk_core),
     .rst_core_n  (core_rst_n),
-    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .accept      (accept),
     .accept_xing (accept_xing),
     .resync      (resync),
@@ -260,7 +259,7 @@ module dht_top (
   dht_lane_fifo u_fifo0 (
     .clk_core  (clk_core),
     .rst_core_n (core_rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .push      (lane_word_valid[0]),
     .push_word (lane_word[0]),
     .pop       (lane_pop[0]),
@@ -337,7 +336,7 @@ module dht_top (
   dht_lane_fifo u_fifo1 (
     .clk_core  (clk_core),
     .rst_core_n (core_rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .push      (lane_word_valid[1]),
     .push_word (lane_word[1]),
     .pop       (lane_pop[1]),
@@ -414,7 +413,7 @@ module dht_top (
   dht_lane_fifo u_fifo2 (
     .clk_core  (clk_core),
     .rst_core_n (core_rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .push      (lane_word_valid[2]),
     .push_word (lane_word[2]),
     .pop       (lane_pop[2]),
@@ -491,7 +490,7 @@ module dht_top (
   dht_lane_fifo u_fifo3 (
     .clk_core  (clk_core),
     .rst_core_n (core_rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .push      (lane_word_valid[3]),
     .push_word (lane_word[3]),
     .pop       (lane_pop[3]),
@@ -525,6 +524,7 @@ module dht_top (
     .clk_link        (clk_link),
     .rst_link_n_port (rst_link_n),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .xing_start      (pins_start),
     .clu_valid       (part_clu_valid),
     .clu_last        (part_clu_last),

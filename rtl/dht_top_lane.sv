@@ -58,7 +58,6 @@ module dht_top_lane (
       part_cfg_run       <= 1'b0;
       part_cfg_tot_break <= '0;
       part_cfg_clu_tol   <= '0;
-      part_cfg_valid     <= 1'b0;
       part_acc_valid     <= 1'b0;
       word_valid         <= 1'b0;
     end else begin
@@ -68,14 +67,15 @@ module dht_top_lane (
       part_cfg_run       <= run;
       part_cfg_tot_break <= tot_break;
       part_cfg_clu_tol   <= clu_tol;
-      part_cfg_valid     <= table_valid;
       part_acc_valid     <= acc_valid;
       word_valid         <= part_rd_valid;
     end
   end
 
-  // Register data towards the partition
+  // Register data towards the partition, and the table write without a
+  // reset so that one whose data word came before a core reset is carried out
   always_ff @(posedge clk_core) begin
+    part_cfg_valid     <= table_valid;
     part_cfg_addr      <= table_addr;
     part_cfg_data      <= table_data;
     part_acc_xing      <= acc_xing;

@@ -7,6 +7,7 @@ module dht_trigger (
   input  logic              clk_link,
   input  logic              rst_link_n_port,
   input  logic              test_mode,
+  input  logic              scan_en,
   input  logic              xing_start,
   input  logic [3:0]        clu_valid,
   // The merge places clusters by crossing phase, so clu_last and the low
@@ -42,7 +43,7 @@ module dht_trigger (
   dht_vertex_lane u_lane0 (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .clu_valid     (clu_valid[0]),
     .clu_residuals (clu_data[0][47:0]),
     .clu_fields    ({clu_data[0][79:60], clu_data[0][59:52]}),
@@ -55,7 +56,7 @@ module dht_trigger (
   dht_vertex_lane u_lane1 (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .clu_valid     (clu_valid[1]),
     .clu_residuals (clu_data[1][47:0]),
     .clu_fields    ({clu_data[1][79:60], clu_data[1][59:52]}),
@@ -68,7 +69,7 @@ module dht_trigger (
   dht_vertex_lane u_lane2 (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .clu_valid     (clu_valid[2]),
     .clu_residuals (clu_data[2][47:0]),
     .clu_fields    ({clu_data[2][79:60], clu_data[2][59:52]}),
@@ -81,7 +82,7 @@ module dht_trigger (
   dht_vertex_lane u_lane3 (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .clu_valid     (clu_valid[3]),
     .clu_residuals (clu_data[3][47:0]),
     .clu_fields    ({clu_data[3][79:60], clu_data[3][59:52]}),
@@ -95,7 +96,7 @@ module dht_trigger (
   dht_merge u_merge (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
-    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .xing_start  (xing_start),
     .late_valid  (late_valid),
     .late_fields (late_fields),
@@ -109,7 +110,7 @@ module dht_trigger (
   dht_trigger_fifo u_fifo (
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .merge_valid     (merge_valid),
     .merge_total     (merge_total),
     .merge_last      (merge_last),

@@ -3,7 +3,7 @@
 module dht_trigger_fifo (
   input  logic                  clk_core,
   input  logic                  rst_core_n,
-  input  logic                  test_mode,
+  input  logic                  scan_en,
   input  logic                  merge_valid,
   input  logic [3:0]            merge_total,
   input  logic [1:0]            merge_last,
@@ -88,7 +88,7 @@ module dht_trigger_fifo (
     dht_clock_gate u_entry_gate (
       .clk       (clk_core),
       .enable    (write && write_bin[1:0] == 2'(e)),
-      .test_mode (test_mode),
+      .scan_en (scan_en),
       .gclk      (entry_clk[e])
     );
 

@@ -3,7 +3,7 @@
 module dht_vertex_lane (
   input  logic              clk_core,
   input  logic              rst_core_n,
-  input  logic              test_mode,
+  input  logic              scan_en,
   input  logic              clu_valid,
   input  logic [47:0]       clu_residuals,
   input  logic [27:0]       clu_fields,
@@ -52,7 +52,7 @@ module dht_vertex_lane (
   dht_clock_gate u_band_gate (
     .clk       (clk_core),
     .enable    (clu_valid),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .gclk      (band_clk)
   );
 
@@ -89,7 +89,7 @@ module dht_vertex_lane (
   dht_clock_gate u_lane_gate (
     .clk       (clk_core),
     .enable    (late_load),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .gclk      (lane_clk)
   );
 

@@ -5,7 +5,7 @@ module dht_window #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    test_mode,
+  input  logic                    scan_en,
   input  logic [WINDOW_DEPTH-1:0] write_entry,
   input  logic [38:0]             write_data,
   input  logic                    close,
@@ -36,7 +36,7 @@ module dht_window #(
     dht_window_entry u_entry (
       .clk      (clk),
       .rst_n    (rst_n),
-      .test_mode(test_mode),
+      .scan_en(scan_en),
       .write    (write_entry[entry]),
       .close    (close & close_entry[entry]),
       .data     (write_data),
@@ -67,7 +67,7 @@ module dht_window #(
   dht_clock_gate u_select_gate (
     .clk      (clk),
     .enable   (close),
-    .test_mode(test_mode),
+    .scan_en(scan_en),
     .gclk     (select_clock)
   );
 

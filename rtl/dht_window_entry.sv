@@ -3,7 +3,7 @@
 module dht_window_entry (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_mode,
+  input  logic             scan_en,
   input  logic             write,
   input  logic             close,
   input  logic [38:0]      data,
@@ -46,7 +46,7 @@ module dht_window_entry (
     dht_clock_gate u_gate (
       .clk      (clk),
       .enable   (load[slot]),
-      .test_mode(test_mode),
+      .scan_en(scan_en),
       .gclk     (slot_clock)
     );
 

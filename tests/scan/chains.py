@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Scan chain lengths and chain faults
 
+import random
 import re
 import sys
 
@@ -100,6 +101,22 @@ def fault(kind, chain_list, netlist, output):
         print(f"[scan] swapping the scan inputs of {first} (chain 1) and {second} (chain 5)")
         lines[a] = reconnect(lines[a], net_b)
         lines[b] = reconnect(lines[b], net_a)
+    elif kind == "open":
+        opened = 0
+        cell = None
+        header = re.compile(r"^\s*(\w+)\s+\\?\S+\s+\(")
+        for number, line in enumerate(lines):
+            match = header.match(line)
+            if match:
+                cell = match.group(1)
+            if cell == "sg13g2_slgcp_1" and ".SCE(" in line:
+                start = line.index(".SCE(") + len(".SCE(")
+                end = line.index(")", start)
+                lines[number] = line[:start] + "1'b1" + line[end:]
+                opened += 1
+        if opened == 0:
+            sys.exit(f"[scan] FAIL no clock gate in {netlist}")
+        print(f"[scan] holding all {opened} clock gates open")
     else:
         sys.exit(f"unknown fault {kind}")
 
@@ -107,13 +124,86 @@ def fault(kind, chain_list, netlist, output):
         target.writelines(lines)
 
 
+# A capture pattern: every element of each chain gets a bit to load, and the
+# gated registers whose enable the loaded state holds at 0 are checked after
+# one capture edge. In the partition the one-hot entry write register
+# stage4_entry is loaded with 0, so no slot of the reorder window is written;
+# at the top the
+# command decoder's word_valid is loaded with 0, so no VTX register is
+# written, and each VTX bit is loaded with the opposite of the decoder's word
+# bit that is its D input. Lines: "load CHAIN INDEX BIT" and
+# "check CHAIN INDEX BIT NAME", index 0 next to scan_in.
+def capture(part_list, top_list, output):
+    part = read_chains(part_list)
+    chains = part
+    prefix = ""
+    if top_list is not None:
+        chains = []
+        for k, chain in enumerate(read_chains(top_list)):
+            names = []
+            for name in chain:
+                if PARTITION.match(name):
+                    names.extend(f"{name}.{cell}" for cell in part[k])
+                else:
+                    names.append(name)
+            chains.append(names)
+    where = {name: (k, i) for k, chain in enumerate(chains) for i, name in enumerate(chain)}
+    draw = random.Random(20261225)
+    bits = [[draw.randint(0, 1) for _ in chain] for chain in chains]
+
+    def find(pattern):
+        return [name for name in where if re.match(pattern, name)]
+
+    if top_list is None:
+        blockers = find(r"^u_front\.stage4_entry\[\d+\]\$")
+        checked = find(r"^u_front\.u_window\.g_entry\[\d+\]\.u_entry\.g_slot\[\d+\]\.slot_data\[\d+\]\$")
+    else:
+        blockers = find(r"^u_cmd\.word_valid\$")
+        checked = find(r"^u_config\.g_vertex\[\d+\]\.stored\[\d+\]\$")
+    if len(blockers) != (16 if top_list is None else 1):
+        sys.exit(f"[scan] FAIL unexpected enable registers to load with 0: {blockers}")
+    if not checked:
+        sys.exit("[scan] FAIL no gated register to check")
+    for name in blockers:
+        k, i = where[name]
+        bits[k][i] = 0
+
+    opposite = 0
+    if top_list is not None:
+        words = {}
+        for name in find(r"^u_cmd\.word\[\d+\]\$"):
+            words[int(re.match(r"^u_cmd\.word\[(\d+)\]", name).group(1))] = where[name]
+        for name in checked:
+            bit = int(re.match(r".*\.stored\[(\d+)\]", name).group(1))
+            if bit not in words:
+                sys.exit(f"[scan] FAIL the decoder's word bit {bit} is not on a chain")
+            wk, wi = words[bit]
+            k, i = where[name]
+            bits[k][i] = 1 - bits[wk][wi]
+            opposite += 1
+
+    with open(output, "w") as target:
+        for k, chain in enumerate(chains):
+            for i in range(len(chain)):
+                target.write(f"load {k} {i} {bits[k][i]}\n")
+        for name in sorted(checked):
+            k, i = where[name]
+            target.write(f"check {k} {i} {bits[k][i]} {name}\n")
+    print(f"[scan] capture pattern: {len(blockers)} enable registers loaded with 0, {len(checked)} gated registers checked"
+          + (f", {opposite} loaded opposite to their D input" if top_list is not None else ""),
+          file=sys.stderr)
+
+
 def main():
     if len(sys.argv) >= 3 and sys.argv[1] == "lengths":
         lengths(*sys.argv[2:4])
-    elif len(sys.argv) == 5 and sys.argv[1] in ("cut", "swap"):
+    elif len(sys.argv) == 5 and sys.argv[1] in ("cut", "swap", "open"):
         fault(*sys.argv[1:])
+    elif len(sys.argv) in (4, 5) and sys.argv[1] == "capture":
+        capture(sys.argv[2], sys.argv[3] if len(sys.argv) == 5 else None, sys.argv[-1])
     else:
-        sys.exit("usage: chains.py lengths PART_LIST [TOP_LIST] | cut|swap LIST NETLIST OUTPUT")
+        sys.exit("usage: chains.py lengths PART_LIST [TOP_LIST] | cut|swap|open LIST NETLIST OUTPUT"
+                 " | capture PART_LIST [TOP_LIST] OUTPUT")
 
 
 main()

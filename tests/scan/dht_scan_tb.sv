@@ -9,11 +9,13 @@ module dht_scan_tb #(
   localparam int MAX_CYCLES = 4096;
   localparam int WINDOW = 32;
   localparam real PERIOD = 40.0;
+  localparam int MAX_CHECKS = 4096;
 
   logic       clk = 1'b0;
   logic       rst_n = 1'b0;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
+  logic       scan_en = 1'b1;
 
   logic [MAX_CYCLES-1:0] sent [CHAINS];
   logic [MAX_CYCLES-1:0] seen [CHAINS];
@@ -21,9 +23,17 @@ module dht_scan_tb #(
   int cycles;
   int failures = 0;
 
+  // Capture pattern, read from the file that +capture names
+  logic [MAX_CYCLES-1:0] load [CHAINS];
+  logic [MAX_CYCLES-1:0] unload [CHAINS];
+  int check_chain [MAX_CHECKS];
+  int check_index [MAX_CHECKS];
+  logic check_bit [MAX_CHECKS];
+  int checks = 0;
+
   always #(PERIOD / 2) clk = ~clk;
 
-  // Hold every functional input at a known value, in shift mode
+  // Hold every functional input at a known value, with test_mode high
   if (TOP_LEVEL) begin : g_top
     dht_top dut (
       .clk_core   (clk),
@@ -51,7 +61,7 @@ module dht_scan_tb #(
       .trg_valid  (),
       .trg_ready  (1'b1),
       .trg_data   (),
-      .scan_en    (1'b1),
+      .scan_en    (scan_en),
       .test_mode  (1'b1),
       .scan_in    (scan_in),
       .scan_out   (scan_out)
@@ -81,7 +91,7 @@ module dht_scan_tb #(
       .rd_ready      (1'b1),
       .rd_data       (),
       .rd_last       (),
-      .scan_en       (1'b1),
+      .scan_en       (scan_en),
       .test_mode     (1'b1),
       .scan_in       (scan_in),
       .scan_out      (scan_out)
@@ -104,11 +114,59 @@ module dht_scan_tb #(
     return -1;
   endfunction
 
+  // Read the capture pattern. A missing file, an unread line or a pattern
+  // without checks fails.
+  function automatic bit read_capture(input string path);
+    int fd;
+    int chain;
+    int index;
+    int bit_value;
+    int fields;
+    string kind;
+    string name;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("SCAN FAIL capture pattern %s cannot be read", path);
+      return 1'b0;
+    end
+    while ($fgets(line, fd) > 0) begin
+      fields = $sscanf(line, "%s %d %d %d %s", kind, chain, index, bit_value, name);
+      if (fields < 4 || chain < 0 || chain >= CHAINS || index < 0 || index >= listed[chain]
+          || bit_value < 0 || bit_value > 1) begin
+        $display("SCAN FAIL capture line not understood: %s", line);
+        $fclose(fd);
+        return 1'b0;
+      end
+      if (kind == "load") begin
+        load[chain][index] = bit_value[0];
+      end else if (kind == "check" && checks < MAX_CHECKS) begin
+        check_chain[checks] = chain;
+        check_index[checks] = index;
+        check_bit[checks] = bit_value[0];
+        checks++;
+      end else begin
+        $display("SCAN FAIL capture line not understood: %s", line);
+        $fclose(fd);
+        return 1'b0;
+      end
+    end
+    $fclose(fd);
+    if (checks == 0) begin
+      $display("SCAN FAIL capture pattern %s checks no register", path);
+      return 1'b0;
+    end
+    $display("SCAN capture pattern %s: %0d registers checked", path, checks);
+    return 1'b1;
+  endfunction
+
   initial begin
     int longest;
     int measured;
     int length;
     string level;
+    string capture_file;
+    int changed;
     logic [31:0] state;
 
     // Read the expected lengths
@@ -171,6 +229,47 @@ module dht_scan_tb #(
           $display("SCAN chain %0d pattern not found at scan_out[%0d], listed %0d FAIL", k, k, listed[k]);
         end else begin
           $display("SCAN chain %0d length %0d listed %0d FAIL", k, measured, listed[k]);
+        end
+      end
+    end
+
+    // Load a capture pattern, give one capture edge with scan_en low and
+    // shift the chains out: every checked register must keep its loaded bit
+    if ($value$plusargs("capture=%s", capture_file)) begin
+      if (!read_capture(capture_file)) begin
+        failures++;
+      end else begin
+        for (int t = 0; t < longest; t++) begin
+          @(negedge clk);
+          for (int k = 0; k < CHAINS; k++) begin
+            scan_in[k] = (longest - 1 - t < listed[k]) ? load[k][longest - 1 - t] : 1'b0;
+          end
+        end
+        @(negedge clk);
+        scan_en = 1'b0;
+        @(negedge clk);
+        scan_en = 1'b1;
+        for (int t = 0; t < longest; t++) begin
+          for (int k = 0; k < CHAINS; k++) begin
+            unload[k][t] = scan_out[k];
+          end
+          @(negedge clk);
+        end
+        changed = 0;
+        for (int c = 0; c < checks; c++) begin
+          if (unload[check_chain[c]][listed[check_chain[c]] - 1 - check_index[c]] !== check_bit[c]) begin
+            if (changed < 10) begin
+              $display("SCAN capture chain %0d element %0d loaded %b, unloaded %b", check_chain[c], check_index[c],
+                       check_bit[c], unload[check_chain[c]][listed[check_chain[c]] - 1 - check_index[c]]);
+            end
+            changed++;
+          end
+        end
+        if (changed == 0) begin
+          $display("SCAN capture kept all %0d checked registers pass", checks);
+        end else begin
+          failures++;
+          $display("SCAN capture changed %0d of %0d checked registers FAIL", changed, checks);
         end
       end
     end
