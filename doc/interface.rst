@@ -168,7 +168,9 @@ four partitions see every broadcast signal in the same cycle.
      - in
      - 1, 11, 16
      - north
-     - Table write
+     - Table write. ``cfg_addr`` is bits 10:0 of the table's address in
+       the address map (walk entry e at e, time-of-flight word a, quarter z
+       at 0x400 + 4a + z); 0x200 to 0x3FF are not used
    * - ``acc_valid``, ``acc_xing``
      - in
      - 1, 12
@@ -199,6 +201,13 @@ four partitions see every broadcast signal in the same cycle.
      - 8
      - east
      - Scan chain outputs
+
+A hit is judged with ``cfg_run`` and ``cfg_tot_break`` of the cycle in which
+it is at the pins. Crossing C is clustered with ``cfg_clu_tol`` of cycle
+close(C). Cluster k of C leaves only if ``cfg_run`` is 1 in every cycle from
+close(C) to close(C) + 6 + k. A table write is accepted if ``cfg_run`` is 0
+in its cycle and in the seven before it, or since the reset, and otherwise
+dropped and counted in ``other_drops``.
 
 Sizes
 -----
@@ -445,7 +454,9 @@ Trigger FIFO
 
 A crossing with at least one candidate is written as one entry into the
 trigger FIFO, which crosses into ``clk_link`` and holds at least four entries.
-When the FIFO is full the whole crossing is dropped and its candidates are
+A crossing is always written when fewer than four earlier entries were
+waiting or being sent six cycles before it is judged (at the end of
+close(C) + 14). When the FIFO is full the whole crossing is dropped and its candidates are
 counted in ``candidate_drops``. While the link side is held in reset the core
 side writes nothing, and drops and counts every candidate in the same way.
 
@@ -519,8 +530,8 @@ A resynchronization transferred in cycle t takes effect at the first crossing
 start s with s at least t + 8. From cycle s the crossing number at the hit
 ports is 0, 1, 2 and so on. At s every partition empties its window without a
 buffer write, clears its last-written crossing and its count of written
-crossings, and drops every hit for the next D crossings (crossings 0 to
-D - 1). The top counts the resynchronization in ``resyncs``. Resynchronizations that
+crossings, and drops every hit transferred while the crossing number at the
+hit ports is 0 to D - 1. The top counts the resynchronization in ``resyncs``. Resynchronizations that
 take effect at the same crossing start act as one, and each is counted.
 
 When the resynchronization is decoded, every accept that came before it on
@@ -589,7 +600,10 @@ Address map
 
 Writes to other addresses, and register bits above those listed, are
 ignored. A register write takes effect within four cycles of the transfer of
-the packet's data word. Table contents survive a core reset and are
+the packet's data word. From the fourth cycle after it, ``TOT_BREAK`` applies
+to every hit transferred, ``CLU_TOL`` to every crossing that closes, and
+``VTX`` and ``LATE_THR`` to every cluster that leaves the partitions. Those
+in the first three cycles after the transfer get either value. Table contents survive a core reset and are
 undefined after power-up.
 
 Run enable
@@ -599,15 +613,18 @@ While its run enable is 0 a partition keeps taking hits at the ports and
 discards them, closes its crossings on time and writes them to the latency
 buffer, and serves accepts as usual. It makes no table reads and sends no
 clusters, including clusters of crossings that were being clustered when the
-enable fell.
+enable fell. Whether the fourth cluster of such a crossing is counted in
+``other_drops`` is free.
 
 A partition accepts a table write only when it is quiet, that is when its run
 enable has been 0 for at least eight cycles. After a core reset, a table write
 whose data word is transferred in cycle 16 or later is accepted. A table write whose data word is
 transferred at least 16 cycles after the data word of the ``RUN`` write that
 cleared the partition's bit is always accepted. One transferred while the bit
-is 1, or within 4 cycles of the ``RUN`` write that cleared it, is dropped and
-counted in ``other_drops``. Between 4 and 16 cycles the order is free. A
+is 1, that is, after the data word of the ``RUN`` write that set it, or
+within 4 cycles of the ``RUN`` write that cleared it, is dropped and counted
+in ``other_drops``. Between 4 and 16 cycles the order is free. A table write
+that is not accepted is counted in ``other_drops``. A
 table write, once accepted, has priority over every read of its table.
 
 When the run enable rises, hits transferred from the fifth cycle after the
@@ -625,7 +642,8 @@ accepts are outstanding. Each lane's readout FIFO holds two whole records, so
 it never overflows. An accept that finds the queue empty and fewer than two
 accepts outstanding is sent at once. An accept that finds eight accepts
 waiting is dropped and counted in ``accept_drops``, even when the head is sent
-in the same cycle. With ``ro_ready`` held
+in the same cycle. A command transferred with the last word of an
+outstanding frame is decoded in the cycle in which the next head is sent. With ``ro_ready`` held
 low from reset, the first two accepts are sent and the next eight wait.
 
 Serving an accept
@@ -636,7 +654,8 @@ the one whose record it is sending, and serves them in order. An idle
 partition therefore takes three accepts in consecutive cycles, although the
 top never has more than two outstanding. ``acc_xing`` is ignored while
 ``acc_valid`` is low. The partition reads both banks at the accepted
-crossing's address in the first cycle without a bank write. It serves crossing
+crossing's address in the first cycle without a bank write in which the
+previous record's last word is on ``rd_*`` or has left. It serves crossing
 A when, at that read,
 
 ``(L - A) mod 4096 < min(W, 512)``
@@ -649,7 +668,7 @@ has been overwritten and one from before a resynchronization.
 
 An accept for crossing C transferred in cycle t is served if t is at least
 ``close(C) + 2``. If it is sent at once, it gives an empty, flagged record
-when t is at most ``close(C) - 8``. In between, the order is free, but a
+when t is at most ``close(C) - 10``. In between, the order is free, but a
 served record always holds exactly crossing C's hits. An accept that waits in
 the queue is judged when it is read, by the same rule.
 
@@ -679,7 +698,10 @@ the record's last word.
      - hit count (0 to 4)
 
 The three counters are the partition's own, 8 bits each, cleared by a core
-reset, and taken at the bank read. A hit word has the hit-word format with
+reset, and taken at the bank read. A counter includes an event by 16 cycles
+after it, counted from the transfer that caused it, from the close for a
+fourth cluster, from the end of close(C) + 14 for ``candidate_drops`` and
+from s for ``resyncs``. A hit word has the hit-word format with
 ``xing`` set to the accepted crossing's bits 4:0.
 
 Frame (top)
@@ -748,10 +770,12 @@ word can carry a header's or a trailer's top bits, so a receiver delimits
 frames by the counts.
 
 ``accept_drops``, ``candidate_drops`` and ``resyncs`` are the top's counters,
-8 bits each, cleared by a core reset and taken when the trailer is built.
+8 bits each, cleared by a core reset and taken when the trailer is built,
+which is after its accept was sent.
 ``ro_data`` is held while ``ro_valid`` is high and ``ro_ready`` is low.
 While ``ro_valid`` is low, ``ro_data`` holds the last word transferred on
-``ro_*``, or zero if no word has been transferred since the last core reset.
+``ro_*``, or zero from the fall of ``rst_core_n`` until the first transfer
+after it.
 
 Latency
 -------
@@ -813,9 +837,12 @@ synchronizer. It must stay low for at least four cycles of each clock. A link
 reset alone clears the link side of the trigger FIFO, and ``trg_valid`` is low
 while it is low. The core side judges crossing C's entry at the end of cycle
 ``close(C) + 14``. An entry judged from four cycles after the fall of
-``rst_link_n`` until eight cycles after its release is dropped and its
+``rst_link_n`` until four cycles after its release is dropped and its
 candidates are counted in ``candidate_drops``. Entries judged earlier that are
-still waiting in the FIFO are lost. Entries judged later are sent as usual.
+still waiting in the FIFO are lost and not counted, but one judged in the four
+cycles after the fall may be dropped and counted instead. An entry judged five
+cycles after the release is either dropped and counted or sent, and later ones
+are sent as usual.
 The reset must stay low for at least four cycles of each clock, because a
 shorter pulse may leave stale entries.
 

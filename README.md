@@ -37,7 +37,7 @@ closes the boundary check that release 1.1 failed. It is an incremental
 build: the partition's layout is release 1.1's to the byte, taken over by
 its content stamps, with its views written again; the top was laid out
 again from its floorplan on the new views. `make views` wrote the hand-off
-views of both levels from it, with commit @VIEWS_COMMIT@, whose top views
+views of both levels from it, with commit 34d92a9, whose top views
 carry the same ranges; `doc/integration.rst` gives their figures.
 `signoff/pending` is empty.
 
@@ -50,7 +50,7 @@ clone with an empty build folder (run release-2).
 
 ## Targets
 
-Figures come from the sign-off command's runs of release 1.1 (run
+Figures come from the sign-off command's runs of release 1.2 (run
 release-4, commit e4a95f0) unless the row names another check or run.
 
 | Target | Specification | Measured | Run, commit |
