@@ -11,6 +11,12 @@ module dht_part_tb;
   localparam int LastCycle = 320;
   localparam int ShownErrors = 10;
 
+  // A second core reset after the run: the partition's registers are cleared
+  // once two edges have sampled the pin low and stay cleared until the
+  // release, so accepts driven while the pin is low give no record
+  localparam int SecondResetCycles = 12;
+  localparam int ResetSampleEdges = 2;
+
   // Crossings with hits, each hit on its own pad
   localparam int Crossings = 4;
   localparam int HitCrossing [Crossings] = '{20, 22, 24, 26};
@@ -252,6 +258,28 @@ module dht_part_tb;
 
     check_records();
     $display("%0d clusters and %0d of %0d record words checked", clusters_seen, received_word.size(), record_word.size());
+
+    // Pull the reset pin low between edges and drive accepts of a written
+    // crossing while it stays low
+    #(core_period / 4.0);
+    rst_core_n = 1'b0;
+    #(core_period / 4.0);
+    for (int r = 0; r < SecondResetCycles; r++) begin
+      #(core_period / 2.0);
+      clk_core = 1'b1;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+      if (hit_ready !== 1'b0)
+        report_error($sformatf("cycle %0d of the second reset: hit_ready is %b, expected 0", r, hit_ready));
+      if (r >= ResetSampleEdges && (rd_valid !== 1'b0 || clu_valid !== 1'b0))
+        report_error($sformatf("cycle %0d of the second reset: rd_valid %b and clu_valid %b, expected 0", r,
+                               rd_valid, clu_valid));
+      xing_start = 1'b0;
+      hit_valid = 1'b0;
+      acc_valid = r >= ResetSampleEdges;
+      acc_xing = 12'(IdleCrossing);
+    end
+    $display("second reset: %0d cycles with accepts checked", SecondResetCycles);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
