@@ -22,6 +22,7 @@ module dht_scan_tb #(
   int listed [CHAINS];
   int cycles;
   int failures = 0;
+  int capture_failures = 0;
 
   // Capture pattern, read from the file that +capture names
   logic [MAX_CYCLES-1:0] load [CHAINS];
@@ -237,7 +238,7 @@ module dht_scan_tb #(
     // shift the chains out: every checked register must keep its loaded bit
     if ($value$plusargs("capture=%s", capture_file)) begin
       if (!read_capture(capture_file)) begin
-        failures++;
+        capture_failures++;
       end else begin
         for (int t = 0; t < longest; t++) begin
           @(negedge clk);
@@ -268,16 +269,18 @@ module dht_scan_tb #(
         if (changed == 0) begin
           $display("SCAN capture kept all %0d checked registers pass", checks);
         end else begin
-          failures++;
+          capture_failures++;
           $display("SCAN capture changed %0d of %0d checked registers FAIL", changed, checks);
         end
       end
     end
 
-    if (failures == 0) begin
+    if (failures == 0 && capture_failures == 0) begin
       $display("SCAN PASS");
+    end else if (failures == 0) begin
+      $display("SCAN FAIL in the capture step");
     end else begin
-      $display("SCAN FAIL %0d of %0d chains", failures, CHAINS);
+      $display("SCAN FAIL %0d of %0d chains%s", failures, CHAINS, capture_failures > 0 ? ", and the capture step" : "");
     end
     $finish;
   end
