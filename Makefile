@@ -293,7 +293,7 @@ gds-part:
 
 # ---- memory inputs and the core reset
 
-.PHONY: check-macro-reset test-check-macro-reset
+.PHONY: check-macro-reset check-macro-reset-final test-check-macro-reset
 
 # No register that drives a memory input of the partition is cleared by the
 # fall of rst_core_n between clock edges. MACRO_RESET_NETLIST can name
@@ -305,6 +305,14 @@ check-macro-reset: synth-part
 	  >$(PART)/macro_reset.log 2>&1; status=$$?; grep '^\[check\]' $(PART)/macro_reset.log; \
 	  grep -q '^\[check\] pass' $(PART)/macro_reset.log && [ $$status -eq 0 ] || \
 	  { echo "[check] FAIL check-macro-reset on $(MACRO_RESET_NETLIST)"; exit 1; }
+
+# The same on the routed partition
+check-macro-reset-final:
+	@test -f $(PART)/final.odb || { echo "[check] FAIL $(PART)/final.odb is missing"; exit 1; }
+	@DB=$(PART)/final.odb openroad -no_init -exit -threads 1 tests/reset/macro_controls.tcl \
+	  >$(PART)/macro_reset_final.log 2>&1; status=$$?; grep '^\[check\]' $(PART)/macro_reset_final.log; \
+	  grep -q '^\[check\] pass' $(PART)/macro_reset_final.log && [ $$status -eq 0 ] || \
+	  { echo "[check] FAIL check-macro-reset-final on $(PART)/final.odb"; exit 1; }
 
 # Show the check failing on a netlist whose sampled reset register is renamed,
 # so that nothing holds the pin's fall back
@@ -800,7 +808,7 @@ RECORD_CHECKS ?= lock,design,bench,size,placement,routing,slack,power,constraine
 SIGNOFF_PART_CORES ?= 4
 SIGNOFF_TOP_CORES ?= 8
 STEPS := build/signoff_steps
-OWN_CHECKS := flat-timing boundary-timing check-merge antenna-strict scan-sim-part scan-sim-top xcheck
+OWN_CHECKS := flat-timing boundary-timing check-merge antenna-strict scan-sim-part scan-sim-top xcheck check-macro-reset-final
 .PHONY: signoff signoff-steps signoff-run-dht_part signoff-run-dht_top signoff-own signoff-targets
 
 signoff:

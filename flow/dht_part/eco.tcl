@@ -35,7 +35,7 @@ proc take_snapshot {} {
   }
 }
 
-# Legalize the new and resized cells only, then take the wires off every
+# Legalize the new, resized and moved cells only, then take the wires off every
 # net whose pins changed or moved
 proc place_changes {} {
   global block cells_before pins_before
@@ -43,6 +43,7 @@ proc place_changes {} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+        && [lindex [dict get $cells_before $name] 1] eq [$inst getLocation]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst

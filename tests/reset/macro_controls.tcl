@@ -35,7 +35,12 @@ proc fail {message} {
 }
 
 # Hold the sampled reset high, where the design has one
-set held [get_cells -quiet reset_held*]
+set held {}
+foreach cell [get_cells -quiet reset_held*] {
+  if {[regexp {^sg13g2_s?df} [get_property $cell ref_name]]} {
+    lappend held $cell
+  }
+}
 if {[llength $held] == 1} {
   set_case_analysis 1 [get_pins -of_objects $held -filter "direction == output"]
   puts "\[check\] sampled reset [get_full_name $held] held at 1"
