@@ -8,7 +8,8 @@ testbench run or flow run that covers it. Bench runs are named as the
 sign-off command names them (``test=lbmap`` is the run with the plusarg
 ``+test=lbmap``). A second reading of the plan gave cases S1 to S3, and
 the first layout runs of the top gave cases T1 and T2, which changed the
-plan's floorplan and one register placement.
+plan's floorplan and one register placement. Cases U1 to U3 are faults of
+release 1.2, repaired in release 1.3.
 
 Every bench run named below passes on commit d4d19c2, where all twelve runs
 of the top-level testbench pass, and the floorplan check passes on run
@@ -145,6 +146,42 @@ table.
        derived again: partitions 1760.16 um wide at 52%, an 1800 um step
        and a 283.5 um band at an aspect ratio of six.
      - top global route with no overflow (run ``top-route-1``)
+   * - U1
+     - A table write whose data word came 1 to 4 cycles before the fall of
+       ``rst_core_n`` was lost: the decoder's word and packet state and the
+       table-write registers of the configuration, the lane and the
+       partition were cleared by the reset before the macro write, so the
+       old entry stayed in the table.
+     - high
+     - The table-write path has no asynchronous reset. ``cmd_ready`` falls
+       with the reset, so the path empties itself within four edges.
+     - ``test=core_reset`` (24 resets after table writes whose data words
+       lie 1 to 6 cycles before them, in every partition and both tables;
+       release 1.2's RTL fails it with 32 errors)
+   * - U2
+     - The fall of ``rst_core_n`` cleared registers that drive the memories'
+       enable, write enable and address at any time in the cycle, so a reset
+       near a clock edge could leave a table entry partly written or write
+       another entry.
+     - high
+     - The partition clears its registers only once two edges have sampled
+       the pin low (``reset_held``); ``hit_ready`` still falls with the pin.
+     - ``make check-macro-reset`` (synthesized netlist, in CI) and
+       ``make check-macro-reset-final`` (routed partition): with the
+       sampled reset high, no path runs from ``rst_core_n`` to the reset
+       pin of a register that drives a memory input (32 such registers in
+       release 1.2's netlist); ``test=core_reset``; the partition's own
+       bench checks the second reset
+   * - U3
+     - Every clock gate took its scan enable from ``test_mode``, so all
+       gates were open in scan capture and the logic behind their enables
+       could not be tested.
+     - medium
+     - Each gate takes ``scan_en``, so capture uses the functional enables.
+     - the capture step of ``make scan-sim-part`` and ``make
+       scan-sim-top`` (release 1.2's netlists change 1,259 of 2,496 window
+       slot registers and 192 of 192 ``VTX`` registers); ``make
+       test-scan-sim`` holds every gate open
 
 Reset across link phases
 ------------------------

@@ -20,10 +20,14 @@ south edge, and `runs/dht_part_placed.png` and `runs/dht_top_placed.png`
 show the placed cells by unit.
 
 RTL freeze is declared at commit d4d19c2. From there on an RTL change needs
-a reason from a report, a review or a failing test. Two have been made:
+a reason from a report, a review or a failing test. Three have been made:
 commit eade597 gives each lane its own limit adders (setup in run
-top-route-4), and commit 463ba0b declares the scan links between the
-partition copies in the top RTL (equiv and rtl in run top-route-5).
+top-route-4), commit 463ba0b declares the scan links between the
+partition copies in the top RTL (equiv and rtl in run top-route-5), and
+commit 3a33cbc repairs faults U1 to U3 of the design review, each shown
+by a test that release 1.2 fails: table writes lost at a core reset, the
+reset's fall reaching the memories' inputs between clock edges, and clock
+gates held open in scan capture.
 
 Release 1.2 is commit e4a95f0, tagged `v1.2` (run release-4). Both levels
 pass the sign-off command at the release bars: the partition with SIGNOFF
@@ -267,9 +271,12 @@ levels, the flow through placement of the partition with its gate on
 unconstrained endpoints, unmatched constraints, illegal macros and open
 supplies, the floorplan check and its failure cases (the top is placed on
 the partition's early views from its placed database), the four-state check
-and the partition's scan-shift simulation with their failure cases, the
-withdrawn-macro check and its failure case, and `signoff run --early` at
-both levels. It takes about ten minutes.
+and the partition's scan-shift simulation with its capture step and their
+failure cases, the memory-reset check on the partition's synthesized
+netlist (`make check-macro-reset`: no register that drives a memory input
+is cleared by the fall of `rst_core_n` between clock edges) and its failure
+case, the withdrawn-macro check and its failure case, and `signoff run
+--early` at both levels. It takes about ten minutes.
 
 ## Build and sign-off
 
@@ -284,7 +291,9 @@ pins, clock spread, IR drop across the levels, supply current density,
 feed points, withdrawn cells), each partition copy in the top's GDS
 against the partition's own GDS (`make check-merge`), the kit's antenna
 deck with only diodes over 0.16 um2 counted (`make antenna-strict`), the
-scan-shift simulation of both levels and the four-state check. The steps
+scan-shift simulation of both levels with its capture step, the
+four-state check and the memory-reset check on the routed partition
+(`make check-macro-reset-final`). The steps
 run side by side where they can: the partition's sign-off runs while the
 top is laid out, and the own checks run one after another beside the
 top's sign-off. Each step leaves its exit status and times in
