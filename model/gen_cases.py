@@ -610,7 +610,16 @@ def core_reset_case():
     case = Case('core_reset', 23)
     pads = [[pad_of(0, 3, 1), pad_of(0, 11, 4), pad_of(1, 6, 6)] for _ in range(dm.PARTS)]
     cycle = case.standard_setup(16, pads)
-    first = cycle + 6
+
+    # Give every partition's counters something to clear: two hits that are
+    # late at the pins and a crossing of five hits, whose fifth overflows
+    start = cycle + 6
+    for part in range(dm.PARTS):
+        case.hit(start + 1, part, case.random_hit(part, (start + 1) // 3 - 20))
+        case.hit(start + 2, part, case.random_hit(part, (start + 2) // 3 - 24))
+        for slot in range(5):
+            case.hit(start + 3 + slot, part, case.random_hit(part, (start + 3) // 3, pad=pads[part][0]))
+    first = start + 12
     reset = first + 3 * (D + 140)
 
     # Run traffic with one candidate per crossing and serve accepts
