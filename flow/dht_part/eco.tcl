@@ -357,7 +357,12 @@ report_corner_timing $stage
 # Size up every driver that the extracted wires still put over the
 # transition or capacitance limit. The repair above works on global-route
 # parasitics, and the extraction then read 1.99 ns against 1.263 on a
-# window clock-gate enable that a nor4_1 drives over 250 um.
+# window clock-gate enable that a nor4_1 drives over 250 um. The sign-off
+# command's extraction reads transitions up to 1.3% above these wires
+# (1.273 against 1.258 ns, 1.296 against 1.288 ns in release 1.3's first
+# builds), so every driver over 95% of the data transition limit is taken
+# as well. A driver with no stronger size gets a buffer beside it that
+# takes all its loads: the kit has o21ai and a22oi in size 1 only.
 proc stronger_master {master} {
   if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
     return ""
@@ -372,6 +377,7 @@ proc stronger_master {master} {
 
 with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators -corner slow}
 set resized [dict create]
+set unsized [dict create]
 foreach line [split $report "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
     continue
@@ -389,12 +395,35 @@ foreach line [split $report "\n"] {
   set inst [[sta::sta_to_db_pin $pin] getInst]
   set master [stronger_master [[$inst getMaster] getName]]
   if {$master eq ""} {
-    puts "\[flow\] eco: [get_full_name $pin] over its limit has no stronger size"
+    dict set unsized [get_full_name $pin] 1
     continue
   }
   dict set resized [$inst getName] $master
 }
-if {[dict size $resized] > 0} {
+set channel [open $sdc_file]
+regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $channel] -> data_slew_limit
+close $channel
+set near_limit 0
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 0.95 * $data_slew_limit} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isBlock] || [dict exists $resized [$inst getName]]
+      || [dict exists $unsized [get_full_name $pin]]} {
+    continue
+  }
+  incr near_limit
+  set master [stronger_master [[$inst getMaster] getName]]
+  if {$master eq ""} {
+    dict set unsized [get_full_name $pin] 1
+  } else {
+    dict set resized [$inst getName] $master
+  }
+}
+puts "\[flow\] eco: $near_limit drivers over 95% of the $data_slew_limit ns transition limit"
+if {[dict size $resized] > 0 || [dict size $unsized] > 0} {
   remove_fillers
   take_snapshot
   global_route -start_incremental
@@ -402,13 +431,23 @@ if {[dict size $resized] > 0} {
     puts "\[flow\] eco: $name sized up to $master on the extracted wires"
     replace_cell $name $master
   }
+  set slew_buffers 0
+  foreach pin_name [dict keys $unsized] {
+    set pin [get_pins $pin_name]
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $loads \
+      -location [list [microns $x] [microns $y]] -buffer_name slew_split_[incr slew_buffers] \
+      -net_name slew_split_net_$slew_buffers
+    puts "\[flow\] eco: $pin_name over its limit has no stronger size, buffered beside it"
+  }
   place_changes
   route_changes
   save_stage $stage
   extract_corner_parasitics $build/$stage
   report_corner_timing $stage
 }
-puts "\[flow\] eco: [dict size $resized] drivers sized up on the extracted wires"
+puts "\[flow\] eco: [dict size $resized] drivers sized up and [dict size $unsized] buffered on the extracted wires"
 
 # Report the router's markers
 set markers 0
