@@ -24,12 +24,12 @@ Levels
    * - partition
      - ``dht_part``
      - ``u_part0`` to ``u_part3``
-     - 11,258 each
+     - 11,372 each
      - ``u_walk``, ``u_tof``, ``u_lb0``, ``u_lb1``
    * - top
      - ``dht_top``
      - one
-     - 20,249 of its own
+     - 20,188 of its own
      - none of its own
 
 The partition is instantiated with no parameter override. Its window depth
@@ -42,9 +42,8 @@ Cell counts
 The first plan estimated 16,000 cells for each partition and 15,000 for the
 top's own logic, from the flop counts expected before any RTL was written.
 The counts above replace those estimates. They are the synthesized netlists
-of the signed-off runs ``route-6`` and ``top-route-8``, counted as the
-sign-off command's size check counts them, with the SRAMs and the partition
-copies left out.
+of the release run ``release-5``, counted as the sign-off command's size
+check counts them, with the SRAMs and the partition copies left out.
 
 .. list-table:: Synthesized cells
    :header-rows: 1
@@ -55,25 +54,25 @@ copies left out.
      - Clock gates
      - Buffers and ties
      - Total
-   * - partition (``route-6``)
-     - 6,796
-     - 3,690
+   * - partition (``release-5``)
+     - 6,902
+     - 3,692
      - 72
-     - 700
-     - 11,258
-   * - top (``top-route-8``)
-     - 13,407
+     - 706
+     - 11,372
+   * - top (``release-5``)
+     - 13,378
      - 5,542
      - 90
-     - 1,210
-     - 20,249
+     - 1,178
+     - 20,188
 
 The partition is smaller than its estimate at every allowed depth. Each
 crossing of depth costs about 400 cells (run ``synth-1``), so depth 16, the
 top of the range, gives the most cells and comes nearest to 16,000. The
 window has 2,717 flops, close to the 2,600 that were planned, but the rest
-of the partition has 973 flops where the estimate counted about 1,700. The
-partition therefore has 3,690 flops instead of about 4,300. No logic was
+of the partition has 975 flops where the estimate counted about 1,700. The
+partition therefore has 3,692 flops instead of about 4,300. No logic was
 added to reach the estimate.
 
 The top is larger than its estimate because of two changes that its layout

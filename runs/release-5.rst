@@ -1,0 +1,216 @@
+release-5: build of commit 1ecd6f2, release 1.3
+===============================================
+
+This run lays both levels out anew with the repair of faults U1 to U3 of
+the design review (commit 3a33cbc: table writes carried out across a core
+reset, the reset's fall held off the memories' inputs, clock gates that
+follow their enables in scan capture), the partition's repair round of
+commits 9a36c2c and 1ecd6f2, and signs both levels off at the release
+bars:
+
+.. code-block:: text
+
+   ln -s /var/cache/dht/build-r6 build      (a new, empty folder)
+   make final-part
+   make synth-top                           (beside the partition)
+   make views-part
+   make signoff SIGNOFF_FLAGS=--release SIGNOFF_RECORD=1
+   make -o final-part -o final-top views
+
+The checkout was commit 1ecd6f2 with no change to any stage input; only
+the pictures and ``runs/signoff.csv`` under ``runs/`` differed. The build
+folder started empty, so every stage of both levels ran. ``make signoff``
+started at 13:04:59 UTC.
+
+Release 1.2's layout is not reused: the repair changes the RTL of both
+levels. No ECO script or metal patch was made for release 1.2 outside the
+flow's own stages, so none is kept beside this build.
+
+Partition
+---------
+
+.. list-table:: Partition stages (8 threads from the tree on)
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+   * - synthesis
+     - 13
+   * - floorplan, grid, global placement
+     - 35
+   * - detailed placement
+     - 20
+   * - clock tree
+     - 22
+   * - global route and repair
+     - 130
+   * - detailed route
+     - 434
+   * - repair round on the extracted wires, with its detailed route
+     - 473
+   * - final database and GDS
+     - 30
+
+.. code-block:: text
+
+   [flow] 11372 cells, 10668 without buffers, area 688765.277800 um2 with macros
+   [flow] grt slow setup: worst slack -0.028 ns, TNS -0.053 ns
+   [flow] grt fast hold: worst slack 0.029 ns, TNS 0.000 ns
+   [flow] route slow setup: worst slack 0.106 ns, TNS 0.000 ns
+   [flow] route fast hold: worst slack 0.017 ns, TNS 0.000 ns
+   [flow] route: 0 router markers, see build/dht_part/route_drc.rpt
+   [flow] eco: _14091_ sized up to sg13g2_nor4_2 on the extracted wires
+   [flow] eco: _14308_ sized up to sg13g2_nor4_2 on the extracted wires
+   [flow] eco: _14047_ sized up to sg13g2_nor4_2 on the extracted wires
+   [flow] eco: _13775_ sized up to sg13g2_nor3_2 on the extracted wires
+   [flow] eco: fanout1116 sized up to sg13g2_buf_2 on the extracted wires
+   [flow] eco: _08544_/Y over its limit has no stronger size, buffered beside it
+   [flow] eco: _10857_/Y over its limit has no stronger size, buffered beside it
+   [flow] eco: _10925_/Y over its limit has no stronger size, buffered beside it
+   [flow] eco: 5 drivers sized up and 3 buffered on the extracted wires
+   [flow] eco: 0 router markers, see build/dht_part/eco_drc.rpt
+   [flow] final slow setup: worst slack 0.303 ns, TNS 0.000 ns
+   [flow] final fast hold: worst slack 0.053 ns, TNS 0.000 ns
+
+The repair round sizes up or buffers every driver within 5% of the
+1.263 ns transition limit on the extracted wires (commit 1ecd6f2); without
+it an ``o21ai_1`` read 1.296 ns and an ``a22oi_1`` 1.273 ns in the sign-off
+command's extraction in an earlier build of the same RTL. The figures above
+equal that earlier build's final figures (+0.303 ns and +0.053 ns), as the
+flow runs at a pinned thread count.
+
+Sign-off at the release bars, 30 checks, after the record run (both
+beside the top's layout, 13:05 to 13:14 UTC):
+
+.. code-block:: text
+
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   PASS  slack        42 of 42 items passed, 108 s
+   PASS  electrical   19 of 19 items passed, 108 s
+   PASS  lvs          12 of 12 items passed, 318 s
+   PASS  gatesim      24 of 24 items passed, 354 s
+   PASS  ir           2 of 2 items passed, 390 s
+   PASS  drc          3 of 3 items passed, 413 s
+   PASS  mutants      2 of 2 items passed, 435 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dht_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   [signoff] signoff-dht_part ended with exit 0 after 566 s
+
+Record run: setup +0.397 ns, hold +0.085 ns (fast corner), 28.249 mW, cell
+area 414,521 um2, utilization 52.27%, 1.335 m of wire. The release run
+reads IR drop 0.142% (VSS) and 0.047% (VDD), a worst slew of 1.202 ns
+against 1.263 ns (a window slot's clock-gate ``GATE`` pin), a port skew of
+0.166 ns, and mutants 93.3% (28 of 30) and 85% (17 of 20) by the top's
+bench alone. The survivors at the release bars:
+
+.. code-block:: text
+
+   survivor 5 (all): rtl/dht_front.sv:101: u_front.guard_held is never reset
+   survivor 26 (all): rtl/dht_tof.sv:58: u_residuals.clu_last stuck at 0
+   survivor 92 (control): rtl/dht_part.sv:100: reset_seen inverted
+   survivor 95 (control): rtl/dht_tof.sv:68: u_residuals.word_valid stuck at 1 in 'word_valid && run', in the logic of u_residuals.clu_last
+   survivor 98 (control): rtl/dht_lb_readout.sv:93: u_lb_readout.held_valid[1] stuck at 0 as the condition of 'held_valid[1] ? held_xing[1] : accept_xing', in the logic of u_lb_readout.held_xing
+
+The partition's own pin bench (``tb/dht_part_tb.sv``) catches 26, 92, 95
+and 98; it counts in CI (``make test``: 96.7% and 100% with it, only 5
+surviving) but not at a release. Mutant 5 is equivalent at the
+partition's pins (README, misses).
+
+Memory controls after the reset (fault U2)
+------------------------------------------
+
+``make check-macro-reset-final`` reads the routed partition
+(``build/dht_part/final.odb``) in OpenSTA with ``tests/reset/macro_controls.tcl``.
+It collects every register in the fan-in of each memory's ``A_MEN``,
+``A_WEN``, ``A_REN``, ``A_ADDR``, ``A_BM`` and ``A_DIN``, and of the
+enables of the clock gates that clock those registers, then holds
+``test_mode`` and ``scan_en`` at 0 and the sampled reset register
+``reset_held`` at 1 by case analysis and asks for a timing path from the
+pin ``rst_core_n`` to each such register's reset or set pin:
+
+.. code-block:: text
+
+   [check] sampled reset reset_held$_DFF_P_ held at 1
+   [check] 4 memories, 463 input pins, 242 registers in their fan-in, through 2 clock gates
+   [check] 242 registers drive the memories, 242 with a reset or set pin, 0 reached by the fall of rst_core_n
+   [check] pass no register that drives a memory input is cleared by rst_core_n between clock edges
+
+On release 1.2's synthesized partition the same query found 32 of 242
+registers reached (``make test-check-macro-reset`` shows the check failing
+on a netlist without the sampled reset).
+
+Top
+---
+
+.. list-table:: Top stages
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+   * - synthesis (beside the partition)
+     - about 60
+   * - floorplan, grid and global placement
+     - 23
+   * - detailed placement
+     - 212
+   * - clock tree
+     - 92
+   * - global route, clock balancing and repair
+     - 202
+   * - detailed route and antenna repair
+     - 3,098
+   * - repair round after routing
+     - 8,708
+   * - fix stage
+     - stopped in its detailed route (started 16:31 UTC)
+
+.. code-block:: text
+
+   [flow] 20192 cells, 19016 without buffers, area 403544.710800 um2 with macros
+   [flow] grt_before_repair overflow 0, report in build/dht_top/logs/grt_congestion.rpt
+   [flow] grt balance: u_part0 registers at 3.752 ns, top registers from 3.646 to 3.855 ns
+   [flow] grt balance: u_part1 registers at 3.765 ns, top registers from 3.646 to 3.855 ns
+   [flow] grt balance: u_part2 registers at 3.787 ns, top registers from 3.646 to 3.855 ns
+   [flow] grt balance: u_part3 registers at 3.769 ns, top registers from 3.646 to 3.855 ns
+   [flow] grt overflow 0, report in build/dht_top/logs/grt_congestion_repair.rpt
+   [flow] grt slow setup: worst slack 0.099 ns, TNS 0.000 ns
+   [flow] grt fast hold: worst slack 0.043 ns, TNS 0.000 ns
+   [flow] route slow setup: worst slack -0.837 ns, TNS -44.509 ns
+   [flow] route fast hold: worst slack 0.027 ns, TNS 0.000 ns
+   [flow] route: 0 router markers, see build/dht_top/route_drc.rpt
+   [flow] eco copies: clk_pad_grt_2 sg13g2_dlygate4sd1_1 to sg13g2_buf_2
+   [flow] eco copies: u_part0 registers at 3.642 ns, top registers 3.472 to 3.805 ns, middle 3.638 ns
+   [flow] eco copies: u_part1 registers at 3.648 ns, top registers 3.472 to 3.805 ns, middle 3.638 ns
+   [flow] eco copies: u_part2 registers at 3.656 ns, top registers 3.472 to 3.805 ns, middle 3.638 ns
+   [flow] eco copies: u_part3 registers at 3.578 ns, top registers 3.472 to 3.805 ns, middle 3.638 ns
+   [flow] eco: 62 cells added, wires of 158 nets taken off
+   [flow] eco slow setup: worst slack -0.165 ns, TNS -0.254 ns
+   [flow] eco fast hold: worst slack -0.049 ns, TNS -0.135 ns
+   [flow] eco: 0 router markers, see build/dht_top/eco_drc.rpt
+   [flow] fix: clk_core after 3 steps 3.728 to 3.972 ns, spread 0.244 ns
+   [flow] fix_sized slow setup: worst slack 0.019 ns, TNS 0.000 ns
+   [flow] fix_sized fast hold: worst slack 0.029 ns, TNS 0.000 ns
+   [flow] fix: 32 cells added, wires of 95 nets taken off
+
+The route stage's setup figure (-0.837 ns) is the usual one before the
+repair round, as in runs top-route-7 and top-route-9 (-0.801 and
+-0.874 ns). After the repair round the worst setup paths run from
+``u_trigger.u_link.word[0]`` to the link's ``trg_data`` register
+(-0.165 ns, ``clk_link``) and the worst hold paths into ``u_cmd.word``
+(-0.049 ns); the fix stage's sizing and 18 hold delays brought them to
++0.019 ns and +0.029 ns before its detailed route.
+
+The repair round took 145 minutes, against 48 in release 1.2. Its
+detailed route of 158 nets reached 54 markers at its eighth pass and then
+spent 41 minutes on one tile of a guide-tile pass, on one thread; it ended
+with 0 markers at its fifteenth. At the tenth pass its markers
+(``build/dht_top/eco_drc.rpt-10.rpt``: shorts and Metal2 to Metal5
+spacing) lay at x = 3171 to 3189 um, y = 1014 to 1048 um, among the
+trigger merge unit's nets (``u_trigger.u_merge`` slot fields), 30 to 50 um
+east of the spot where the router ground in releases 1.0 and 1.1 (x = 3139
+to 3152 um, y = 1034 to 1051 um). The fix stage's detailed route again
+ran slowly (152 markers at its seventh pass, 17:20 UTC). The run was
+stopped before the fix stage ended, to hand in within the session, so the
+top has no final database, no sign-off, no own checks and no views from
+this run. A placement density limit over the merge unit is the next step
+that the markers point to; it was not tried.

@@ -14,10 +14,11 @@ the top level `dht_top`.
 The picture is the routed top of release 1.2 (run release-4), drawn from
 its GDS by `make picture-final`. The four partitions lie in a row under the band of
 the top's own logic along the north edge. `runs/dht_part_layout.png` shows
-the routed partition (runs release-3 and release-4, the same layout), with the two latency-buffer banks on
+the routed partition of run release-5, which carries the repair of faults
+U1 to U3, with the two latency-buffer banks on
 its north edge and the walk-correction and time-of-flight tables on its
 south edge, and `runs/dht_part_placed.png` and `runs/dht_top_placed.png`
-show the placed cells by unit.
+show the placed cells by unit (run release-5).
 
 RTL freeze is declared at commit d4d19c2. From there on an RTL change needs
 a reason from a report, a review or a failing test. Three have been made:
@@ -29,21 +30,24 @@ by a test that release 1.2 fails: table writes lost at a core reset, the
 reset's fall reaching the memories' inputs between clock edges, and clock
 gates held open in scan capture.
 
-Release 1.2 is commit e4a95f0, tagged `v1.2` (run release-4). Both levels
-pass the sign-off command at the release bars: the partition with SIGNOFF
-PASS in 30 checks and the top with SIGNOFF PASS in 31 checks, DRC and LVS
-included, and the record runs wrote `runs/signoff.csv`. On the same
-layouts flat timing, the boundary check of the partition's models, the
-merge check, the strict antenna deck, the scan-shift simulations, the
-four-state check and `make check-targets` pass. Release 1.2 gives each
-partition input a capacitance range in the views (run model-3), which
-closes the boundary check that release 1.1 failed. It is an incremental
-build: the partition's layout is release 1.1's to the byte, taken over by
-its content stamps, with its views written again; the top was laid out
-again from its floorplan on the new views. `make views` wrote the hand-off
-views of both levels from it, with commit 34d92a9, whose top views
-carry the same ranges; `doc/integration.rst` gives their figures.
+Run release-5 lays out the repair of faults U1 to U3 at both levels,
+from an empty build folder at commit 1ecd6f2. The partition passes the
+sign-off command at the release bars with SIGNOFF PASS in 30 checks, DRC
+and LVS included, its record run wrote its rows of `runs/signoff.csv`, and
+the memory-reset check passes on its routed database. The top was laid
+out through its repair round after routing (0 router markers); the
+detailed route of its fix stage was still running when the run was
+stopped, so this top has no sign-off, no own checks and no views yet, and
+no release is tagged for the repair. No ECO script or metal patch was made
+for release 1.2 outside the flow's stages, so none is kept.
 `signoff/pending` is empty.
+
+Release 1.2 is commit e4a95f0, tagged `v1.2` (run release-4), the last
+release signed off at both levels. It passed the sign-off command at both
+levels and every own check, but it has faults U1 to U3 of the design
+review: table writes lost at a core reset, the reset's fall reaching the
+memories' inputs between clock edges, and clock gates held open in scan
+capture. `make views` wrote its hand-off views at commit 34d92a9.
 
 Release 1.1 is commit ae33226, tagged `v1.1` (run release-3). It passed
 the sign-off command at both levels and every own check except the
@@ -54,35 +58,37 @@ clone with an empty build folder (run release-2).
 
 ## Targets
 
-Figures come from the sign-off command's runs of release 1.2 (run
-release-4, commit e4a95f0) unless the row names another check or run.
+The partition's figures come from the sign-off command's runs of run
+release-5 (commit 1ecd6f2, with the repair of faults U1 to U3), the top's
+and the cross-level figures from release 1.2 (run release-4, commit
+e4a95f0, without it), unless the row names another check or run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition setup, routed, slow, OCV | 8.3167 ns | WNS +0.532 ns | release-4, e4a95f0 |
-| Partition hold, fast | met | +0.043 ns | release-4, e4a95f0 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-4, e4a95f0 |
+| Core clock, partition setup, routed, slow, OCV | 8.3167 ns | WNS +0.397 ns | release-5, 1ecd6f2 |
+| Partition hold, fast | met | +0.085 ns | release-5, 1ecd6f2 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-5, 1ecd6f2 |
 | Top setup, routed, slow, OCV | 8.3167 ns (core), 6.2375 ns (link) | WNS +0.314 ns | release-4, e4a95f0 |
 | Top hold, fast | met | +0.076 ns | release-4, e4a95f0 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-4, e4a95f0 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv`; not yet run on the repaired top (run release-5 stopped in its fix stage) | release-4, e4a95f0 |
 | Flat timing, both levels, both modes | met | setup +0.141 ns at func/slow, hold +0.022 ns at func/fast and shift/fast | `make flat-timing`, release-4 |
-| Design rules | data 1.263 ns, clock 0.329 ns, 0.6 pF (plan, Design rules) | met at both levels (electrical check): worst slew 1.254 ns (partition), 1.073 ns (top), worst capacitance 523 fF (top) | release-4, e4a95f0 |
-| Throughput | one hit per cycle per partition | 100% | bench `test=workload`, release-4 |
-| Trigger latency | at most 27 cycles | 20 cycles | bench `test=latency`, release-4 |
-| Readout latency | at most 15 cycles | 11 cycles | bench `test=latency`, release-4 |
-| Partition cells | 11,258 planned (plan, Levels) | 11,258 synthesized | release-4, e4a95f0 |
-| Top cells of its own | 20,249 planned (plan, Levels) | 20,249 synthesized | release-4, e4a95f0 |
+| Design rules | data 1.263 ns, clock 0.329 ns, 0.6 pF (plan, Design rules) | met at both levels (electrical check): worst slew 1.202 ns (partition, release-5), 1.073 ns (top), worst capacitance 523 fF (top) | release-5 and release-4 |
+| Throughput | one hit per cycle per partition | 100% | bench `test=workload`, release-5 |
+| Trigger latency | at most 27 cycles | 20 cycles | bench `test=latency`, release-5 |
+| Readout latency | at most 15 cycles | 11 cycles | bench `test=latency`, release-5 |
+| Partition cells | 11,372 planned (plan, Levels) | 11,372 synthesized | release-5, 1ecd6f2 |
+| Top cells of its own | 20,188 planned (plan, Levels) | 20,188 synthesized | release-5, 1ecd6f2 |
 | Outline | partition at most 1,633,000 um2, top at most 8,917,000 um2 | 1,632,307 um2 (1814.40 x 899.64 um), 8,916,315 um2 (7394.40 x 1205.82 um) | release-4, e4a95f0 |
 | Partition utilization | 52% routed | 52.1% | `make check-targets`, release-4 |
 | Aspect ratio, channels | about 6, at most 40 um | 6.132, channels 21.6 um | `make check-targets`, release-4 |
 | Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 through the partitions' chains (top); every chain shifts | `make scan-sim-part scan-sim-top`, release-4 |
 | Clock spread | partition 0.415 ns, top clk_core 0.287 ns, clk_link 0.372 ns (plan, Clock trees and spread); each copy's register mean within the top's register window | partition 0.259 ns, top clk_core 0.251 ns, clk_link 0.024 ns; copies' means 3.598 to 3.663 ns in flat timing, window 3.442 to 3.693 ns | `make check-targets`, release-4 |
-| Static IR drop | 1.5% per level, 3% per rail | partition 0.151%, top 0.042%, summed 0.191% (VSS), fed at the TopMetal1 crossings and at an assumed chip TopMetal2 grid | release-4, e4a95f0 |
+| Static IR drop | 1.5% per level, 3% per rail | partition 0.142% (release-5), top 0.042%, summed 0.191% (VSS, release-4), fed at the TopMetal1 crossings and at an assumed chip TopMetal2 grid | release-4, e4a95f0 |
 | Supply current density | technology LEF limits | worst 19.9% of the limit (top VDD Metal1 at a minimum-width cell pin), every layer and cut passes | `make check-targets`, release-4 |
 | Strict antennas | no ratio over 200 | met: no gate over its limit in any class (top logic, partition inputs with the top's nets, partition logic, memory inputs) | `make antenna-strict`, release-4 |
 | Merged GDS | each copy equals the partition's GDS | 4 of 4 copies, 32 of 32 layers equal, 314 of 314 shared cells equal | `make check-merge`, release-4 |
 | Partition models at the boundary | within 10 ps of flat timing | met: every boundary path within 8.3 ps (hold of output `u_part0/rd_data[23]`, func/slow); release 1.1 read 25.7 ps | `make boundary-timing`, release-4 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | at the release bars partition 90% and 90% (27 of 30, 18 of 20), top 100% and 95% | release-4 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | at the release bars partition 93.3% and 85% (28 of 30, 17 of 20, release-5), top 100% and 95% (release-4); in CI top 100% and 90% | release-5, release-4, `make test` |
 | Coverage | 90% of lines and branches | partition 99.3% and 96.5%, top 99.7% and 98.2% | release-1 |
 | No unknown control output after reset | none | none in 400 cycles (Icarus, four states) | `make xcheck`, release-4 |
 | Withdrawn macros | none anywhere | none in either level's netlist, DEF or GDS | `make check-targets`, release-4 |
@@ -171,6 +177,13 @@ Misses and weaknesses, each with its cause:
   density alone does not explain it.
   Release 1.2's detailed route took 107 minutes, its repair round 48 and
   its fix stage 28 (run release-4).
+  In run release-5 the detailed route took 52 minutes, but the repair
+  round took 145: its router spent 41 minutes on one tile, and its markers
+  at the tenth pass lay at x = 3171 to 3189 um, y = 1014 to 1048 um among
+  the trigger merge unit's nets, 30 to 50 um east of the old spot. The fix
+  stage's route ran slowly too, and the run was stopped in it. A placement
+  density limit over the merge unit is the next step the markers point
+  to; it was not tried.
 - The 8 Metal2 minimum-area markers (M2.d) that one deck of the top's DRC
   lists inside the partition copies are in the sign-off command's own
   reduced view of the top, where each copy is a black box with only its
@@ -204,36 +217,47 @@ Misses and weaknesses, each with its cause:
 - The top's sign-off DRC took 1,261 s in run release-2, 1,402 s in run
   release-3 and 5,860 s in run top-route-9. The difference was not looked
   into.
-- Two control mutants survived at the top. A testbench check now catches
-  the one in the frame builder (`ro_data` must hold its last word while
-  `ro_valid` is low, a behaviour the specification now states). The other
-  (`dht_lb_readout.sv` line 97, a third accept while a record is served
-  and a second accept held) is unreachable from the top's ports, because
-  the top sends an accept only while fewer than two are outstanding and an
-  accept stays outstanding until its frame's last word leaves; its lines
-  are never reached in coverage.
-- The partition's mutants 27 and 94 change only `clu_last`, which the top
-  does not use, and mutant 97 needs a third accept in a partition, which
-  the top never sends. The top's testbench cannot see them, so
-  `tb/dht_part_tb.sv` drives the partition's own pins and catches all
-  three. It checks `clu_valid` and `clu_last` in every cycle for crossings
-  of one to four hits, and the records of three accepts in
-  consecutive cycles. It is an extra bench in `signoff/dht_part.toml`, so
-  it counts in CI but not at a release, where the top's testbench alone
-  catches 27 of 30 and 18 of 20.
-- The partition's mutants 14 and 22 are equivalent at its pins, so no
-  testbench can catch them. Mutant 14 holds the walk table's `A_MEN` high,
-  so the table also reads in cycles without a stored hit. The window loads
-  a corrected time only for a stored hit, and that word always comes from
-  the hit's own read, so only the macro's power changes. Mutant 22 drops
-  the reset of `guard_held` in `dht_front`, which keeps hits out for the
-  first crossings after a resynchronization. The guard is used only in a
-  cycle with a crossing start or a judged hit at the pin register. After a
-  core reset, `xing_start` and `xing_resync` arrive in cycle 0, the first
-  cycle in which `hit_ready` is high, so the guard is set for the first
-  hit whatever it held, and the run enable is 0 until a `RUN` write
-  anyway. The sign-off command sets neither aside, so both stay survivors
-  within its bars.
+- Two control mutants survive at the top in CI's run of the mutant check
+  (`make test` at commit 1ecd6f2). Mutant 91 inverts `u_part0`'s
+  `reset_held`, so that copy's registers are cleared at the fall of
+  `rst_core_n` and released two edges later while the pin is still low.
+  The top holds every partition input still during a core reset (its
+  command, accept and crossing logic are in reset too), so the copy stays
+  in its reset state and nothing differs at the top's ports. The same
+  change in the partition alone fails `tb/dht_part_tb.sv` with 2 errors in
+  its second core reset (a Verilator run of the bench on the changed
+  source, made by hand for this note). The other (`dht_lb_readout.sv` line
+  97, a third accept while a record is served and a second accept held) is
+  unreachable from the top's ports, because the top sends an accept only
+  while fewer than two are outstanding and an accept stays outstanding
+  until its frame's last word leaves; its lines are never reached in
+  coverage. A testbench check caught a third survivor of an earlier
+  release, in the frame builder (`ro_data` must hold its last word while
+  `ro_valid` is low, a behaviour the specification states).
+- At the release bars the partition's mutants 26 and 95 change only
+  `clu_last`, which the top does not use, mutant 98 needs a third accept
+  in a partition, which the top never sends, and mutant 92 inverts
+  `reset_seen`, so that the partition's registers are cleared at the fall
+  of `rst_core_n` and released two edges later while the pin is still
+  low, which the top's core resets do not show (run release-5). The top's
+  testbench does not catch them, so `tb/dht_part_tb.sv` drives the
+  partition's own pins and catches all four. It checks `clu_valid` and
+  `clu_last` in every cycle for crossings of one to four hits, the records
+  of three accepts in consecutive cycles, and a second core reset with
+  accepts driven while the pin is low. It is an extra bench in
+  `signoff/dht_part.toml`, so it counts in CI but not at a release, where
+  the top's testbench alone catches 28 of 30 and 17 of 20.
+- The partition's mutant 5 is equivalent at its pins, so no testbench can
+  catch it. It drops the reset of `guard_held` in `dht_front`, which keeps
+  hits out for the first crossings after a resynchronization. The guard is
+  used only in a cycle with a crossing start or a judged hit at the pin
+  register. After a core reset, `xing_start` and `xing_resync` arrive in
+  cycle 0, the first cycle in which `hit_ready` is high, so the guard is
+  set for the first hit whatever it held, and the run enable is 0 until a
+  `RUN` write anyway. The sign-off command does not set it aside, so it
+  stays a survivor within its bars. The mutant check sets 14 of the
+  partition's drawn mutants aside by its own rule (a memory's idle pins,
+  unused reads, order of words or scan mode) and draws others.
 
 ## Layout
 
