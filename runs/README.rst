@@ -495,12 +495,12 @@ top-route-5 are its reason).
      - `release-4 <release-4.rst>`_
    * - release-5
      - both
-     - repair of faults U1 to U3 laid out anew; partition signed off at the release bars, top stopped in its fix stage
-     - +0.397 / +0.019 (fix stage, before its route)
+     - repair of faults U1 to U3 laid out anew; partition signed off at the release bars, top routed to its final database, not signed off
+     - +0.397 / +0.022 (flow's final figure)
      - 0
-     - +0.085 / +0.029 (fix stage, before its route)
+     - +0.085 / +0.057 (flow's final figure)
      - 0
-     - 0 / 0 (repair round)
+     - 0 / 0 (router markers)
      - 11,372 / 20,188 synthesized
      - 414,521 / -
      - `release-5 <release-5.rst>`_

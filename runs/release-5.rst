@@ -162,7 +162,9 @@ Top
    * - repair round after routing
      - 8,708
    * - fix stage
-     - stopped in its detailed route (started 16:31 UTC)
+     - 6,193
+   * - final database
+     - 50
 
 .. code-block:: text
 
@@ -191,6 +193,9 @@ Top
    [flow] fix_sized slow setup: worst slack 0.019 ns, TNS 0.000 ns
    [flow] fix_sized fast hold: worst slack 0.029 ns, TNS 0.000 ns
    [flow] fix: 32 cells added, wires of 95 nets taken off
+   [flow] fix: 0 router markers, see build/dht_top/fix_drc.rpt
+   [flow] final slow setup: worst slack 0.022 ns, TNS 0.000 ns
+   [flow] final fast hold: worst slack 0.057 ns, TNS 0.000 ns
 
 The route stage's setup figure (-0.837 ns) is the usual one before the
 repair round, as in runs top-route-7 and top-route-9 (-0.801 and
@@ -209,8 +214,10 @@ spacing) lay at x = 3171 to 3189 um, y = 1014 to 1048 um, among the
 trigger merge unit's nets (``u_trigger.u_merge`` slot fields), 30 to 50 um
 east of the spot where the router ground in releases 1.0 and 1.1 (x = 3139
 to 3152 um, y = 1034 to 1051 um). The fix stage's detailed route again
-ran slowly (152 markers at its seventh pass, 17:20 UTC). The run was
-stopped before the fix stage ended, to hand in within the session, so the
-top has no final database, no sign-off, no own checks and no views from
-this run. A placement density limit over the merge unit is the next step
+ran slowly (152 markers at its seventh pass, 4 at its sixteenth) and ended
+with 0 markers at 18:13 UTC; the final database reads setup +0.022 ns and
+hold +0.057 ns on the flow's extraction. The run was stopped at 18:25 UTC,
+while the top's GDS and sign-off runs were starting, to hand in within the
+session, so the top has no sign-off, no own checks and no views from this
+run. A placement density limit over the merge unit is the next step
 that the markers point to; it was not tried.

@@ -17,16 +17,16 @@ dht_part,wire_length_um,1.33501e+06
 dht_top,bench_hit_rate_pct,100
 dht_top,bench_readout_latency_cycles,11
 dht_top,bench_trigger_latency_cycles,20
-dht_top,cell_area_um2,625650
+dht_top,cell_area_um2,626610
 dht_top,core_area_um2,8.91632e+06
 dht_top,die_area_um2,8.91632e+06
-dht_top,excepted_endpoints,1391
+dht_top,excepted_endpoints,1367
 dht_top,exceptions,14
-dht_top,hold_slack_ns,0.075613
+dht_top,hold_slack_ns,0.078188
 dht_top,max_delays_ns,59.5542
 dht_top,period_ns,8.3167
-dht_top,power_mw,141.855
-dht_top,setup_slack_ns,0.313703
-dht_top,synth_cells,20249
-dht_top,timed_endpoints,24628
-dht_top,wire_length_um,3.72918e+06
+dht_top,power_mw,142.173
+dht_top,setup_slack_ns,0.070374
+dht_top,synth_cells,20188
+dht_top,timed_endpoints,24604
+dht_top,wire_length_um,3.80936e+06

@@ -35,10 +35,10 @@ from an empty build folder at commit 1ecd6f2. The partition passes the
 sign-off command at the release bars with SIGNOFF PASS in 30 checks, DRC
 and LVS included, its record run wrote its rows of `runs/signoff.csv`, and
 the memory-reset check passes on its routed database. The top was laid
-out through its repair round after routing (0 router markers); the
-detailed route of its fix stage was still running when the run was
-stopped, so this top has no sign-off, no own checks and no views yet, and
-no release is tagged for the repair. No ECO script or metal patch was made
+out to its final database (0 router markers, setup +0.022 ns and hold
++0.057 ns on the flow's own extraction); the run was stopped as its
+sign-off began, so this top has no sign-off, no own checks and no views
+yet, and no release is tagged for the repair. No ECO script or metal patch was made
 for release 1.2 outside the flow's stages, so none is kept.
 `signoff/pending` is empty.
 
@@ -70,7 +70,7 @@ e4a95f0, without it), unless the row names another check or run.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-5, 1ecd6f2 |
 | Top setup, routed, slow, OCV | 8.3167 ns (core), 6.2375 ns (link) | WNS +0.314 ns | release-4, e4a95f0 |
 | Top hold, fast | met | +0.076 ns | release-4, e4a95f0 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv`; not yet run on the repaired top (run release-5 stopped in its fix stage) | release-4, e4a95f0 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv`; not yet run on the repaired top (run release-5 stopped after its final stage) | release-4, e4a95f0 |
 | Flat timing, both levels, both modes | met | setup +0.141 ns at func/slow, hold +0.022 ns at func/fast and shift/fast | `make flat-timing`, release-4 |
 | Design rules | data 1.263 ns, clock 0.329 ns, 0.6 pF (plan, Design rules) | met at both levels (electrical check): worst slew 1.202 ns (partition, release-5), 1.073 ns (top), worst capacitance 523 fF (top) | release-5 and release-4 |
 | Throughput | one hit per cycle per partition | 100% | bench `test=workload`, release-5 |
@@ -181,7 +181,7 @@ Misses and weaknesses, each with its cause:
   round took 145: its router spent 41 minutes on one tile, and its markers
   at the tenth pass lay at x = 3171 to 3189 um, y = 1014 to 1048 um among
   the trigger merge unit's nets, 30 to 50 um east of the old spot. The fix
-  stage's route ran slowly too, and the run was stopped in it. A placement
+  stage took 103 minutes, most of it in its route. A placement
   density limit over the merge unit is the next step the markers point
   to; it was not tried.
 - The 8 Metal2 minimum-area markers (M2.d) that one deck of the top's DRC
