@@ -845,7 +845,10 @@ signoff-run-dht_part: views-part
 	  --out build/signoff/dht_part >build/signoff_dht_part.log 2>&1; s=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN|SIGNOFF)' build/signoff_dht_part.log; (exit $$s))
 
-signoff-run-dht_top: views-part final-top
+# The top's sign-off reads the partition's report (build/signoff/dht_part/
+# report.json), which the partition's run empties at its start, so the top
+# waits for the partition's run to end.
+signoff-run-dht_top: views-part final-top | signoff-run-dht_part
 	$(call signoff_step,signoff-dht_top,$(if $(SIGNOFF_RECORD),signoff run signoff/dht_top.toml --record --only $(RECORD_CHECKS) \
 	  -j $(SIGNOFF_TOP_CORES) --out build/signoff/dht_top.record >build/signoff_dht_top_record.log 2>&1; \
 	  tail -1 build/signoff_dht_top_record.log;) \
