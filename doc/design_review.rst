@@ -10,7 +10,7 @@ sign-off command names them (``test=lbmap`` is the run with the plusarg
 the first layout runs of the top gave cases T1 and T2, which changed the
 plan's floorplan and one register placement. Cases U1 to U3 are faults of
 release 1.2, repaired in the RTL by commit 3a33cbc and laid out in run
-release-5.
+release-5, release 1.3.
 
 Every bench run named below passes on commit d4d19c2, where all twelve runs
 of the top-level testbench pass, and the floorplan check passes on run

@@ -75,10 +75,10 @@ the partition's own GDS. ``MERGE_CHECK=`` on the command line leaves it out,
 and the target then prints that the check was not run.
 
 The read-back links each level's abstract and models in a wrapper and times
-it in OpenROAD at every corner. On the views of release 1.2 (run ``release-4``,
-written at commit 34d92a9) it read:
+it in OpenROAD at every corner. On the views of release 1.3 (run ``release-5``,
+written at commit 66d737b) it read:
 
-.. list-table:: Read-back of the models (run ``release-4``, ``func``)
+.. list-table:: Read-back of the models (run ``release-5``, ``func``)
    :header-rows: 1
 
    * - Level
@@ -87,28 +87,28 @@ written at commit 34d92a9) it read:
      - Hold WNS (ns)
    * - ``dht_part``
      - slow
-     - +0.564
-     - +0.445
+     - +0.551
+     - +0.404
    * - ``dht_part``
      - typ
-     - +1.578
-     - +0.236
+     - +1.554
+     - +0.210
    * - ``dht_part``
      - fast
-     - +2.085
-     - +0.132
+     - +2.066
+     - +0.115
    * - ``dht_top``
      - slow
-     - +0.443
-     - +0.702
+     - +0.441
+     - +0.711
    * - ``dht_top``
      - typ
-     - +1.748
-     - +0.406
+     - +1.773
+     - +0.408
    * - ``dht_top``
      - fast
-     - +2.394
-     - +0.250
+     - +2.372
+     - +0.256
 
 The wrapper's clocks are created at the block's clock pins, and the chip's
 registers sit on a virtual clock at the mean register arrival, as a tree
@@ -326,18 +326,19 @@ sign-off configurations list every feed point, written by
      - Power (mW)
      - IR drop, worst rail
    * - ``dht_part``
-     - ``route-7``
+     - ``release-5``
      - 28.2
-     - 0.150%
+     - 0.142% (VSS)
    * - ``dht_top``, partitions included
-     - ``top-route-9``
-     - 142.0
-     - 0.042%
+     - ``release-5``
+     - 142.2
+     - 0.044% (VDD)
 
-The sum across the levels is 0.101% on VDD and 0.192% on VSS. The worst
-supply current density is 19.5% of the technology LEF's limit, on Metal1 at
-a cell pin of the layer's minimum width, and every other layer and cut
-stays under 7% (``make check-targets``).
+The sum across the levels is 0.091% on VDD and 0.180% on VSS (run
+``release-5``). The worst supply current density is 22.8% of the
+technology LEF's limit, on the top's VDD Metal1 at a cell pin, and every
+layer and cut above Metal1 stays under 7% (``make check-targets``, run
+``release-5``).
 
 Clocks
 ------
@@ -377,7 +378,7 @@ clock gates and the partitions left out. It was printed by ``make views``
 rest on the flow's typical SPEF, which is about 10% under the rules'
 nominal values (see the last section).
 
-.. list-table:: Register clock arrival after the clock pin (run ``release-4``)
+.. list-table:: Register clock arrival after the clock pin (run ``release-5``)
    :header-rows: 1
 
    * - Level and clock
@@ -388,64 +389,64 @@ nominal values (see the last section).
      - Spread (ns)
    * - ``dht_top`` ``clk_core``
      - slow
-     - 3.579
-     - 3.442
-     - 3.693
-     - 0.251
+     - 3.624
+     - 3.516
+     - 3.744
+     - 0.229
    * - ``dht_top`` ``clk_core``
      - typ
-     - 2.203
-     - 2.124
-     - 2.281
-     - 0.157
+     - 2.232
+     - 2.162
+     - 2.306
+     - 0.143
    * - ``dht_top`` ``clk_core``
      - fast
-     - 1.498
-     - 1.437
-     - 1.565
-     - 0.128
+     - 1.519
+     - 1.467
+     - 1.574
+     - 0.107
    * - ``dht_top`` ``clk_link``
      - slow
-     - 0.569
-     - 0.560
-     - 0.584
-     - 0.024
+     - 0.570
+     - 0.558
+     - 0.579
+     - 0.021
    * - ``dht_top`` ``clk_link``
      - typ
      - 0.338
-     - 0.332
-     - 0.348
-     - 0.016
+     - 0.331
+     - 0.343
+     - 0.012
    * - ``dht_top`` ``clk_link``
      - fast
      - 0.224
-     - 0.218
-     - 0.231
-     - 0.014
+     - 0.219
+     - 0.227
+     - 0.008
    * - ``dht_part`` ``clk_core``
      - slow
-     - 2.048
-     - 1.951
-     - 2.210
-     - 0.259
+     - 2.089
+     - 1.903
+     - 2.243
+     - 0.340
    * - ``dht_part`` ``clk_core``
      - typ
-     - 1.261
-     - 1.190
-     - 1.353
-     - 0.163
+     - 1.285
+     - 1.160
+     - 1.378
+     - 0.218
    * - ``dht_part`` ``clk_core``
      - fast
-     - 0.857
-     - 0.813
-     - 0.921
-     - 0.108
+     - 0.873
+     - 0.790
+     - 0.937
+     - 0.147
 
 The top's ``clk_core`` rows count only the top's own registers. The
 registers inside the partitions are clocked through each copy's
 ``clk_core`` pin, and the models give the partition's insertion from that
-pin (1.272 to 1.997 ns at the slow corner, 0.559 to 0.860 ns at the fast
-corner, run ``release-4``). The global-route stage balances the top's taps
+pin (1.360 to 2.044 ns at the slow corner, 0.593 to 0.881 ns at the fast
+corner, run ``release-5``). The global-route stage balances the top's taps
 on the routed wires with each copy counted at its pin plus the partition's
 register mean from the pin, the repair round moves each copy to the middle
 of the top's register window on the extracted wires with delay cells that
@@ -599,10 +600,11 @@ as OpenSTA does.
 
 Balance your tree to the mean arrival in the table above, not to the
 model's insertion arcs. The top's ``min_clock_tree_path`` on ``clk_core``
-(1.631 ns at slow, run ``release-4``) is the arrival at ``u_part0``'s clock pin and leaves out
+(1.610 ns at slow, run ``release-5``) is the arrival at ``u_part0``'s clock pin and leaves out
 the partition's own insertion. On ``clk_link`` and on the partition's
 ``clk_core``, the ``max_clock_tree_path`` even lies under the mean arrival,
-by up to 0.14 ns (0.432 against 0.569 ns on ``clk_link`` at slow). The
+by up to 0.15 ns (0.416 against 0.570 ns on ``clk_link`` at slow, run
+``release-5``). The
 model is written without the port's driving cell and the mean with it,
 which explains part of the difference. The rest was not studied.
 
@@ -659,42 +661,9 @@ the same corner. The delays are counted from a virtual clock at the mean
 register arrival, as your balanced tree would clock your registers. It
 fails if the LEF or the Liberty file cannot be read, if the abstract's pins
 differ from the netlist's ports, if a pin has no antenna area or no Liberty
-pin, or if no path is constrained. The worst slacks of the read-back below
-were printed by ``make -o final-part -o final-top -o views-part views
-MERGE_CHECK=`` on the databases of runs ``route-7`` and ``top-route-9``.
-Sign-off also times the top's internal paths, so its slack is smaller.
-
-.. list-table:: Read-back through the models
-   :header-rows: 1
-
-   * - Level
-     - Corner
-     - Setup (ns)
-     - Hold (ns)
-   * - ``dht_top``
-     - slow
-     - +0.444
-     - +0.459
-   * - ``dht_top``
-     - typ
-     - +1.748
-     - +0.266
-   * - ``dht_top``
-     - fast
-     - +2.349
-     - +0.198
-   * - ``dht_part``
-     - slow
-     - +0.640
-     - +0.440
-   * - ``dht_part``
-     - typ
-     - +1.618
-     - +0.225
-   * - ``dht_part``
-     - fast
-     - +2.121
-     - +0.117
+pin, or if no path is constrained. Its worst slacks for the release build
+are in the read-back table under Views above. Sign-off also times the
+top's internal paths, so its slack is smaller.
 
 Difference from flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -704,25 +673,25 @@ partition's models and its slack in flat timing is measured by
 ``make boundary-timing``, one sta session per mode and corner. A positive
 figure means that the model reads the path better than flat timing does.
 
-.. list-table:: Largest boundary slack difference, models against flat timing (run ``release-4``, ``func``)
+.. list-table:: Largest boundary slack difference, models against flat timing (run ``release-5``, ``func``)
    :header-rows: 1
 
    * - Corner
      - Setup (ps)
      - Hold (ps)
    * - slow
-     - 6.1 (input, ``cfg_clu_tol[2]``), 3.8 (output, ``clu_data[26]``)
-     - 3.1 (input, ``cfg_clu_tol[4]``), 8.3 (output, ``rd_data[23]``)
+     - 5.6 (input, ``xing_num[5]``), 4.6 (output, ``scan_out[0]``)
+     - 4.5 (input, ``scan_in[5]``), 7.1 (output, ``rd_data[30]``)
    * - typ
      - not measured
      - not measured
    * - fast
-     - 3.3 (input, ``scan_in[7]``), 4.3 (output, ``clu_data[26]``)
-     - 4.3 (input, ``scan_in[0]``), 3.2 (output, ``rd_data[23]``)
+     - 4.6 (input, ``scan_in[0]``), 4.6 (output, ``scan_out[0]``)
+     - 3.4 (input, ``scan_in[5]``), 3.5 (output, ``clu_data[69]``)
 
 Every boundary path of the release build reads within 10 ps of flat
-timing through the models, in both modes (shift mode within 8.3 ps as
-well). The views are written with the top's own clock buffer driving
+timing through the models, in both modes (shift mode within 6.9 ps).
+The views are written with the top's own clock buffer driving
 ``clk_core``, each output's wire from its driver to the pin in its arcs, a
 shift-mode arc through the reset bypass on ``rst_core_n``, and a
 capacitance range on each input (see Timing models). Without the ranges,

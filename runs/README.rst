@@ -15,7 +15,9 @@ the frozen RTL. The top's runs from top-route-5 on also take commit eade597,
 an RTL change after freeze that gives each lane its own limit adders, and
 those from top-route-7 on take commit 463ba0b, which declares the scan
 links between the partition copies (the equiv and rtl misses of run
-top-route-5 are its reason).
+top-route-5 are its reason). Run release-5 takes commit 3a33cbc, the
+repair of faults U1 to U3 of the design review, whose tests fail on
+release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -495,12 +497,12 @@ top-route-5 are its reason).
      - `release-4 <release-4.rst>`_
    * - release-5
      - both
-     - repair of faults U1 to U3 laid out anew; partition signed off at the release bars, top routed to its final database, not signed off
-     - +0.397 / +0.022 (flow's final figure)
+     - repair of faults U1 to U3 laid out anew; sign-off at the release bars, both levels, release 1.3
+     - +0.397 / +0.070
      - 0
-     - +0.085 / +0.057 (flow's final figure)
+     - +0.085 / +0.078
      - 0
-     - 0 / 0 (router markers)
+     - 0
      - 11,372 / 20,188 synthesized
-     - 414,521 / -
+     - 414,521 / 626,610
      - `release-5 <release-5.rst>`_

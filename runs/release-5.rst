@@ -14,8 +14,11 @@ bars:
    make final-part
    make synth-top                           (beside the partition)
    make views-part
+   make signoff SIGNOFF_FLAGS=--release SIGNOFF_RECORD=1   (stopped)
+   -- next session, same build folder, commit 66d737b --
    make signoff SIGNOFF_FLAGS=--release SIGNOFF_RECORD=1
    make -o final-part -o final-top views
+   make picture-final
 
 The checkout was commit 1ecd6f2 with no change to any stage input; only
 the pictures and ``runs/signoff.csv`` under ``runs/`` differed. The build
@@ -216,8 +219,143 @@ east of the spot where the router ground in releases 1.0 and 1.1 (x = 3139
 to 3152 um, y = 1034 to 1051 um). The fix stage's detailed route again
 ran slowly (152 markers at its seventh pass, 4 at its sixteenth) and ended
 with 0 markers at 18:13 UTC; the final database reads setup +0.022 ns and
-hold +0.057 ns on the flow's extraction. The run was stopped at 18:25 UTC,
-while the top's GDS and sign-off runs were starting, to hand in within the
-session, so the top has no sign-off, no own checks and no views from this
-run. A placement density limit over the merge unit is the next step
-that the markers point to; it was not tried.
+hold +0.057 ns on the flow's extraction. A placement density limit over
+the merge unit is the next step that the markers point to; it was not
+tried.
+
+The session was stopped at 18:25 UTC, while the sign-off runs were
+starting, and the build folder was kept. The next session linked it as
+``build/`` again at commit b2b42bd (records only since 1ecd6f2); every
+stage of both levels and the GDS of both read as up to date by their
+content stamps, so nothing was laid out again.
+
+Sign-off of both levels and the own checks
+------------------------------------------
+
+The first ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RECORD=1`` (18:30
+UTC, commit b2b42bd) failed the top: ``make`` ran the two levels' sign-off
+side by side, the partition's run emptied ``build/signoff/dht_part`` at its
+start, and the top's power, ir, drc, lvs and levels checks found no
+``build/signoff/dht_part/report.json``:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 192 s
+           error run: macro.report: there is no file build/signoff/dht_part/report.json
+   SIGNOFF FAIL dht_top (not signed off): 25 passed; failed: power, ir, drc, lvs, levels, record; not applicable: frozen, rebuilt, faults
+
+That run was stopped during its strict antenna deck. In earlier releases
+the top's final stage ran long enough for the partition's sign-off to end
+first. Commit 66d737b makes the top's sign-off step wait for the
+partition's, and the same command at 66d737b (18:58 to 19:43 UTC) passed:
+
+.. code-block:: text
+
+   [signoff] signoff-dht_part ended with exit 0 after 734 s
+   [signoff] signoff-dht_top started 19:10:46
+   [signoff] signoff-dht_top ended with exit 0 after 837 s
+   [signoff] every level and check passed
+
+The partition read the same figures as in the first session's run (SIGNOFF
+PASS in 30 checks, setup +0.397 ns, hold +0.085 ns, the same five
+survivors). The top, after its record run:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 138 s
+   PASS  slack        39 of 39 items passed, 138 s
+   PASS  gatesim      24 of 24 items passed, 360 s
+   PASS  power        4 of 4 items passed, 388 s
+   PASS  routing      6 of 6 items passed, 456 s
+   PASS  rtl          6 of 6 items passed, 483 s
+   PASS  mutants      2 of 2 items passed, 678 s
+           note: survivor 91 (control): rtl/dht_part.sv:100: u_part0.reset_held inverted
+           note: survivor 110 (control): rtl/dht_lb_readout.sv:97: u_part1.u_lb_readout.held_valid[0] stuck at 0 as the condition of 'held_xing[1] <= accept_xing;', in the logic of u_part1.u_lb_readout.held_xing
+   PASS  drc          3 of 3 items passed, 688 s
+   PASS  ir           2 of 2 items passed, 693 s
+   PASS  lvs          10 of 10 items passed, 695 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dht_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Top figures of the release run: setup +0.070 ns (slow, ``func``), hold
++0.078 ns (fast), 142.17 mW with each partition at its own 28.25 mW, cell
+area 626,610 um2, 3.809 m of wire, 0 router violations, IR drop 0.038%
+(VSS) and 0.044% (VDD), worst slew 1.061 ns (``_18598_/B``), worst
+capacitance 593.3 fF against 600 fF (``wire2665/X``), coverage 99.7% of
+lines and 98.1% of branches, mutants 100% and 90%. The record run wrote
+the same 16 figures as the one made at 18:17 UTC in the first session, so
+``runs/signoff.csv`` did not change.
+
+.. list-table:: Own checks in the same ``make signoff``
+   :header-rows: 1
+
+   * - Check
+     - Time (s)
+     - Result
+   * - ``make flat-timing``
+     - 175
+     - passes: setup +0.022 ns (func/slow, ``clk_link``, ``u_trigger.u_link.trg_data[18]``), hold +0.057 ns (func/fast and shift/fast, ``u_trigger.u_fifo.g_entry[0].words[80]``)
+   * - ``make boundary-timing``
+     - 149
+     - passes: every boundary path within 7.1 ps of flat timing (limit 10 ps)
+   * - ``make check-merge``
+     - 276
+     - passes: 4 copies, 32 of 32 layers, 316 of 316 shared cells equal
+   * - ``make antenna-strict``
+     - 1,256
+     - passes: no gate over its limit in any class
+   * - ``make scan-sim-part``
+     - 20
+     - passes: 8 chains of 461 or 462 flops shift; the capture step keeps 2,496 gated registers
+   * - ``make scan-sim-top``
+     - 722
+     - passes: 8 chains of 2,536 to 2,542 flops shift; the capture step keeps 192 gated registers
+   * - ``make xcheck``
+     - 4
+     - passes: 18 readout words and 4 candidates, no unknown control output
+   * - ``make check-macro-reset-final``
+     - 4
+     - passes: 0 of 242 registers reached by the fall of ``rst_core_n``
+   * - ``make check-targets``
+     - 93
+     - passes
+
+.. code-block:: text
+
+   [flat] clk_core top: 5485 registers from 3.516 to 3.744 ns, mean 3.623 ns
+   [flat] clk_core u_part0: 3692 registers from 3.484 to 3.826 ns, mean 3.672 ns
+   [flat] clk_core u_part1: 3692 registers from 3.495 to 3.839 ns, mean 3.684 ns
+   [flat] clk_core u_part2: 3692 registers from 3.496 to 3.839 ns, mean 3.684 ns
+   [flat] clk_core u_part3: 3692 registers from 3.422 to 3.766 ns, mean 3.611 ns
+   [check] pass dht_part routed utilization 52.3% (cells 414521 um2, macros 438695 um2), target 52 +-1%
+   [check] pass dht_part clk_core spread 0.340 ns, at most 0.415: 3692 registers from 1.903 ns (u_front.stage4_fields[18]$_DFF_P_) to 2.243 ns (u_front.u_window.g_entry[13].u_entry.g_slot[2].slot_data[14]$_DFF_P_), mean 2.089 ns
+   [check] pass dht_top die 7394.4 x 1205.82 um, aspect ratio 6.132, target 5.5 to 6.5
+   [check] pass dht_top clk_core spread 0.229 ns, at most 0.287: 5485 registers from 3.516 ns (u_fifo3.g_entry[2].stored[12]$_DFF_P_) to 3.744 ns (u_fifo0.g_entry[1].stored[4]$_DFF_P_), mean 3.623 ns
+   [check] pass dht_top clk_link spread 0.021 ns, at most 0.372: 57 registers from 0.558 ns (u_trigger.u_link.trg_data[6]$_DFFE_PP_) to 0.579 ns (u_trigger.u_link.u_link_reset.stage2$_DFF_PN0_), mean 0.570 ns
+   [check] pass IR drop on VDD across the levels 0.091%, limit 3.0%
+   [check] pass IR drop on VSS across the levels 0.180%, limit 3.0%
+   [check] pass current density dht_top VDD Metal1 worst 0.2284 mA/um against 1 (22.8%), 0.0594 mA at (3843.52, 1069.41), 0.260 um wide, from the pin, of 225426 segments (6813 sized by assumption)
+   [check] target checks passed
+
+The partition's clock spread reads 0.340 ns against 0.259 ns in release
+1.2 (limit 0.415 ns), with its latest register in a window slot. The
+cause of the difference was not traced.
+
+The boundary check, largest optimism of the models per mode, corner and
+kind (``build/boundary/check/summary.txt``):
+
+.. code-block:: text
+
+   mode   corner pin    check   opt_ps     model      flat  worst pin
+   func   slow  input  setup     +5.6    5.7527    5.7471  u_part2/xing_num[5]
+   func   slow  input  hold      +4.5    1.7410    1.7365  u_part3/scan_in[5]
+   func   slow  output setup     +4.6    4.4989    4.4943  u_part2/scan_out[0]
+   func   slow  output hold      +7.1    0.7136    0.7065  u_part3/rd_data[30]
+   func   fast  input  setup     +4.6    6.7346    6.7300  u_part2/scan_in[0]
+   func   fast  input  hold      +3.4    0.5833    0.5799  u_part1/scan_in[5]
+   func   fast  output setup     +4.6    6.7346    6.7300  u_part1/scan_out[0]
+   func   fast  output hold      +3.5    0.1627    0.1592  u_part0/clu_data[69]
+   shift  slow  output hold      +6.9    0.7136    0.7067  u_part3/rd_data[30]
+   [boundary] boundary timing passed, no path more than 10 ps optimistic in the model
+

@@ -11,11 +11,10 @@ the top level `dht_top`.
 
 ![Routed top](runs/dht_top_layout.png)
 
-The picture is the routed top of release 1.2 (run release-4), drawn from
+The picture is the routed top of release 1.3 (run release-5), drawn from
 its GDS by `make picture-final`. The four partitions lie in a row under the band of
 the top's own logic along the north edge. `runs/dht_part_layout.png` shows
-the routed partition of run release-5, which carries the repair of faults
-U1 to U3, with the two latency-buffer banks on
+the routed partition of the same run, with the two latency-buffer banks on
 its north edge and the walk-correction and time-of-flight tables on its
 south edge, and `runs/dht_part_placed.png` and `runs/dht_top_placed.png`
 show the placed cells by unit (run release-5).
@@ -30,24 +29,25 @@ by a test that release 1.2 fails: table writes lost at a core reset, the
 reset's fall reaching the memories' inputs between clock edges, and clock
 gates held open in scan capture.
 
-Run release-5 lays out the repair of faults U1 to U3 at both levels,
-from an empty build folder at commit 1ecd6f2. The partition passes the
-sign-off command at the release bars with SIGNOFF PASS in 30 checks, DRC
-and LVS included, its record run wrote its rows of `runs/signoff.csv`, and
-the memory-reset check passes on its routed database. The top was laid
-out to its final database (0 router markers, setup +0.022 ns and hold
-+0.057 ns on the flow's own extraction); the run was stopped as its
-sign-off began, so this top has no sign-off, no own checks and no views
-yet, and no release is tagged for the repair. No ECO script or metal patch was made
-for release 1.2 outside the flow's stages, so none is kept.
-`signoff/pending` is empty.
+Release 1.3 is tagged `v1.3` (run release-5). It lays out the repair of
+faults U1 to U3 at both levels, built from an empty build folder at commit
+1ecd6f2; the commits after it change no stage input (commit 66d737b
+changes only the order of the sign-off steps). Both levels pass the
+sign-off command at the release bars (SIGNOFF PASS, 30 checks at the
+partition and 31 at the top, DRC and LVS included), their record runs
+wrote `runs/signoff.csv`, and every own check passes on the routed
+databases, the memory-reset check included (`make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_RECORD=1` at commit 66d737b, which starts
+the top's sign-off only after the partition's has written its report).
+`make views` wrote the hand-off views of this build. No ECO script or
+metal patch was made for release 1.2 outside the flow's stages, so none is
+kept. `signoff/pending` is empty.
 
-Release 1.2 is commit e4a95f0, tagged `v1.2` (run release-4), the last
-release signed off at both levels. It passed the sign-off command at both
-levels and every own check, but it has faults U1 to U3 of the design
-review: table writes lost at a core reset, the reset's fall reaching the
-memories' inputs between clock edges, and clock gates held open in scan
-capture. `make views` wrote its hand-off views at commit 34d92a9.
+Release 1.2 is commit e4a95f0, tagged `v1.2` (run release-4). It passed
+the sign-off command at both levels and every own check, but it has faults
+U1 to U3 of the design review: table writes lost at a core reset, the
+reset's fall reaching the memories' inputs between clock edges, and clock
+gates held open in scan capture.
 
 Release 1.1 is commit ae33226, tagged `v1.1` (run release-3). It passed
 the sign-off command at both levels and every own check except the
@@ -58,46 +58,45 @@ clone with an empty build folder (run release-2).
 
 ## Targets
 
-The partition's figures come from the sign-off command's runs of run
-release-5 (commit 1ecd6f2, with the repair of faults U1 to U3), the top's
-and the cross-level figures from release 1.2 (run release-4, commit
-e4a95f0, without it), unless the row names another check or run.
+The figures come from run release-5 (release 1.3, layout of commit
+1ecd6f2): the sign-off command's runs of both levels and the own checks of
+`make signoff`, unless the row names another check or run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, partition setup, routed, slow, OCV | 8.3167 ns | WNS +0.397 ns | release-5, 1ecd6f2 |
 | Partition hold, fast | met | +0.085 ns | release-5, 1ecd6f2 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-5, 1ecd6f2 |
-| Top setup, routed, slow, OCV | 8.3167 ns (core), 6.2375 ns (link) | WNS +0.314 ns | release-4, e4a95f0 |
-| Top hold, fast | met | +0.076 ns | release-4, e4a95f0 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv`; not yet run on the repaired top (run release-5 stopped after its final stage) | release-4, e4a95f0 |
-| Flat timing, both levels, both modes | met | setup +0.141 ns at func/slow, hold +0.022 ns at func/fast and shift/fast | `make flat-timing`, release-4 |
-| Design rules | data 1.263 ns, clock 0.329 ns, 0.6 pF (plan, Design rules) | met at both levels (electrical check): worst slew 1.202 ns (partition, release-5), 1.073 ns (top), worst capacitance 523 fF (top) | release-5 and release-4 |
+| Top setup, routed, slow, OCV | 8.3167 ns (core), 6.2375 ns (link) | WNS +0.070 ns | release-5, 1ecd6f2 |
+| Top hold, fast | met | +0.078 ns | release-5, 1ecd6f2 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-5, 1ecd6f2 |
+| Flat timing, both levels, both modes | met | setup +0.022 ns at func/slow (`clk_link`, `trg_data[18]`), hold +0.057 ns at func/fast and shift/fast | `make flat-timing`, release-5 |
+| Design rules | data 1.263 ns, clock 0.329 ns, 0.6 pF (plan, Design rules) | met at both levels (electrical check): worst slew 1.202 ns (partition), 1.061 ns (top), worst capacitance 593 fF (top, `wire2665`) | release-5 |
 | Throughput | one hit per cycle per partition | 100% | bench `test=workload`, release-5 |
 | Trigger latency | at most 27 cycles | 20 cycles | bench `test=latency`, release-5 |
 | Readout latency | at most 15 cycles | 11 cycles | bench `test=latency`, release-5 |
 | Partition cells | 11,372 planned (plan, Levels) | 11,372 synthesized | release-5, 1ecd6f2 |
 | Top cells of its own | 20,188 planned (plan, Levels) | 20,188 synthesized | release-5, 1ecd6f2 |
-| Outline | partition at most 1,633,000 um2, top at most 8,917,000 um2 | 1,632,307 um2 (1814.40 x 899.64 um), 8,916,315 um2 (7394.40 x 1205.82 um) | release-4, e4a95f0 |
-| Partition utilization | 52% routed | 52.1% | `make check-targets`, release-4 |
-| Aspect ratio, channels | about 6, at most 40 um | 6.132, channels 21.6 um | `make check-targets`, release-4 |
-| Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 through the partitions' chains (top); every chain shifts | `make scan-sim-part scan-sim-top`, release-4 |
-| Clock spread | partition 0.415 ns, top clk_core 0.287 ns, clk_link 0.372 ns (plan, Clock trees and spread); each copy's register mean within the top's register window | partition 0.259 ns, top clk_core 0.251 ns, clk_link 0.024 ns; copies' means 3.598 to 3.663 ns in flat timing, window 3.442 to 3.693 ns | `make check-targets`, release-4 |
-| Static IR drop | 1.5% per level, 3% per rail | partition 0.142% (release-5), top 0.042%, summed 0.191% (VSS, release-4), fed at the TopMetal1 crossings and at an assumed chip TopMetal2 grid | release-4, e4a95f0 |
-| Supply current density | technology LEF limits | worst 19.9% of the limit (top VDD Metal1 at a minimum-width cell pin), every layer and cut passes | `make check-targets`, release-4 |
-| Strict antennas | no ratio over 200 | met: no gate over its limit in any class (top logic, partition inputs with the top's nets, partition logic, memory inputs) | `make antenna-strict`, release-4 |
-| Merged GDS | each copy equals the partition's GDS | 4 of 4 copies, 32 of 32 layers equal, 314 of 314 shared cells equal | `make check-merge`, release-4 |
-| Partition models at the boundary | within 10 ps of flat timing | met: every boundary path within 8.3 ps (hold of output `u_part0/rd_data[23]`, func/slow); release 1.1 read 25.7 ps | `make boundary-timing`, release-4 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | at the release bars partition 93.3% and 85% (28 of 30, 17 of 20, release-5), top 100% and 95% (release-4); in CI top 100% and 90% | release-5, release-4, `make test` |
-| Coverage | 90% of lines and branches | partition 99.3% and 96.5%, top 99.7% and 98.2% | release-1 |
-| No unknown control output after reset | none | none in 400 cycles (Icarus, four states) | `make xcheck`, release-4 |
-| Withdrawn macros | none anywhere | none in either level's netlist, DEF or GDS | `make check-targets`, release-4 |
+| Outline | partition at most 1,633,000 um2, top at most 8,917,000 um2 | 1,632,307 um2 (1814.40 x 899.64 um), 8,916,315 um2 (7394.40 x 1205.82 um) | release-5, 1ecd6f2 |
+| Partition utilization | 52% routed | 52.3% | `make check-targets`, release-5 |
+| Aspect ratio, channels | about 6, at most 40 um | 6.132, channels 21.6 um | `make check-targets`, release-5 |
+| Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 of 2,536 to 2,542 through the partitions' chains (top); every chain shifts, and a capture step keeps every register behind a closed clock gate | `make scan-sim-part scan-sim-top`, release-5 |
+| Clock spread | partition 0.415 ns, top clk_core 0.287 ns, clk_link 0.372 ns (plan, Clock trees and spread); each copy's register mean within the top's register window | partition 0.340 ns, top clk_core 0.229 ns, clk_link 0.021 ns; copies' means 3.611 to 3.684 ns in flat timing, window 3.516 to 3.744 ns | `make check-targets`, release-5 |
+| Static IR drop | 1.5% per level, 3% per rail | partition 0.142%, top 0.038%, summed 0.180% (VSS); VDD summed 0.091%; fed at the TopMetal1 crossings and at an assumed chip TopMetal2 grid | release-5, 1ecd6f2 |
+| Supply current density | technology LEF limits | worst 22.8% of the limit (top VDD Metal1 at a cell pin), every layer and cut passes | `make check-targets`, release-5 |
+| Strict antennas | no ratio over 200 | met: no gate over its limit in any class (top logic, partition inputs with the top's nets, partition logic, memory inputs) | `make antenna-strict`, release-5 |
+| Merged GDS | each copy equals the partition's GDS | 4 of 4 copies, 32 of 32 layers equal, 316 of 316 shared cells equal | `make check-merge`, release-5 |
+| Partition models at the boundary | within 10 ps of flat timing | met: every boundary path within 7.1 ps (hold of output `u_part3/rd_data[30]`, func/slow); release 1.1 read 25.7 ps | `make boundary-timing`, release-5 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | at the release bars partition 93.3% and 85% (28 of 30, 17 of 20), top 100% and 90% (30 of 30, 18 of 20); in CI top 100% and 90% | release-5, `make test` |
+| Coverage | 90% of lines and branches | partition 99.3% and 96.5%, top 99.7% and 98.1% | release-5 |
+| No unknown control output after reset | none | none in 400 cycles (Icarus, four states) | `make xcheck`, release-5 |
+| Withdrawn macros | none anywhere | none in either level's netlist, DEF or GDS | `make check-targets`, release-5 |
 
 Misses and weaknesses, each with its cause:
 
 - The partition copies' registers lie inside the top's register window in
-  releases 1.1 and 1.2: flat timing puts their means at 3.598 to 3.663 ns
-  against 3.442 to 3.693 ns in release 1.2 (run release-4). Release 1.0 missed this target in
+  releases 1.1 to 1.3: flat timing puts their means at 3.611 to 3.684 ns
+  against 3.516 to 3.744 ns in release 1.3 (run release-5). Release 1.0 missed this target in
   `make check-targets`, but the check was wrong: it counted a copy at its
   pin's arrival plus the partition's own register mean, which holds the
   partition SDC's clock driver at the pin as well as the top's tap. Flat
@@ -108,13 +107,15 @@ Misses and weaknesses, each with its cause:
   the copies reads 0.09 to 0.15 ns later than its global route. The
   layout steps aim with the partition's register mean at an ideal pin
   transition, which flat timing reads 0.03 to 0.06 ns early, so
-  `u_part0`'s mean lies 0.030 ns under the window's top (release-4).
+  in release 1.2 `u_part0`'s mean lay 0.030 ns under the window's top
+  (run release-4); in release 1.3 the latest copies' means lie 0.060 ns
+  under it (run release-5).
 - The global-route balancing cannot hold the copies to its band of
   0.06 ns: its delay steps are 0.109 ns and more, and in runs release-3
   and release-4 it toggled one cell over all four copies between two
   sizes until its last round, which left the copies at the window's lower
-  edge. The repair round corrected them with two edits in both runs. Not
-  changed.
+  edge. The repair round corrected them with two edits in both runs, and with
+  one in run release-5. Not changed.
 - The boundary check of the partition's models failed in release 1.1
   (`make boundary-timing`, run release-3): 5 hold figures read 12.0 to
   25.7 ps better in the models than flat, worst `u_part1/rst_core_n` at
@@ -126,7 +127,8 @@ Misses and weaknesses, each with its cause:
   capacitance range from the net's smallest total to its largest (run
   model-3). With them, release 1.1's own top read every boundary path
   within 7.8 ps of flat timing (model-3), and the top laid out again on
-  the new views, release 1.2, within 8.3 ps (run release-4). The top's
+  the new views, release 1.2, within 8.3 ps (run release-4); release 1.3
+  reads within 7.1 ps (run release-5). The top's
   hand-off views carry the same ranges.
 - The clock spreads are met in releases 1.0 to 1.2, on the third attempt. The
   tree stage balances the top's taps on placement parasitics, while the
@@ -162,8 +164,9 @@ Misses and weaknesses, each with its cause:
   partition net at the global route and again after every later hold
   repair, because a hold buffer added after the global route on a
   partition output failed at 257.8 in run antenna-2. The sign-off
-  command's antenna check passes in releases 1.0 to 1.2, and the strict
-  deck finds no gate over its limit in release 1.2 either (run release-4).
+  command's antenna check passes in releases 1.0 to 1.3, and the strict
+  deck finds no gate over its limit in releases 1.2 and 1.3 either (runs
+  release-4 and release-5).
 - The top's detailed route took 113 minutes in release 1.1 (79 in
   release 1.0), and release 1.0's fix stage 2 hours 13 minutes (25
   minutes in release 1.1). In both builds the router's last markers lay
