@@ -241,6 +241,18 @@ picture-final:
 	@$(PYTHON_EXE) flow/render_gds.py $(PART)/final.gds runs/dht_part_layout.png 1600 820
 	@$(PYTHON_EXE) flow/render_gds.py $(TOP)/final.gds runs/dht_top_layout.png 2400 400
 
+# Cell density and pin counts in bins over the top's band, with the bins
+# around a window, to read a spot where the router grinds. A figure, not a
+# check; it is not part of make test or make signoff.
+CENSUS_ODB ?= $(TOP)/final.odb
+CENSUS_WINDOW ?= 3171 1014 3189 1048
+.PHONY: bin-census
+bin-census:
+	@mkdir -p build/f
+	@ODB=$(CENSUS_ODB) WINDOW="$(CENSUS_WINDOW)" $(OPENROAD) flow/bin_census.tcl >build/f/bin_census.log 2>&1; s=$$?; \
+	  grep '^\[census\]' build/f/bin_census.log; \
+	  if [ $$s -ne 0 ]; then echo "[census] FAIL openroad ended with exit $$s, see build/f/bin_census.log"; fi; exit $$s
+
 # ---- partition routing
 
 .PHONY: cts-part grt-part route-part eco-part final-part gds-part

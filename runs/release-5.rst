@@ -219,9 +219,42 @@ east of the spot where the router ground in releases 1.0 and 1.1 (x = 3139
 to 3152 um, y = 1034 to 1051 um). The fix stage's detailed route again
 ran slowly (152 markers at its seventh pass, 4 at its sixteenth) and ended
 with 0 markers at 18:13 UTC; the final database reads setup +0.022 ns and
-hold +0.057 ns on the flow's extraction. A placement density limit over
-the merge unit is the next step that the markers point to; it was not
-tried.
+hold +0.057 ns on the flow's extraction.
+
+Router hotspot census
+---------------------
+
+``make bin-census CENSUS_ODB=build/dht_top/detail_place.odb`` (cell
+density and pins in 30 um bins over the band, ``flow/bin_census.tcl``; a
+figure, not a check) on this run's placed top, for the bins around the
+repair round's markers at pass 10:
+
+.. code-block:: text
+
+   [census] build/dht_top/detail_place.odb, bins of 30.0 um from y = 900.0 um
+   [census] 5 bins with the most nets
+   [census] x   3030 to   3060, y    990 to   1020: density  72.5% (rank 165 of 1370), 198 pins (rank 1), 141 nets (rank 1)
+   [census] x   3150 to   3180, y   1020 to   1050: density  48.6% (rank 779 of 1370), 163 pins (rank 17), 132 nets (rank 2)
+   [census] bins that touch x 3171 to 3189, y 1014 to 1048 um
+   [census] x   3150 to   3180, y    990 to   1020: density  38.3% (rank 878 of 1370), 137 pins (rank 80), 122 nets (rank 14)
+   [census] x   3150 to   3180, y   1020 to   1050: density  48.6% (rank 779 of 1370), 163 pins (rank 17), 132 nets (rank 2)
+   [census] x   3180 to   3210, y    990 to   1020: density  40.9% (rank 864 of 1370), 152 pins (rank 37), 113 nets (rank 31)
+   [census] x   3180 to   3210, y   1020 to   1050: density  34.8% (rank 897 of 1370), 123 pins (rank 130), 105 nets (rank 54)
+
+The bins under the markers are among the least dense of the band, so a
+placement density limit is not what they call for, although the record
+above first proposed one. One of them has the second most distinct nets
+of the band. Its cells are nearly all combinational gates with
+synthesized names (5 of them fanout buffers) on nets with synthesized
+names, so the census does not say which unit's logic they are; the 20
+markers of pass 10 lie in this window, on Metal2 and Metal3 between such
+nets and the merge unit's slot fields (``u_trigger.u_merge.g_lane[3].g_slot[1].fields[10]``
+and others). The densest bins (up to 99.8%) lie elsewhere, and none of
+those 20 markers is in them. Padding the cells
+of that bin, to spread the pins of its nets, is the next step these
+figures point to; it was not tried. On a bad window the census fails:
+``make bin-census CENSUS_WINDOW="3139 100 3152 200"`` prints ``[census]
+FAIL no bin touches the window`` and exits non-zero.
 
 The session was stopped at 18:25 UTC, while the sign-off runs were
 starting, and the build folder was kept. The next session linked it as

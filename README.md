@@ -184,9 +184,16 @@ Misses and weaknesses, each with its cause:
   round took 145: its router spent 41 minutes on one tile, and its markers
   at the tenth pass lay at x = 3171 to 3189 um, y = 1014 to 1048 um among
   the trigger merge unit's nets, 30 to 50 um east of the old spot. The fix
-  stage took 103 minutes, most of it in its route. A placement
-  density limit over the merge unit is the next step the markers point
-  to; it was not tried.
+  stage took 103 minutes, most of it in its route. `make bin-census`
+  on the placed top of run release-5 reads the four 30 um bins under those
+  markers at 34.8 to 48.6% cell density (ranks 779 to 897 of the band's
+  1,370 bins), so cell density does not explain the spot and a density
+  limit is not what it calls for. What stands out is the count of
+  distinct nets: the bin at x = 3150 to 3180 um, y = 1020 to 1050 um holds
+  pins of 132 nets, second of the 1,370 bins (17th by pins), nearly all
+  on combinational cells (run release-5). Spreading those cells' pins, for example by
+  padding the cells of that bin, is the next step these figures point
+  to; it was not tried, since a top run takes about 5 hours.
 - The 8 Metal2 minimum-area markers (M2.d) that one deck of the top's DRC
   lists inside the partition copies are in the sign-off command's own
   reduced view of the top, where each copy is a black box with only its
