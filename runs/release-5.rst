@@ -252,7 +252,25 @@ nets and the merge unit's slot fields (``u_trigger.u_merge.g_lane[3].g_slot[1].f
 and others). The densest bins (up to 99.8%) lie elsewhere, and none of
 those 20 markers is in them. Padding the cells
 of that bin, to spread the pins of its nets, is the next step these
-figures point to; it was not tried. On a bad window the census fails:
+figures point to; it was not tried.
+
+The fix stage's router ground in the same neighbourhood: its 12 markers
+at pass 10 (``build/dht_top/fix_drc.rpt-10.rpt``) lie at x = 3120 to 3180
+um, y = 990 to 1050 um, and the full detailed route had none left by
+then. The six bins from x = 3120 to 3210 um and y = 990 to 1050 um read:
+
+.. code-block:: text
+
+   [census] x   3120 to   3150, y    990 to   1020: density  42.1% (rank 856 of 1370), 154 pins (rank 34), 122 nets (rank 13)
+   [census] x   3120 to   3150, y   1020 to   1050: density  33.5% (rank 906 of 1370), 126 pins (rank 116), 106 nets (rank 48)
+   [census] x   3150 to   3180, y    990 to   1020: density  38.3% (rank 878 of 1370), 137 pins (rank 80), 122 nets (rank 14)
+   [census] x   3150 to   3180, y   1020 to   1050: density  48.6% (rank 779 of 1370), 163 pins (rank 17), 132 nets (rank 2)
+   [census] x   3180 to   3210, y    990 to   1020: density  40.9% (rank 864 of 1370), 152 pins (rank 37), 113 nets (rank 31)
+   [census] x   3180 to   3210, y   1020 to   1050: density  34.8% (rank 897 of 1370), 123 pins (rank 130), 105 nets (rank 54)
+
+The spot where the router ground in releases 1.0 and 1.1 (x = 3139 to
+3152 um, y = 1034 to 1051 um) lies inside this patch too, on other
+layouts. On a bad window the census fails:
 ``make bin-census CENSUS_WINDOW="3139 100 3152 200"`` prints ``[census]
 FAIL no bin touches the window`` and exits non-zero.
 

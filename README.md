@@ -191,9 +191,12 @@ Misses and weaknesses, each with its cause:
   limit is not what it calls for. What stands out is the count of
   distinct nets: the bin at x = 3150 to 3180 um, y = 1020 to 1050 um holds
   pins of 132 nets, second of the 1,370 bins (17th by pins), nearly all
-  on combinational cells (run release-5). Spreading those cells' pins, for example by
-  padding the cells of that bin, is the next step these figures point
-  to; it was not tried, since a top run takes about 5 hours.
+  on combinational cells (run release-5). The fix stage's markers at its
+  tenth pass lay in the same patch of x = 3120 to 3210 um, y = 990 to
+  1050 um, whose six bins read 33.5 to 48.6% cell density and 105 to 132
+  nets each. Spreading those cells' pins, for example by padding the
+  cells of the patch, is the next step these figures point to; it was
+  not tried, since a top run takes about 5 hours.
 - The 8 Metal2 minimum-area markers (M2.d) that one deck of the top's DRC
   lists inside the partition copies are in the sign-off command's own
   reduced view of the top, where each copy is a black box with only its
