@@ -242,17 +242,17 @@ repair round's markers at pass 10:
    [census] x   3180 to   3210, y   1020 to   1050: density  34.8% (rank 897 of 1370), 123 pins (rank 130), 105 nets (rank 54)
 
 The bins under the markers are among the least dense of the band, so a
-placement density limit is not what they call for, although the record
-above first proposed one. One of them has the second most distinct nets
-of the band. Its cells are nearly all combinational gates with
-synthesized names (5 of them fanout buffers) on nets with synthesized
-names, so the census does not say which unit's logic they are; the 20
-markers of pass 10 lie in this window, on Metal2 and Metal3 between such
-nets and the merge unit's slot fields (``u_trigger.u_merge.g_lane[3].g_slot[1].fields[10]``
+placement density limit is not what they call for. One of them has the
+second most distinct nets of the band. Of its 41 cells (fill and decap
+left out) 40 are combinational gates with synthesized names, 5 of them
+buffers, and one is a register of the merge unit
+(``u_trigger.u_merge.merge_words[96]``); their nets carry synthesized
+names, so the census does not say which unit's logic they are. The 20
+markers of pass 10 (15 shorts and 5 spacing markers, 17 of them on
+Metal2 and Metal3) lie in this window, between such nets and the merge
+unit's slot fields (``u_trigger.u_merge.g_lane[3].g_slot[1].fields[10]``
 and others). The densest bins (up to 99.8%) lie elsewhere, and none of
-those 20 markers is in them. Padding the cells
-of that bin, to spread the pins of its nets, is the next step these
-figures point to; it was not tried.
+those 20 markers is in them.
 
 The fix stage's router ground in the same neighbourhood: its 12 markers
 at pass 10 (``build/dht_top/fix_drc.rpt-10.rpt``) lie at x = 3120 to 3180
@@ -270,7 +270,11 @@ then. The six bins from x = 3120 to 3210 um and y = 990 to 1050 um read:
 
 The spot where the router ground in releases 1.0 and 1.1 (x = 3139 to
 3152 um, y = 1034 to 1051 um) lies inside this patch too, on other
-layouts. On a bad window the census fails:
+layouts. With 1.1 to 1.4 pins per net in a bin, most of the patch's nets
+arrive from elsewhere. The candidates these figures leave are a lower
+global-route capacity over the patch, so that the global router spreads
+the arriving wires, or padding of the patch's cells; neither was tried.
+On a bad window the census fails:
 ``make bin-census CENSUS_WINDOW="3139 100 3152 200"`` prints ``[census]
 FAIL no bin touches the window`` and exits non-zero.
 

@@ -194,9 +194,11 @@ Misses and weaknesses, each with its cause:
   on combinational cells (run release-5). The fix stage's markers at its
   tenth pass lay in the same patch of x = 3120 to 3210 um, y = 990 to
   1050 um, whose six bins read 33.5 to 48.6% cell density and 105 to 132
-  nets each. Spreading those cells' pins, for example by padding the
-  cells of the patch, is the next step these figures point to; it was
-  not tried, since a top run takes about 5 hours.
+  nets each. With 1.1 to 1.4 pins per net in a bin, most of those nets
+  arrive from elsewhere. The candidates these figures leave are a lower
+  global-route capacity over the patch, so that the global router spreads
+  the arriving wires, or padding of the patch's cells; neither was tried,
+  since a top run takes about 5 hours.
 - The 8 Metal2 minimum-area markers (M2.d) that one deck of the top's DRC
   lists inside the partition copies are in the sign-off command's own
   reduced view of the top, where each copy is a black box with only its
