@@ -334,8 +334,9 @@ scan-shift simulation of both levels with its capture step, the
 four-state check and the memory-reset check on the routed partition
 (`make check-macro-reset-final`). The steps
 run side by side where they can: the partition's sign-off runs while the
-top is laid out, and the own checks run one after another beside the
-top's sign-off. Each step leaves its exit status and times in
+top is laid out, the top's sign-off starts once the partition's has ended
+(it reads the partition's report), and the own checks run one after
+another beside both. Each step leaves its exit status and times in
 `build/signoff_steps/`, and the target fails if any step failed.
 
 A release is built the same way:
@@ -363,3 +364,9 @@ integration notes (`doc/integration.rst`) describe them.
 `make test-check-merge`, `make test-antenna-strict` and `make test-views`
 show those checks failing on damaged inputs. They need a built layout, so
 CI does not run them.
+
+`make picture-final` draws both levels' routed layouts from their GDS into
+`runs/`. `make bin-census` prints the cell density and pin and net counts
+of 30 um bins over the top's band, with the bins around a window
+(`CENSUS_WINDOW`, in um) on a database (`CENSUS_ODB`); it is a reading
+aid for router trouble, not a check.
