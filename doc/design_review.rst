@@ -309,6 +309,18 @@ Every run passes on commit e934a7d.
      - -10
      - pass
 
+The ``link_reset`` case releases ``rst_link_n`` 13 cycles after its fall,
+so that one entry is judged four cycles after the release, the last cycle in
+which Interface, Link reset has it dropped, and the next one seven cycles
+after, where it must be sent. The model expects that entry dropped. On a
+copy of the RTL whose link side joins in the cycle after it arms
+(``rtl/dht_trigger_link.sv`` line 89 with ``||`` for ``&&``), the FIFO is
+writable from four cycles after the release whenever the release lands
+10 ps before a ``clk_link`` edge, against five or six cycles in the design,
+and the runs ``test=link_reset`` (the case's own phase), 1030 ps and
+6228 ps fail on that entry (``got 09fc8b16, expected 0a00301b``). The copy
+is not kept in the project.
+
 The runs were also made once on a copy of the RTL with the fault of S3
 built in. There the core reset clears the write pointer at the next
 ``clk_core`` edge, and the link side reads the pointer without its

@@ -533,8 +533,18 @@ class EpochModel:
         ends = []
         for entry in entries:
             close = entry['close']
+            judged = close + ENTRY_WRITE - 1
+            # Interface, Link reset: an entry judged from four cycles after the
+            # fall of rst_link_n until four cycles after its release is
+            # dropped. One judged earlier and still waiting is lost, or
+            # dropped if judged in the four cycles after the fall; one judged
+            # five cycles after the release is dropped or sent; later ones
+            # are sent.
+            if any(fall + 4 <= judged <= release + 4 for fall, release in link_zones):
+                continue
             optional = False
-            if any(fall - 31 <= close <= release for fall, release in link_zones):
+            if any((fall - 31 <= close and judged < fall + 4) or judged == release + 5
+                   for fall, release in link_zones):
                 optional = True
 
             written = close + ENTRY_WRITE

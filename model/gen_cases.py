@@ -666,7 +666,9 @@ def link_reset_case():
     cycle = case.standard_setup(16, pads)
     first = cycle + 6
     fall = first + 3 * (D + 60)
-    release = fall + 12
+    # The release puts an entry's judgement four cycles after it, the last
+    # cycle in which the specification has the entry dropped
+    release = fall + 13
 
     # Run several candidates per crossing away from the reset and one near it
     case.steady_hits(first, fall - 150, late=0.1)

@@ -249,6 +249,21 @@ Misses and weaknesses, each with its cause:
   coverage. A testbench check caught a third survivor of an earlier
   release, in the frame builder (`ro_data` must hold its last word while
   `ro_valid` is low, a behaviour the specification states).
+- `test=link_reset` releases `rst_link_n` so that one trigger entry is
+  judged four cycles after the release, the last cycle in which the
+  specification has such an entry dropped (Interface, Link reset). The
+  model expects every entry judged from four cycles after the fall to four
+  cycles after the release dropped, the one judged five cycles after
+  either dropped or sent, and every later one sent. This catches a link
+  side that joins in the cycle after it arms (line 89 of
+  `rtl/dht_trigger_link.sv` with `||` for `&&`): it makes the FIFO
+  writable one cycle early at some `clk_link` phases, and the sign-off
+  command's bench check fails on `test=link_reset` with that change built
+  into a copy of the project (run by hand for this note), as do the extra
+  runs at 1030 and 6228 ps with the release 10 ps early (Icarus runs of
+  the same copy). The counter `candidate_drops` is not compared from a
+  link reset's fall on, because the model does not fix which of the
+  entries around the fall are counted.
 - At the release bars the partition's mutants 26 and 95 change only
   `clu_last`, which the top does not use, mutant 98 needs a third accept
   in a partition, which the top never sends, and mutant 92 inverts
