@@ -622,10 +622,11 @@ check-targets:
 	echo "[check] target checks passed"
 
 # Show the check failing on a partition thinned below 45% with one register
-# clocked 0.6 ns late, a top with u_part2 moved 20 um east, a GDS that holds
-# a withdrawn macro, flat clock arrivals with u_part2's register mean after
-# the top's latest register, a partition run whose VDD drop is raised over its share
-# and which has no current files, a top run with one VDD segment's current
+# clocked 0.6 ns late and one memory clock branch driven by a sg13g2_buf_1,
+# a top with u_part2 moved 20 um east, a GDS that holds a withdrawn macro,
+# flat clock arrivals with u_part2's register mean after the top's latest
+# register, a partition run whose VDD drop is raised over its share and
+# which has no current files, a top run with one VDD segment's current
 # raised a thousandfold, and a partition configuration that lacks one feed
 # point
 TARGET_TEST := build/f/target_test
@@ -651,6 +652,7 @@ test-check-targets:
 	@missed=0; \
 	for expected in "FAIL dht_part routed utilization $$(cat $(TARGET_TEST)/dht_part_thin.txt)%" \
 	                "FAIL dht_part clk_core spread" "($$(cat $(TARGET_TEST)/dht_part_late.txt))" \
+	                "FAIL dht_part clock transition" \
 	                "FAIL dht_top channel between u_part1 and u_part2" \
 	                "FAIL u_part2 registers from" \
 	                "FAIL $(TARGET_TEST)/withdrawn.gds has the cell" \

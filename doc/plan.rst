@@ -185,8 +185,14 @@ agree.
 Clock trees and spread
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's tree is built by the tree builder with IHP's fanout of 8,
-and the memory clock pins hang on an early branch. The top builds its
+The partition's tree is built by the tree builder with IHP's fanout of 8.
+Each memory clock pin hangs on a branch of its own that leaves the tree
+early: a chain of ``sg13g2_buf_8`` cells, one every 400 um or less along
+the way, the last one beside the pin, timed to reach the pin about 0.5 ns
+ahead of the register mean. The memory pins lie at the partition's far
+ends, several hundred um from any tree buffer that arrives early enough,
+too far for a tree buffer to drive within the clock transition limit. The
+top builds its
 ``clk_core`` trunk by hand along the middle of the band, from the
 north-centre pin to a tap every 350 um for the band's registers and to one
 buffer above each partition's clock pin. Delay cells ahead of the taps and
@@ -650,8 +656,10 @@ set by clock in the SDC and in each level's sign-off configuration
    * - Clock transition
      - 0.329 ns
      - The table index that holds sign-off's 150 ps at clock pins at the
-       typical corner, with the slow corner about twice as slow. The
-       partition's routed tree stays under it at every register.
+       typical corner, with the slow corner about twice as slow. ``make
+       check-targets`` holds every pin of each level's clock network to
+       it at the slow corner on the extracted wires, memory clock pins
+       included, since the sign-off command judges only the data limit.
    * - Capacitance
      - 0.6 pF
      - The limit of the x2 cells, the largest load whose delay stays inside
@@ -716,6 +724,8 @@ with ``SIGNOFF_PART_RUN`` and ``SIGNOFF_TOP_RUN``.
      - ``u_part0`` to ``u_part3`` west to east, in one row
    * - Pins of each level
      - on the edges of its pin plan
+   * - Clock transition at each level's clock pins, slow corner
+     - the SDC's clock limit, 0.3294 ns
    * - Clock spread at each level's registers, slow corner
      - the allowed spread of each clock and level, memory clocks ahead of
        the partition's register mean, and each copy's mean register arrival

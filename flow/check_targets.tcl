@@ -220,6 +220,45 @@ foreach {clock_name limit} [dict get $spread_limits $level] {
   }
 }
 
+# Hold every pin of the clock network to the SDC's clock transition limit
+# (set_max_transition -clock_path) at the slow corner on the extracted
+# wires. The sign-off command judges transitions against the data limit
+# only.
+set channel [open $sdc_file]
+set sdc_text [read $channel]
+close $channel
+if {![regexp {set_max_transition\s+([0-9.]+)\s+-clock_path} $sdc_text -> clock_slew_limit]} {
+  fail "$level: no clock transition limit (set_max_transition -clock_path) in $sdc_file"
+} else {
+  set clock_pins 0
+  set over {}
+  set worst_slew 0.0
+  set worst_pin ""
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin]} {
+      continue
+    }
+    incr clock_pins
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $clock_slew_limit} {
+      lappend over "[get_full_name $pin] [format %.4f $slew]"
+    }
+  }
+  set line "$level clock transition: [llength $over] of $clock_pins clock pins over $clock_slew_limit ns,\
+    worst [format %.4f $worst_slew] ns at $worst_pin"
+  if {$clock_pins == 0} {
+    fail "$level clock transition: no clock pin found"
+  } elseif {[llength $over] > 0} {
+    fail "$line ([join [lrange $over 0 4] {, }])"
+  } else {
+    pass $line
+  }
+}
+
 # Check that the memories' clock pins are on an early branch of the tree
 if {$level eq "dht_part"} {
   lassign [clock_arrivals clk_core] count earliest mean latest

@@ -40,10 +40,21 @@ estimate_parasitics -placement
 set register_mean [register_clock_mean]
 puts "\[flow\] register clock arrival mean [format %.3f $register_mean] ns at the slow corner"
 
-# Hang each memory clock pin on the buffer of the ungated tree that arrives about
-# 0.5 ns ahead of the register mean. The lead helps the 6.4 to 6.7 ns read
-# paths into the capture registers and the memories' 1.38 ns input hold.
+# Hang each memory clock pin on a branch of its own from the ungated tree,
+# timed to arrive about 0.5 ns ahead of the register mean. The lead helps
+# the 6.4 to 6.7 ns read paths into the capture registers and the memories'
+# 1.38 ns input hold. The memory pins lie 420 to 740 um from the tree's
+# buffers, so a tree buffer that drove them itself broke the SDC's 0.3294 ns
+# clock transition limit at the slow corner (0.353 ns at u_tof's A_CLK on
+# the routed block, where one buffer drove the TOF and walk memories at
+# opposite ends). Each branch is a chain of sg13g2_buf_8, one every
+# $memory_segment um or less along the way, the last one beside the pin, so
+# that no buffer drives more than one segment of wire.
 set memory_lead 0.5
+set memory_segment 400.0
+# Estimated delay of one chain stage at the slow corner, a buf_8 over one
+# segment of wire; the arrivals printed below are the measured ones
+set memory_stage_delay 0.16
 set target [expr {$register_mean - $memory_lead}]
 set tree_buffers {}
 set nets [list [[[ord::get_db_block] findBTerm clk_core] getNet]]
@@ -62,29 +73,82 @@ while {[llength $nets] > 0} {
   }
 }
 puts "\[flow\] [llength $tree_buffers] tree buffers"
-foreach iterm $memory_clocks {
+
+# The last buffer stands off the pin's edge of the memory, on the logic's
+# side, so that the chain runs beside the memory and not across it
+proc memory_pin_stand_off {iterm} {
   lassign [$iterm getAvgXY] found pin_x pin_y
+  set box [[$iterm getInst] getBBox]
+  set stand_off [expr {int(25.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {abs($pin_y - [$box yMax]) < abs($pin_y - [$box yMin])} {
+    return [list $pin_x [expr {[$box yMax] + $stand_off}]]
+  }
+  return [list $pin_x [expr {[$box yMin] - $stand_off}]]
+}
+
+set block [ord::get_db_block]
+set chain_master [[ord::get_db] findMaster sg13g2_buf_8]
+set memory_index 0
+foreach iterm $memory_clocks {
+  lassign [memory_pin_stand_off $iterm] end_x end_y
   set best ""
   set best_cost 1e9
   foreach buffer $tree_buffers {
+    # The kit's fanout limit of 8 binds the tapped net too
+    if {[llength [[[$buffer findITerm X] getNet] getITerms]] > 8} {
+      continue
+    }
     lassign [[$buffer findITerm X] getAvgXY] found x y
-    set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set distance [microns [expr {abs($x - $end_x) + abs($y - $end_y)}]]
+    set stages [expr {max(1, int(ceil($distance / $memory_segment)))}]
     set arrival [get_property [get_pins [$buffer getName]/X] arrival_max_rise]
+    set estimate [expr {$arrival + $stages * $memory_stage_delay}]
     # Weigh 100 um of wire like 25 ps of arrival, to keep the branch short
-    set cost [expr {abs($arrival - $target) + $distance * 0.00025}]
+    set cost [expr {abs($estimate - $target) + $distance * 0.00025}]
     if {$cost < $best_cost} {
       set best_cost $cost
-      set best $buffer
+      set best [list $buffer $x $y $distance $stages]
     }
   }
-  $iterm connect [[$best findITerm X] getNet]
-  puts "\[flow\] [[$iterm getInst] getName] clocked from [$best getName]"
+  lassign $best buffer start_x start_y distance stages
+  # Stages spread evenly along the path, first upright to the stand-off's
+  # row, then along it
+  set rise [expr {abs($end_y - $start_y)}]
+  set run [expr {abs($end_x - $start_x)}]
+  set length [expr {$rise + $run}]
+  set net [[$buffer findITerm X] getNet]
+  set names {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {$length * $stage / double($stages)}]
+    if {$along <= $rise} {
+      set x $start_x
+      set y [expr {$start_y + ($end_y > $start_y ? 1 : -1) * $along}]
+    } else {
+      set x [expr {$start_x + ($end_x > $start_x ? 1 : -1) * ($along - $rise)}]
+      set y $end_y
+    }
+    set name "clkmem_${memory_index}_$stage"
+    set inst [odb::dbInst_create $block $chain_master $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    lappend names $name
+  }
+  $iterm connect $net
+  puts "\[flow\] [[$iterm getInst] getName] clocked from [$buffer getName] through [llength $names]\
+    buf_8 over [format %.0f $distance] um"
+  incr memory_index
 }
+global_connect
 estimate_parasitics -placement
 foreach iterm $memory_clocks {
   set name [[$iterm getInst] getName]/A_CLK
   set arrival [get_property [get_pins $name] arrival_max_rise]
-  puts "\[flow\] $name arrives at [format %.3f $arrival] ns, [format %.3f [expr {$register_mean - $arrival}]] ns ahead of the registers"
+  puts "\[flow\] $name arrives at [format %.3f $arrival] ns, [format %.3f [expr {$register_mean - $arrival}]] ns ahead\
+    of the registers, transition [format %.3f [get_property [get_pins $name] slew_max]] ns"
 }
 
 # Read the constraints again, so that port budgets follow the built tree

@@ -75,6 +75,15 @@ puts $channel [$inst getName]
 close $channel
 puts "\[flow\] delayed the clock of [$inst getName] by a sg13g2_dlygate4sd3_1"
 
+# Drive a memory clock branch's first wire segment from a sg13g2_buf_1,
+# which the clock transition check must report
+set weak [$part_block findInst clkmem_0_1]
+if {$weak eq "NULL"} {
+  error "no memory clock buffer clkmem_0_1 in the partition to weaken"
+}
+$weak swapMaster [$part_db findMaster sg13g2_buf_1]
+puts "\[flow\] clkmem_0_1 swapped to sg13g2_buf_1"
+
 odb::write_db $part_db $out_dir/dht_part_thin.odb
 set channel [open $out_dir/dht_part_thin.txt w]
 puts $channel $utilization
