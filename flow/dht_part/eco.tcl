@@ -375,55 +375,65 @@ proc stronger_master {master} {
   return ""
 }
 
-with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators -corner slow}
-set resized [dict create]
-set unsized [dict create]
-foreach line [split $report "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-    continue
-  }
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} {
-    continue
-  }
-  if {[get_property $pin direction] eq "input"} {
-    set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  }
-  if {$pin eq ""} {
-    continue
-  }
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  set master [stronger_master [[$inst getMaster] getName]]
-  if {$master eq ""} {
-    dict set unsized [get_full_name $pin] 1
-    continue
-  }
-  dict set resized [$inst getName] $master
-}
+# A sized driver can stay over 95% once its wires are routed again (a
+# nor4_2 read 1.263 ns here and 1.276 ns in the sign-off command), so the
+# round is repeated on the new extraction, up to three times, and a driver
+# already at its largest size then gets its buffer.
 set channel [open $sdc_file]
 regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $channel] -> data_slew_limit
 close $channel
-set near_limit 0
-foreach pin [get_pins -hierarchical * -filter "direction == output"] {
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= 0.95 * $data_slew_limit} {
-    continue
-  }
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  if {[[$inst getMaster] isBlock] || [dict exists $resized [$inst getName]]
-      || [dict exists $unsized [get_full_name $pin]]} {
-    continue
-  }
-  incr near_limit
-  set master [stronger_master [[$inst getMaster] getName]]
-  if {$master eq ""} {
-    dict set unsized [get_full_name $pin] 1
-  } else {
+set slew_buffers 0
+set sized_total 0
+set buffered_total 0
+for {set round 1} {$round <= 3} {incr round} {
+  with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators -corner slow}
+  set resized [dict create]
+  set unsized [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if {$pin eq ""} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [stronger_master [[$inst getMaster] getName]]
+    if {$master eq ""} {
+      dict set unsized [get_full_name $pin] 1
+      continue
+    }
     dict set resized [$inst getName] $master
   }
-}
-puts "\[flow\] eco: $near_limit drivers over 95% of the $data_slew_limit ns transition limit"
-if {[dict size $resized] > 0 || [dict size $unsized] > 0} {
+  set near_limit 0
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 0.95 * $data_slew_limit} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock] || [dict exists $resized [$inst getName]]
+        || [dict exists $unsized [get_full_name $pin]]} {
+      continue
+    }
+    incr near_limit
+    set master [stronger_master [[$inst getMaster] getName]]
+    if {$master eq ""} {
+      dict set unsized [get_full_name $pin] 1
+    } else {
+      dict set resized [$inst getName] $master
+    }
+  }
+  puts "\[flow\] eco: round $round, $near_limit drivers over 95% of the $data_slew_limit ns transition limit"
+  if {[dict size $resized] == 0 && [dict size $unsized] == 0} {
+    break
+  }
   remove_fillers
   take_snapshot
   global_route -start_incremental
@@ -431,7 +441,6 @@ if {[dict size $resized] > 0 || [dict size $unsized] > 0} {
     puts "\[flow\] eco: $name sized up to $master on the extracted wires"
     replace_cell $name $master
   }
-  set slew_buffers 0
   foreach pin_name [dict keys $unsized] {
     set pin [get_pins $pin_name]
     set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
@@ -446,8 +455,10 @@ if {[dict size $resized] > 0 || [dict size $unsized] > 0} {
   save_stage $stage
   extract_corner_parasitics $build/$stage
   report_corner_timing $stage
+  set sized_total [expr {$sized_total + [dict size $resized]}]
+  set buffered_total [expr {$buffered_total + [dict size $unsized]}]
 }
-puts "\[flow\] eco: [dict size $resized] drivers sized up and [dict size $unsized] buffered on the extracted wires"
+puts "\[flow\] eco: $sized_total drivers sized up and $buffered_total buffered on the extracted wires"
 
 # Report the router's markers
 set markers 0
