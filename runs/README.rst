@@ -506,3 +506,14 @@ release 1.2.
      - 11,372 / 20,188 synthesized
      - 414,521 / 626,610
      - `release-5 <release-5.rst>`_
+   * - release-6
+     - partition (tops not ended)
+     - memory clock branches and repeated slew round; partition sign-off at the release bars
+     - +0.465
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 11,372 synthesized
+     - 415,414
+     - `release-6 <release-6.rst>`_

@@ -2,18 +2,18 @@ name,figure,value
 dht_part,bench_hit_rate_pct,100
 dht_part,bench_readout_latency_cycles,11
 dht_part,bench_trigger_latency_cycles,20
-dht_part,cell_area_um2,414521
+dht_part,cell_area_um2,415414
 dht_part,core_area_um2,1.63231e+06
 dht_part,die_area_um2,1.63231e+06
 dht_part,excepted_endpoints,0
 dht_part,exceptions,4
-dht_part,hold_slack_ns,0.085235
+dht_part,hold_slack_ns,0.053287
 dht_part,period_ns,8.3167
-dht_part,power_mw,28.2492
-dht_part,setup_slack_ns,0.397144
+dht_part,power_mw,28.2533
+dht_part,setup_slack_ns,0.464967
 dht_part,synth_cells,11372
 dht_part,timed_endpoints,16158
-dht_part,wire_length_um,1.33501e+06
+dht_part,wire_length_um,1.3348e+06
 dht_top,bench_hit_rate_pct,100
 dht_top,bench_readout_latency_cycles,11
 dht_top,bench_trigger_latency_cycles,20

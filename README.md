@@ -14,10 +14,11 @@ the top level `dht_top`.
 The picture is the routed top of release 1.3 (run release-5), drawn from
 its GDS by `make picture-final`. The four partitions lie in a row under the band of
 the top's own logic along the north edge. `runs/dht_part_layout.png` shows
-the routed partition of the same run, with the two latency-buffer banks on
-its north edge and the walk-correction and time-of-flight tables on its
-south edge, and `runs/dht_part_placed.png` and `runs/dht_top_placed.png`
-show the placed cells by unit (run release-5).
+the routed partition of run release-6, the one that the head builds, with
+the two latency-buffer banks on its north edge and the walk-correction and
+time-of-flight tables on its south edge, and `runs/dht_part_placed.png`
+and `runs/dht_top_placed.png` show the placed cells by unit (run
+release-5).
 
 RTL freeze is declared at commit d4d19c2. From there on an RTL change needs
 a reason from a report, a review or a failing test. Three have been made:
@@ -29,10 +30,23 @@ by a test that release 1.2 fails: table writes lost at a core reset, the
 reset's fall reaching the memories' inputs between clock edges, and clock
 gates held open in scan capture.
 
+The head is not a release. Commit 60446c2 hangs each memory clock pin
+of the partition on a branch of its own, because release 1.3's partition
+put two memory clock pins over the SDC's clock transition limit, which
+the sign-off command does not judge (0.353 ns against 0.3294 ns at
+func/slow); commit 15f78a4 repeats the partition's slew round on the
+extracted wires. Run release-6 laid the partition out again at these
+commits: it passes the sign-off command at the release bars (SIGNOFF
+PASS, 30 checks, setup +0.465 ns, hold +0.053 ns) and every clock pin
+reads at most 0.210 ns (`make check-targets`). The top has not been laid
+out and signed off with this partition: the top run on it in run
+release-6 had not ended when the session stopped, so the top figures
+below are release 1.3's, whose top holds release 1.3's partition.
+
 Release 1.3 is tagged `v1.3` (run release-5). It lays out the repair of
 faults U1 to U3 at both levels, built from an empty build folder at commit
-1ecd6f2; the commits after it change no stage input (commit 66d737b
-changes only the order of the sign-off steps). Both levels pass the
+1ecd6f2; the commits after it up to 042d9fb change no stage input (commit
+66d737b changes only the order of the sign-off steps). Both levels pass the
 sign-off command at the release bars (SIGNOFF PASS, 30 checks at the
 partition and 31 at the top, DRC and LVS included), their record runs
 wrote `runs/signoff.csv`, and every own check passes on the routed
@@ -58,42 +72,55 @@ clone with an empty build folder (run release-2).
 
 ## Targets
 
-The figures come from run release-5 (release 1.3, layout of commit
-1ecd6f2): the sign-off command's runs of both levels and the own checks of
-`make signoff`, unless the row names another check or run.
+The partition's figures come from run release-6 (commit 877838a) and the
+top's from run release-5 (release 1.3, layout of commit 1ecd6f2, with
+release 1.3's partition): the sign-off command's runs and the own checks
+of `make signoff`, unless the row names another check or run. The own
+checks across both levels (flat timing, boundary, merge, strict antennas,
+the summed IR drop and the copies' clock window) are release 1.3's and
+were not run on the release-6 partition.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition setup, routed, slow, OCV | 8.3167 ns | WNS +0.397 ns | release-5, 1ecd6f2 |
-| Partition hold, fast | met | +0.085 ns | release-5, 1ecd6f2 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-5, 1ecd6f2 |
+| Core clock, partition setup, routed, slow, OCV | 8.3167 ns | WNS +0.465 ns | release-6, 877838a |
+| Partition hold, fast | met | +0.053 ns | release-6, 877838a |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-6, 877838a |
 | Top setup, routed, slow, OCV | 8.3167 ns (core), 6.2375 ns (link) | WNS +0.070 ns | release-5, 1ecd6f2 |
 | Top hold, fast | met | +0.078 ns | release-5, 1ecd6f2 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-5, 1ecd6f2 |
 | Flat timing, both levels, both modes | met | setup +0.022 ns at func/slow (`clk_link`, `trg_data[18]`), hold +0.057 ns at func/fast and shift/fast | `make flat-timing`, release-5 |
-| Design rules | data 1.263 ns, clock 0.329 ns, 0.6 pF (plan, Design rules) | met at both levels (electrical check): worst slew 1.202 ns (partition), 1.061 ns (top), worst capacitance 593 fF (top, `wire2665`) | release-5 |
+| Design rules | data 1.263 ns, clock 0.3294 ns, 0.6 pF (plan, Design rules) | data and capacitance met at both levels (electrical check): worst slew 1.073 ns (partition, release-6), 1.061 ns (top, release-5), worst capacitance 593 fF (top, `wire2665`, release-5); clock met at the partition, worst 0.210 ns of 6,876 clock pins (`make check-targets`, release-6); the top's clock pins were not measured on a routed top | release-5, release-6 |
 | Throughput | one hit per cycle per partition | 100% | bench `test=workload`, release-5 |
 | Trigger latency | at most 27 cycles | 20 cycles | bench `test=latency`, release-5 |
 | Readout latency | at most 15 cycles | 11 cycles | bench `test=latency`, release-5 |
 | Partition cells | 11,372 planned (plan, Levels) | 11,372 synthesized | release-5, 1ecd6f2 |
 | Top cells of its own | 20,188 planned (plan, Levels) | 20,188 synthesized | release-5, 1ecd6f2 |
 | Outline | partition at most 1,633,000 um2, top at most 8,917,000 um2 | 1,632,307 um2 (1814.40 x 899.64 um), 8,916,315 um2 (7394.40 x 1205.82 um) | release-5, 1ecd6f2 |
-| Partition utilization | 52% routed | 52.3% | `make check-targets`, release-5 |
+| Partition utilization | 52% routed | 52.3% | `make check-targets`, release-6 |
 | Aspect ratio, channels | about 6, at most 40 um | 6.132, channels 21.6 um | `make check-targets`, release-5 |
 | Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 of 2,536 to 2,542 through the partitions' chains (top); every chain shifts, and a capture step keeps every register behind a closed clock gate | `make scan-sim-part scan-sim-top`, release-5 |
-| Clock spread | partition 0.415 ns, top clk_core 0.287 ns, clk_link 0.372 ns (plan, Clock trees and spread); each copy's register mean within the top's register window | partition 0.340 ns, top clk_core 0.229 ns, clk_link 0.021 ns; copies' means 3.611 to 3.684 ns in flat timing, window 3.516 to 3.744 ns | `make check-targets`, release-5 |
-| Static IR drop | 1.5% per level, 3% per rail | partition 0.142%, top 0.038%, summed 0.180% (VSS); VDD summed 0.091%; fed at the TopMetal1 crossings and at an assumed chip TopMetal2 grid | release-5, 1ecd6f2 |
+| Clock spread | partition 0.415 ns, top clk_core 0.287 ns, clk_link 0.372 ns (plan, Clock trees and spread); each copy's register mean within the top's register window | partition 0.266 ns (release-6); top clk_core 0.229 ns, clk_link 0.021 ns; copies' means 3.611 to 3.684 ns in flat timing, window 3.516 to 3.744 ns (release-5) | `make check-targets`, release-5 and release-6 |
+| Static IR drop | 1.5% per level, 3% per rail | partition 0.14% (release-6); top 0.038%, summed 0.180% (VSS); VDD summed 0.091% (release-5); fed at the TopMetal1 crossings and at an assumed chip TopMetal2 grid | release-5, release-6 |
 | Supply current density | technology LEF limits | worst 22.8% of the limit (top VDD Metal1 at a cell pin), every layer and cut passes | `make check-targets`, release-5 |
 | Strict antennas | no ratio over 200 | met: no gate over its limit in any class (top logic, partition inputs with the top's nets, partition logic, memory inputs) | `make antenna-strict`, release-5 |
 | Merged GDS | each copy equals the partition's GDS | 4 of 4 copies, 32 of 32 layers equal, 316 of 316 shared cells equal | `make check-merge`, release-5 |
 | Partition models at the boundary | within 10 ps of flat timing | met: every boundary path within 7.1 ps (hold of output `u_part3/rd_data[30]`, func/slow); release 1.1 read 25.7 ps | `make boundary-timing`, release-5 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | at the release bars partition 93.3% and 85% (28 of 30, 17 of 20), top 100% and 90% (30 of 30, 18 of 20); in CI top 100% and 90% | release-5, `make test` |
-| Coverage | 90% of lines and branches | partition 99.3% and 96.5%, top 99.7% and 98.1% | release-5 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | at the release bars partition 93.3% and 85% (28 of 30, 17 of 20, release-6), top 100% and 90% (30 of 30, 18 of 20, release-5); in CI top 100% and 90% (commit 21e0166) | release-5, release-6, `make test` |
+| Coverage | 90% of lines and branches | partition 99.3% and 96.5% (release-6), top 99.7% and 98.1% (release-5) | release-5, release-6 |
 | No unknown control output after reset | none | none in 400 cycles (Icarus, four states) | `make xcheck`, release-5 |
 | Withdrawn macros | none anywhere | none in either level's netlist, DEF or GDS | `make check-targets`, release-5 |
 
 Misses and weaknesses, each with its cause:
 
+- The top has not been laid out and signed off with the release-6
+  partition, and the own checks across both levels were not run on it: a
+  top run takes about five hours here (detailed route 59 and 87 minutes,
+  repair round 101 and 86 minutes in the two top runs of run release-6,
+  side by side), and the run on this partition was in its fix stage when
+  the session stopped. The top's clock pins have not been read against the SDC's clock
+  limit on a routed top; on the top of run release-6 after its global
+  route, with placement parasitics, the worst of 9,087 clock pins read
+  0.145 ns (a reading by hand, not the check).
 - The partition copies' registers lie inside the top's register window in
   releases 1.1 to 1.3: flat timing puts their means at 3.611 to 3.684 ns
   against 3.516 to 3.744 ns in release 1.3 (run release-5). Release 1.0 missed this target in
