@@ -652,7 +652,7 @@ test-check-targets:
 	@missed=0; \
 	for expected in "FAIL dht_part routed utilization $$(cat $(TARGET_TEST)/dht_part_thin.txt)%" \
 	                "FAIL dht_part clk_core spread" "($$(cat $(TARGET_TEST)/dht_part_late.txt))" \
-	                "FAIL dht_part clock transition" \
+	                "FAIL dht_part clock transition (func)" "FAIL dht_part clock transition (shift)" \
 	                "FAIL dht_top channel between u_part1 and u_part2" \
 	                "FAIL u_part2 registers from" \
 	                "FAIL $(TARGET_TEST)/withdrawn.gds has the cell" \

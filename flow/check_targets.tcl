@@ -222,14 +222,17 @@ foreach {clock_name limit} [dict get $spread_limits $level] {
 
 # Hold every pin of the clock network to the SDC's clock transition limit
 # (set_max_transition -clock_path) at the slow corner on the extracted
-# wires. The sign-off command judges transitions against the data limit
-# only.
+# wires, in each sign-off mode. The sign-off command judges transitions
+# against the data limit only.
 set channel [open $sdc_file]
 set sdc_text [read $channel]
 close $channel
-if {![regexp {set_max_transition\s+([0-9.]+)\s+-clock_path} $sdc_text -> clock_slew_limit]} {
-  fail "$level: no clock transition limit (set_max_transition -clock_path) in $sdc_file"
-} else {
+proc check_clock_transition {mode} {
+  global level sdc_text sdc_file
+  if {![regexp {set_max_transition\s+([0-9.]+)\s+-clock_path} $sdc_text -> clock_slew_limit]} {
+    fail "$level: no clock transition limit (set_max_transition -clock_path) in $sdc_file"
+    return
+  }
   set clock_pins 0
   set over {}
   set worst_slew 0.0
@@ -248,16 +251,17 @@ if {![regexp {set_max_transition\s+([0-9.]+)\s+-clock_path} $sdc_text -> clock_s
       lappend over "[get_full_name $pin] [format %.4f $slew]"
     }
   }
-  set line "$level clock transition: [llength $over] of $clock_pins clock pins over $clock_slew_limit ns,\
+  set line "$level clock transition ($mode): [llength $over] of $clock_pins clock pins over $clock_slew_limit ns,\
     worst [format %.4f $worst_slew] ns at $worst_pin"
   if {$clock_pins == 0} {
-    fail "$level clock transition: no clock pin found"
+    fail "$level clock transition ($mode): no clock pin found"
   } elseif {[llength $over] > 0} {
     fail "$line ([join [lrange $over 0 4] {, }])"
   } else {
     pass $line
   }
 }
+check_clock_transition func
 
 # Check that the memories' clock pins are on an early branch of the tree
 if {$level eq "dht_part"} {
@@ -330,6 +334,12 @@ if {$level eq "dht_top"} {
       spread [format %.3f [expr {$flat_latest - $flat_earliest}]] ns (figure only)"
   }
 }
+
+# Read the constraints again in shift mode, whose case analysis can steer
+# the clock network otherwise, and hold its clock pins to the same limit
+set ::env(SIGNOFF_MODE) shift
+read_sdc $sdc_file
+check_clock_transition shift
 
 if {$failures > 0} {
   puts "\[check\] $level targets FAILED with $failures errors"

@@ -368,7 +368,8 @@ sign-off command on each level, and runs the project's own checks: flat
 timing across the hierarchy (`make flat-timing`), the partition models
 against flat timing at every boundary pin (`make boundary-timing`), the
 targets that the command does not judge (`make check-targets`: outline,
-pins, clock transition against the SDC's clock limit, clock spread, IR
+pins, clock transition against the SDC's clock limit in func and shift modes,
+clock spread, IR
 drop across the levels, supply current density,
 feed points, withdrawn cells), each partition copy in the top's GDS
 against the partition's own GDS (`make check-merge`), the kit's antenna
