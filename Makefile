@@ -437,7 +437,7 @@ test-scan-sim: scan-netlist-part
 
 # ---- top routing
 
-.PHONY: cts-top grt-top route-top eco-top fix-top final-top gds-top
+.PHONY: cts-top grt-top route-top eco-top fix-top trim-top final-top gds-top
 
 # The top's routing stages stay on the 4 threads of $(OPENROAD)
 TOP_VIEWS := $(PART_VIEW_DIR)/dht_part_slow.lib $(PART_VIEW_DIR)/dht_part_fast.lib $(PART_VIEW_DIR)/dht_part_clock.txt
@@ -463,11 +463,17 @@ fix-top: eco-top
 	@$(STAGE) fix $(TOP)/fix.odb "$(TOP)/eco.odb flow/dht_top/fix.tcl $(TOP_FLOW) $(TOP_VIEWS)" \
 	  $(OPENROAD_ROUTE) flow/dht_top/fix.tcl
 
+# Narrow the top's clk_core spread to the target check's measure by
+# smaller buffers on the clock branches at either end
+trim-top: fix-top
+	@$(STAGE) trim $(TOP)/trim.odb "$(TOP)/fix.odb $(TOP)/fix_slow.spef flow/dht_top/trim.tcl $(TOP_FLOW) $(TOP_VIEWS)" \
+	  $(OPENROAD_ROUTE) flow/dht_top/trim.tcl
+
 # The top's stream takes the partition's own GDS, which holds its memories.
 # def2stream adds each partition cell to the kit cell of the same name, so
 # the partition's GDS is read over the stream again to hold each cell once.
-final-top: fix-top
-	@$(STAGE) final $(TOP)/final.odb "$(TOP)/fix.odb flow/dht_top/final.tcl $(TOP_FLOW) $(TOP_VIEWS)" \
+final-top: trim-top
+	@$(STAGE) final $(TOP)/final.odb "$(TOP)/trim.odb flow/dht_top/final.tcl $(TOP_FLOW) $(TOP_VIEWS)" \
 	  $(OPENROAD_ROUTE) flow/dht_top/final.tcl
 	@$(MAKE) --no-print-directory gds-top
 

@@ -6,7 +6,7 @@ read_corner_libraries {slow fast}
 foreach corner {slow fast} {
   read_liberty -corner $corner build/dht_part/${block_view_dir}dht_part_$corner.lib
 }
-read_db $build/fix.odb
+read_db $build/trim.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_parasitics_model
