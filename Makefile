@@ -464,9 +464,10 @@ fix-top: eco-top
 	  $(OPENROAD_ROUTE) flow/dht_top/fix.tcl
 
 # Narrow the top's clk_core spread to the target check's measure by
-# smaller buffers on the clock branches at either end
+# smaller buffers on the clock branches at either end, and seat a diode
+# beside each gate that flow/dht_top/antenna_gates.txt names
 trim-top: fix-top
-	@$(STAGE) trim $(TOP)/trim.odb "$(TOP)/fix.odb $(TOP)/fix_slow.spef flow/dht_top/trim.tcl $(TOP_FLOW) $(TOP_VIEWS)" \
+	@$(STAGE) trim $(TOP)/trim.odb "$(TOP)/fix.odb $(TOP)/fix_slow.spef flow/dht_top/trim.tcl flow/dht_top/antenna_gates.txt $(TOP_FLOW) $(TOP_VIEWS)" \
 	  $(OPENROAD_ROUTE) flow/dht_top/trim.tcl
 
 # The top's stream takes the partition's own GDS, which holds its memories.

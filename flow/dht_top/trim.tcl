@@ -1,4 +1,4 @@
-# Top clock trim on the fixed top
+# Top clock trim and named antenna diodes on the fixed top
 #
 # The fix stage steps the tree's delay cells on its own measure, the late
 # arrival with the slow and fast corners in one session, and each step of
@@ -15,7 +15,12 @@
 # arrive within 15 ps of the earliest or the latest. It keeps the size that
 # narrows the spread most without lowering the slow setup slack, up to four
 # times. A smaller buffer keeps its place, so only its nets are routed
-# again. A top already under the aim passes through unchanged.
+# again.
+#
+# It also seats a diode beside each gate pin listed in
+# flow/dht_top/antenna_gates.txt, the gates that the kit's strict antenna
+# deck (make antenna-strict) failed on a routed top. A top already under
+# the aim, with no gate listed, passes through unchanged.
 source flow/dht_top/setup.tcl
 set_thread_count 8
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -129,9 +134,27 @@ if {$spread > $spread_aim} {
   puts "\[flow\] trim: spread [format %.3f $spread] ns stays over the aim of [format %.3f $spread_aim] ns"
 }
 
-# Route the nets of the resized buffers again, fill the sites that they
-# left, and mend antennas as the fix stage does
-if {[llength $changed] > 0} {
+# Read the listed gate pins, and stop on one that the top does not have
+set gate_file flow/dht_top/antenna_gates.txt
+set gate_pins {}
+set channel [open $gate_file]
+foreach line [split [read $channel] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string match "#*" $line]} {
+    continue
+  }
+  lassign $line inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+    error "$gate_file names $inst_name/$pin_name, which is no connected pin of the top"
+  }
+  lappend gate_pins [$inst findITerm $pin_name]
+}
+close $channel
+
+# Route the nets of the resized buffers and of the new diodes again, fill
+# the sites that they left, and mend antennas as the fix stage does
+if {[llength $changed] > 0 || [llength $gate_pins] > 0} {
   set_routing_layers -signal $signal_layers -clock $signal_layers
   set_global_routing_layer_adjustment Metal2 0.5
   set_global_routing_layer_adjustment Metal3 0.15
@@ -141,13 +164,48 @@ if {[llength $changed] > 0} {
     lassign $change name master old
     replace_cell $name $old
   }
+  remove_fillers
   global_route -start_incremental
   foreach change $changed {
     lassign $change name master old
     replace_cell $name $master
   }
+
+  # A diode at each listed pin, legalized with every other cell held
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes {}
+  foreach iterm $gate_pins {
+    set name trim_diode_[expr {[llength $diodes] + 1}]
+    set diode [odb::dbInst_create $block $diode_master $name]
+    [$diode findITerm A] connect [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend diodes $diode
+    puts "\[flow\] trim: $name beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
+  }
+  global_connect
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $diodes $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach diode $diodes {
+    lassign [[$diode findITerm A] getAvgXY] found x y
+    puts "\[flow\] trim: [$diode getName] at ([format %.2f [microns $x]], [format %.2f [microns $y]]) um"
+  }
   check_placement -verbose
   set nets [dict create]
+  foreach diode $diodes {
+    set net [[$diode findITerm A] getNet]
+    dict set nets [$net getName] $net
+  }
   foreach change $changed {
     set name [lindex $change 0]
     foreach iterm [[$block findInst $name] getITerms] {
@@ -162,7 +220,7 @@ if {[llength $changed] > 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "\[flow\] trim: [llength $changed] buffers resized, wires of [dict size $nets] nets taken off"
+  puts "\[flow\] trim: [llength $changed] buffers resized, [llength $diodes] diodes placed, wires of [dict size $nets] nets taken off"
   global_route -end_incremental -allow_congestion -congestion_report_file $build/logs/trim_congestion.rpt
   filler_placement $fill_cells
   global_connect
