@@ -75,10 +75,10 @@ the partition's own GDS. ``MERGE_CHECK=`` on the command line leaves it out,
 and the target then prints that the check was not run.
 
 The read-back links each level's abstract and models in a wrapper and times
-it in OpenROAD at every corner. On the views of release 1.3 (run ``release-5``,
-written at commit 66d737b) it read:
+it in OpenROAD at every corner. On the views of run ``release-6`` (the
+stage inputs of commit 877838a) it read:
 
-.. list-table:: Read-back of the models (run ``release-5``, ``func``)
+.. list-table:: Read-back of the models (run ``release-6``, ``func``)
    :header-rows: 1
 
    * - Level
@@ -87,28 +87,28 @@ written at commit 66d737b) it read:
      - Hold WNS (ns)
    * - ``dht_part``
      - slow
-     - +0.551
-     - +0.404
+     - +0.500
+     - +0.393
    * - ``dht_part``
      - typ
-     - +1.554
-     - +0.210
+     - +1.530
+     - +0.206
    * - ``dht_part``
      - fast
-     - +2.066
-     - +0.115
+     - +2.059
+     - +0.113
    * - ``dht_top``
      - slow
-     - +0.441
-     - +0.711
+     - +0.327
+     - +0.661
    * - ``dht_top``
      - typ
-     - +1.773
-     - +0.408
+     - +1.750
+     - +0.381
    * - ``dht_top``
      - fast
-     - +2.372
-     - +0.256
+     - +2.393
+     - +0.232
 
 The wrapper's clocks are created at the block's clock pins, and the chip's
 registers sit on a virtual clock at the mean register arrival, as a tree
@@ -326,19 +326,19 @@ sign-off configurations list every feed point, written by
      - Power (mW)
      - IR drop, worst rail
    * - ``dht_part``
-     - ``release-5``
-     - 28.2
-     - 0.142% (VSS)
+     - ``release-6``
+     - 28.3
+     - 0.140% (VSS)
    * - ``dht_top``, partitions included
-     - ``release-5``
-     - 142.2
-     - 0.044% (VDD)
+     - ``release-6``
+     - 142.3
+     - 0.043% (VDD)
 
-The sum across the levels is 0.091% on VDD and 0.180% on VSS (run
-``release-5``). The worst supply current density is 22.8% of the
-technology LEF's limit, on the top's VDD Metal1 at a cell pin, and every
-layer and cut above Metal1 stays under 7% (``make check-targets``, run
-``release-5``).
+The sum across the levels is 0.089% on VDD and 0.177% on VSS (run
+``release-6``). The worst supply current density is 22.3% of the
+technology LEF's limit, on the partition's VSS Metal1 at the layer's
+minimum width, and every layer and cut above Metal1 stays under 7%
+(``make check-targets``, run ``release-6``).
 
 Clocks
 ------
@@ -378,7 +378,7 @@ clock gates and the partitions left out. It was printed by ``make views``
 rest on the flow's typical SPEF, which is about 10% under the rules'
 nominal values (see the last section).
 
-.. list-table:: Register clock arrival after the clock pin (run ``release-5``)
+.. list-table:: Register clock arrival after the clock pin (run ``release-6``)
    :header-rows: 1
 
    * - Level and clock
@@ -389,69 +389,71 @@ nominal values (see the last section).
      - Spread (ns)
    * - ``dht_top`` ``clk_core``
      - slow
-     - 3.624
-     - 3.516
-     - 3.744
-     - 0.229
+     - 3.671
+     - 3.540
+     - 3.787
+     - 0.247
    * - ``dht_top`` ``clk_core``
      - typ
-     - 2.232
-     - 2.162
-     - 2.306
-     - 0.143
+     - 2.258
+     - 2.179
+     - 2.343
+     - 0.164
    * - ``dht_top`` ``clk_core``
      - fast
-     - 1.519
-     - 1.467
-     - 1.574
-     - 0.107
+     - 1.529
+     - 1.482
+     - 1.592
+     - 0.110
    * - ``dht_top`` ``clk_link``
      - slow
-     - 0.570
-     - 0.558
-     - 0.579
-     - 0.021
+     - 0.561
+     - 0.551
+     - 0.569
+     - 0.018
    * - ``dht_top`` ``clk_link``
      - typ
+     - 0.333
+     - 0.327
      - 0.338
-     - 0.331
-     - 0.343
-     - 0.012
+     - 0.010
    * - ``dht_top`` ``clk_link``
      - fast
+     - 0.220
+     - 0.216
      - 0.224
-     - 0.219
-     - 0.227
      - 0.008
    * - ``dht_part`` ``clk_core``
      - slow
-     - 2.089
-     - 1.903
-     - 2.243
-     - 0.340
+     - 2.095
+     - 1.974
+     - 2.240
+     - 0.266
    * - ``dht_part`` ``clk_core``
      - typ
      - 1.285
-     - 1.160
+     - 1.201
      - 1.378
-     - 0.218
+     - 0.177
    * - ``dht_part`` ``clk_core``
      - fast
-     - 0.873
-     - 0.790
+     - 0.871
+     - 0.809
      - 0.937
-     - 0.147
+     - 0.128
 
 The top's ``clk_core`` rows count only the top's own registers. The
 registers inside the partitions are clocked through each copy's
 ``clk_core`` pin, and the models give the partition's insertion from that
-pin (1.360 to 2.044 ns at the slow corner, 0.593 to 0.881 ns at the fast
-corner, run ``release-5``). The global-route stage balances the top's taps
+pin (1.289 to 2.055 ns at the slow corner, 0.550 to 0.888 ns at the fast
+corner, run ``release-6``). The global-route stage balances the top's taps
 on the routed wires with each copy counted at its pin plus the partition's
 register mean from the pin, the repair round moves each copy to the middle
 of the top's register window on the extracted wires with delay cells that
-serve copies alone, and the fix stage steps the tree's delay cells of the
-top's own registers (runs spread-3 and release-3). The copies' window is
+serve copies alone, the fix stage steps the tree's delay cells of the
+top's own registers (runs spread-3 and release-3), and the trim stage
+sizes down single tree buffers at either end of their window (run
+release-6). The copies' window is
 judged in flat timing (plan, Clock trees and spread).
 
 Resets and test controls
@@ -600,11 +602,11 @@ as OpenSTA does.
 
 Balance your tree to the mean arrival in the table above, not to the
 model's insertion arcs. The top's ``min_clock_tree_path`` on ``clk_core``
-(1.610 ns at slow, run ``release-5``) is the arrival at ``u_part0``'s clock pin and leaves out
+(1.629 ns at slow, run ``release-6``) is the arrival at ``u_part0``'s clock pin and leaves out
 the partition's own insertion. On ``clk_link`` and on the partition's
 ``clk_core``, the ``max_clock_tree_path`` even lies under the mean arrival,
-by up to 0.15 ns (0.416 against 0.570 ns on ``clk_link`` at slow, run
-``release-5``). The
+by up to 0.16 ns (0.409 against 0.561 ns on ``clk_link`` at slow, run
+``release-6``). The
 model is written without the port's driving cell and the mean with it,
 which explains part of the difference. The rest was not studied.
 
@@ -673,24 +675,24 @@ partition's models and its slack in flat timing is measured by
 ``make boundary-timing``, one sta session per mode and corner. A positive
 figure means that the model reads the path better than flat timing does.
 
-.. list-table:: Largest boundary slack difference, models against flat timing (run ``release-5``, ``func``)
+.. list-table:: Largest boundary slack difference, models against flat timing (run ``release-6``, ``func``)
    :header-rows: 1
 
    * - Corner
      - Setup (ps)
      - Hold (ps)
    * - slow
-     - 5.6 (input, ``xing_num[5]``), 4.6 (output, ``scan_out[0]``)
-     - 4.5 (input, ``scan_in[5]``), 7.1 (output, ``rd_data[30]``)
+     - 6.3 (input, ``cfg_addr[2]``), 3.9 (output, ``clu_data[23]``)
+     - 4.3 (input, ``scan_in[6]``), 7.4 (output, ``clu_data[30]``)
    * - typ
      - not measured
      - not measured
    * - fast
-     - 4.6 (input, ``scan_in[0]``), 4.6 (output, ``scan_out[0]``)
-     - 3.4 (input, ``scan_in[5]``), 3.5 (output, ``clu_data[69]``)
+     - 2.6 (input, ``scan_in[0]``), 3.4 (output, ``clu_data[10]``)
+     - 4.7 (input, ``scan_in[2]``), 4.7 (output, ``scan_out[2]``)
 
 Every boundary path of the release build reads within 10 ps of flat
-timing through the models, in both modes (shift mode within 6.9 ps).
+timing through the models, in both modes (shift mode within 7.2 ps).
 The views are written with the top's own clock buffer driving
 ``clk_core``, each output's wire from its driver to the pin in its arcs, a
 shift-mode arc through the reset bypass on ``rst_core_n``, and a

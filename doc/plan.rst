@@ -199,8 +199,13 @@ buffer above each partition's clock pin. Delay cells ahead of the taps and
 inside them line every tap up at the tree stage, on placement parasitics,
 and the fix stage steps those same delay cells a size up or down on the
 extracted wires until the spread stops shrinking, because routed wires move
-the centre taps later against the far ones (run ``spread-1``).
-``clk_link`` has a local tree at the centre.
+the centre taps later against the far ones (run ``spread-1``). A delay
+cell's step moves its branch by 80 ps or more, so the trim stage after the
+fix stage sizes down single buffers of the tree on the branches of the
+earliest and latest registers, judged in the target check's own measure,
+until the spread is 20 ps under the limit, and routes their nets again
+(run ``release-6``: 0.298 ns after the fix stage, 0.247 ns after two
+buffers). ``clk_link`` has a local tree at the centre.
 
 The spread of a clock at a level is the latest minus the earliest clock
 arrival at that level's own registers, at the slow corner on the routed

@@ -507,13 +507,13 @@ release 1.2.
      - 414,521 / 626,610
      - `release-5 <release-5.rst>`_
    * - release-6
-     - partition (tops not ended)
-     - memory clock branches and repeated slew round; partition sign-off at the release bars
-     - +0.465
+     - both
+     - memory clock branches and repeated slew round at the partition, top laid out on it with the new clock trim stage; sign-off at the release bars, both levels, release 1.4
+     - +0.465 / +0.231
      - 0
-     - +0.053
+     - +0.053 / +0.076
      - 0
      - 0
-     - 11,372 synthesized
-     - 415,414
+     - 11,372 / 20,188 synthesized
+     - 415,414 / 627,410
      - `release-6 <release-6.rst>`_

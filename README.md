@@ -11,10 +11,10 @@ the top level `dht_top`.
 
 ![Routed top](runs/dht_top_layout.png)
 
-The picture is the routed top of release 1.3 (run release-5), drawn from
+The picture is the routed top of release 1.4 (run release-6), drawn from
 its GDS by `make picture-final`. The four partitions lie in a row under the band of
 the top's own logic along the north edge. `runs/dht_part_layout.png` shows
-the routed partition of run release-6, the one that the head builds, with
+the routed partition of the same run, with
 the two latency-buffer banks on its north edge and the walk-correction and
 time-of-flight tables on its south edge, and `runs/dht_part_placed.png`
 and `runs/dht_top_placed.png` show the placed cells by unit (run
@@ -30,20 +30,29 @@ by a test that release 1.2 fails: table writes lost at a core reset, the
 reset's fall reaching the memories' inputs between clock edges, and clock
 gates held open in scan capture.
 
-The head is not a release. Commit 60446c2 hangs each memory clock pin
-of the partition on a branch of its own, because release 1.3's partition
-put two memory clock pins over the SDC's clock transition limit, which
-the sign-off command does not judge (0.353 ns against 0.3294 ns at
-func/slow); commit 15f78a4 repeats the partition's slew round on the
-extracted wires. Run release-6 laid the partition out again at these
-commits: it passes the sign-off command at the release bars (SIGNOFF
-PASS, 30 checks, setup +0.465 ns, hold +0.053 ns) and every clock pin
-reads at most 0.210 ns (`make check-targets`). The top has not been laid
-out and signed off with this partition: the top run on it in run
-release-6 had not ended when the session stopped, so the top figures
-below are release 1.3's, whose top holds release 1.3's partition.
+Release 1.4 is tagged `v1.4` (run release-6). Commit 60446c2 hangs each
+memory clock pin of the partition on a branch of its own, because release
+1.3's partition put two memory clock pins over the SDC's clock transition
+limit, which the sign-off command does not judge (0.353 ns against
+0.3294 ns at func/slow); commit 15f78a4 repeats the partition's slew round
+on the extracted wires; commit 21e0166 holds the bench to the link
+reset's drop window to the cycle; commit 643de37 holds every clock pin of both
+levels to that limit in `make check-targets`, in func and shift modes;
+commit 0bfa60c adds the top's clock trim stage, which narrowed the top's
+`clk_core` spread from 0.298 ns after the fix stage to 0.247 ns against
+the plan's 0.287 ns; commit d326497 lets that stage seat a diode beside
+each gate that the strict antenna deck failed (one, at 205.4 against 200).
+Both levels pass the sign-off command at the release
+bars (SIGNOFF PASS, 30 checks at the partition and 31 at the top, DRC and
+LVS included), their record runs wrote `runs/signoff.csv`, and every own
+check passes on the routed databases (`make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_RECORD=1` at commit d326497, in the build
+folder of run release-6, whose stages before the trim ran at commits
+877838a and e639237 with the same stage inputs). `make views` wrote the
+hand-off views of this build. No ECO script or metal patch was made
+outside the flow's stages, so none is kept. `signoff/pending` is empty.
 
-Release 1.3 is tagged `v1.3` (run release-5). It lays out the repair of
+Release 1.3 is commit 042d9fb, tagged `v1.3` (run release-5). It lays out the repair of
 faults U1 to U3 at both levels, built from an empty build folder at commit
 1ecd6f2; the commits after it up to 042d9fb change no stage input (commit
 66d737b changes only the order of the sign-off steps). Both levels pass the
@@ -72,58 +81,45 @@ clone with an empty build folder (run release-2).
 
 ## Targets
 
-The partition's figures come from run release-6 (commit 877838a) and the
-top's from run release-5 (release 1.3, layout of commit 1ecd6f2, with
-release 1.3's partition): the sign-off command's runs and the own checks
-of `make signoff`, unless the row names another check or run. The own
-checks across both levels (flat timing, boundary, merge, strict antennas,
-the summed IR drop and the copies' clock window) are release 1.3's and
-were not run on the release-6 partition.
+The figures come from run release-6 (release 1.4, `make signoff` at
+commit d326497): the sign-off command's runs and the own checks of `make
+signoff`, unless the row names another check or run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition setup, routed, slow, OCV | 8.3167 ns | WNS +0.465 ns | release-6, 877838a |
-| Partition hold, fast | met | +0.053 ns | release-6, 877838a |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-6, 877838a |
-| Top setup, routed, slow, OCV | 8.3167 ns (core), 6.2375 ns (link) | WNS +0.070 ns | release-5, 1ecd6f2 |
-| Top hold, fast | met | +0.078 ns | release-5, 1ecd6f2 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-5, 1ecd6f2 |
-| Flat timing, both levels, both modes | met | setup +0.022 ns at func/slow (`clk_link`, `trg_data[18]`), hold +0.057 ns at func/fast and shift/fast | `make flat-timing`, release-5 |
-| Design rules | data 1.263 ns, clock 0.3294 ns, 0.6 pF (plan, Design rules) | data and capacitance met at both levels (electrical check): worst slew 1.073 ns (partition, release-6), 1.061 ns (top, release-5), worst capacitance 593 fF (top, `wire2665`, release-5); clock met at the partition, worst 0.210 ns of 6,876 clock pins (`make check-targets`, release-6); the top's clock pins were not measured on a routed top | release-5, release-6 |
-| Throughput | one hit per cycle per partition | 100% | bench `test=workload`, release-5 |
-| Trigger latency | at most 27 cycles | 20 cycles | bench `test=latency`, release-5 |
-| Readout latency | at most 15 cycles | 11 cycles | bench `test=latency`, release-5 |
-| Partition cells | 11,372 planned (plan, Levels) | 11,372 synthesized | release-5, 1ecd6f2 |
-| Top cells of its own | 20,188 planned (plan, Levels) | 20,188 synthesized | release-5, 1ecd6f2 |
-| Outline | partition at most 1,633,000 um2, top at most 8,917,000 um2 | 1,632,307 um2 (1814.40 x 899.64 um), 8,916,315 um2 (7394.40 x 1205.82 um) | release-5, 1ecd6f2 |
+| Core clock, partition setup, routed, slow, OCV | 8.3167 ns | WNS +0.465 ns | release-6, d326497 |
+| Partition hold, fast | met | +0.053 ns | release-6, d326497 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-6, d326497 |
+| Top setup, routed, slow, OCV | 8.3167 ns (core), 6.2375 ns (link) | WNS +0.231 ns | release-6, d326497 |
+| Top hold, fast | met | +0.076 ns | release-6, d326497 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS at the release bars, 31 checks, DRC 0, LVS pass, recorded in `runs/signoff.csv` | release-6, d326497 |
+| Flat timing, both levels, both modes | met | setup +0.065 ns at func/slow (`clk_core`, `u_trigger.u_merge.merge_words[24]`), hold +0.032 ns at func/fast and shift/fast (`u_part1/u_lb1.u_macro/A_DIN[42]`) | `make flat-timing`, release-6 |
+| Design rules | data 1.263 ns, clock 0.3294 ns, 0.6 pF (plan, Design rules) | data and capacitance met at both levels (electrical check): worst slew 1.073 ns (partition), 1.106 ns (top), worst capacitance 548 fF (top, `wire2659`); clock met at both levels in func and shift modes, worst 0.210 ns of 6,876 clock pins (partition) and 0.181 ns of 9,069 (top) (`make check-targets`) | release-6 |
+| Throughput | one hit per cycle per partition | 100% | bench `test=workload`, release-6 |
+| Trigger latency | at most 27 cycles | 20 cycles | bench `test=latency`, release-6 |
+| Readout latency | at most 15 cycles | 11 cycles | bench `test=latency`, release-6 |
+| Partition cells | 11,372 planned (plan, Levels) | 11,372 synthesized | release-6 |
+| Top cells of its own | 20,188 planned (plan, Levels) | 20,188 synthesized | release-6 |
+| Outline | partition at most 1,633,000 um2, top at most 8,917,000 um2 | 1,632,307 um2 (1814.40 x 899.64 um), 8,916,315 um2 (7394.40 x 1205.82 um) | release-6 |
 | Partition utilization | 52% routed | 52.3% | `make check-targets`, release-6 |
-| Aspect ratio, channels | about 6, at most 40 um | 6.132, channels 21.6 um | `make check-targets`, release-5 |
-| Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 of 2,536 to 2,542 through the partitions' chains (top); every chain shifts, and a capture step keeps every register behind a closed clock gate | `make scan-sim-part scan-sim-top`, release-5 |
-| Clock spread | partition 0.415 ns, top clk_core 0.287 ns, clk_link 0.372 ns (plan, Clock trees and spread); each copy's register mean within the top's register window | partition 0.266 ns (release-6); top clk_core 0.229 ns, clk_link 0.021 ns; copies' means 3.611 to 3.684 ns in flat timing, window 3.516 to 3.744 ns (release-5) | `make check-targets`, release-5 and release-6 |
-| Static IR drop | 1.5% per level, 3% per rail | partition 0.14% (release-6); top 0.038%, summed 0.180% (VSS); VDD summed 0.091% (release-5); fed at the TopMetal1 crossings and at an assumed chip TopMetal2 grid | release-5, release-6 |
-| Supply current density | technology LEF limits | worst 22.8% of the limit (top VDD Metal1 at a cell pin), every layer and cut passes | `make check-targets`, release-5 |
-| Strict antennas | no ratio over 200 | met: no gate over its limit in any class (top logic, partition inputs with the top's nets, partition logic, memory inputs) | `make antenna-strict`, release-5 |
-| Merged GDS | each copy equals the partition's GDS | 4 of 4 copies, 32 of 32 layers equal, 316 of 316 shared cells equal | `make check-merge`, release-5 |
-| Partition models at the boundary | within 10 ps of flat timing | met: every boundary path within 7.1 ps (hold of output `u_part3/rd_data[30]`, func/slow); release 1.1 read 25.7 ps | `make boundary-timing`, release-5 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | at the release bars partition 93.3% and 85% (28 of 30, 17 of 20, release-6), top 100% and 90% (30 of 30, 18 of 20, release-5); in CI top 100% and 90% (commit 21e0166) | release-5, release-6, `make test` |
-| Coverage | 90% of lines and branches | partition 99.3% and 96.5% (release-6), top 99.7% and 98.1% (release-5) | release-5, release-6 |
-| No unknown control output after reset | none | none in 400 cycles (Icarus, four states) | `make xcheck`, release-5 |
-| Withdrawn macros | none anywhere | none in either level's netlist, DEF or GDS | `make check-targets`, release-5 |
+| Aspect ratio, channels | about 6, at most 40 um | 6.132, channels 21.6 um | `make check-targets`, release-6 |
+| Scan chains | 8 per partition, 8 at the top | 8 of 461 or 462 (partition), 8 of 2,536 to 2,542 through the partitions' chains (top); every chain shifts, and a capture step keeps every register behind a closed clock gate | `make scan-sim-part scan-sim-top`, release-6 |
+| Clock spread | partition 0.415 ns, top clk_core 0.287 ns, clk_link 0.372 ns (plan, Clock trees and spread); each copy's register mean within the top's register window | partition 0.266 ns; top clk_core 0.247 ns (0.298 ns before the trim stage), clk_link 0.018 ns; copies' means 3.646 to 3.750 ns in flat timing, window 3.540 to 3.787 ns | `make check-targets`, release-6 |
+| Static IR drop | 1.5% per level, 3% per rail | partition 0.140% (VSS), top 0.042% (VDD); summed 0.177% (VSS) and 0.089% (VDD); fed at the TopMetal1 crossings and at an assumed chip TopMetal2 grid | release-6 |
+| Supply current density | technology LEF limits | worst 22.3% of the limit (partition VSS Metal1 at the layer's minimum width), every layer and cut above Metal1 at most 6.0%, all pass | `make check-targets`, release-6 |
+| Strict antennas | no ratio over 200 | met: no gate over its limit in any class (top logic, partition inputs with the top's nets, partition logic, memory inputs), after the trim stage's diode at `hold9611` (205.4 without it) | `make antenna-strict`, release-6 |
+| Merged GDS | each copy equals the partition's GDS | 4 of 4 copies, 32 of 32 layers equal, 316 of 316 shared cells equal | `make check-merge`, release-6 |
+| Partition models at the boundary | within 10 ps of flat timing | met: every boundary path within 7.4 ps (hold of output `u_part1/clu_data[30]`, func/slow); release 1.1 read 25.7 ps | `make boundary-timing`, release-6 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | at the release bars partition 93.3% and 85% (28 of 30, 17 of 20), top 100% and 90% (30 of 30, 18 of 20); in CI top 100% and 90% (commit 21e0166) | release-6, `make test` |
+| Coverage | 90% of lines and branches | partition 99.3% and 96.5%, top 99.7% and 98.1% | release-6 |
+| No unknown control output after reset | none | none in 400 cycles (Icarus, four states) | `make xcheck`, release-6 |
+| Withdrawn macros | none anywhere | none in either level's netlist, DEF or GDS | `make check-targets`, release-6 |
 
 Misses and weaknesses, each with its cause:
 
-- The top has not been laid out and signed off with the release-6
-  partition, and the own checks across both levels were not run on it: a
-  top run takes about five hours here (detailed route 59 and 87 minutes,
-  repair round 101 and 86 minutes in the two top runs of run release-6,
-  side by side), and the run on this partition was in its fix stage when
-  the session stopped. The top's clock pins have not been read against the SDC's clock
-  limit on a routed top; on the top of run release-6 after its global
-  route, with placement parasitics, the worst of 9,087 clock pins read
-  0.145 ns (a reading by hand, not the check).
 - The partition copies' registers lie inside the top's register window in
-  releases 1.1 to 1.3: flat timing puts their means at 3.611 to 3.684 ns
-  against 3.516 to 3.744 ns in release 1.3 (run release-5). Release 1.0 missed this target in
+  releases 1.1 to 1.4: flat timing puts their means at 3.646 to 3.750 ns
+  against 3.540 to 3.787 ns in release 1.4 (run release-6). Release 1.0 missed this target in
   `make check-targets`, but the check was wrong: it counted a copy at its
   pin's arrival plus the partition's own register mean, which holds the
   partition SDC's clock driver at the pin as well as the top's tap. Flat
@@ -136,7 +132,8 @@ Misses and weaknesses, each with its cause:
   transition, which flat timing reads 0.03 to 0.06 ns early, so
   in release 1.2 `u_part0`'s mean lay 0.030 ns under the window's top
   (run release-4); in release 1.3 the latest copies' means lie 0.060 ns
-  under it (run release-5).
+  under it (run release-5), and in release 1.4 `u_part1`'s mean lies
+  0.037 ns under it (3.750 against 3.787 ns, run release-6).
 - The global-route balancing cannot hold the copies to its band of
   0.06 ns: its delay steps are 0.109 ns and more, and in runs release-3
   and release-4 it toggled one cell over all four copies between two
@@ -155,7 +152,8 @@ Misses and weaknesses, each with its cause:
   model-3). With them, release 1.1's own top read every boundary path
   within 7.8 ps of flat timing (model-3), and the top laid out again on
   the new views, release 1.2, within 8.3 ps (run release-4); release 1.3
-  reads within 7.1 ps (run release-5). The top's
+  reads within 7.1 ps (run release-5) and release 1.4 within 7.4 ps (run
+  release-6). The top's
   hand-off views carry the same ranges.
 - The clock spreads are met in releases 1.0 to 1.2, on the third attempt. The
   tree stage balances the top's taps on placement parasitics, while the
@@ -166,7 +164,11 @@ Misses and weaknesses, each with its cause:
   insertion in the target check's midway measure (runs spread-2 and
   spread-3), and the fix stage needed one step after it (0.298 ns before
   it, against 0.634 ns in release-1). The partition's repair round
-  balances its own tree on the extracted wires (run pspread-1).
+  balances its own tree on the extracted wires (run pspread-1). In
+  release 1.4 the fix stage's delay-cell steps, 79 ps and more each on
+  its own measure, left the top's `clk_core` at 0.298 ns in the target
+  check's measure, over the 0.287 ns limit; the trim stage's smaller
+  buffers took it to 0.247 ns (run release-6).
 - The partition's timing models read every boundary path within 8.7 ps
   of flat timing in release 1.0 (run release-2), against 84.4 ps in run
   top-route-9. The view writer measures the clock arcs with the top's own
@@ -191,9 +193,15 @@ Misses and weaknesses, each with its cause:
   partition net at the global route and again after every later hold
   repair, because a hold buffer added after the global route on a
   partition output failed at 257.8 in run antenna-2. The sign-off
-  command's antenna check passes in releases 1.0 to 1.3, and the strict
+  command's antenna check passes in releases 1.0 to 1.4, and the strict
   deck finds no gate over its limit in releases 1.2 and 1.3 either (runs
-  release-4 and release-5).
+  release-4 and release-5). On release 1.4's trimmed top it read 205.4
+  at `hold9611`, a hold buffer on a partition output whose edge diode
+  stands 57 um away but joins the gate's Metal2 piece only through a
+  higher metal; the trim stage now seats a diode beside each gate pin
+  that `flow/dht_top/antenna_gates.txt` names, written by hand from the
+  deck's report (run release-6). The partition-edge rule's reach of
+  100 um was not changed.
 - The top's detailed route took 113 minutes in release 1.1 (79 in
   release 1.0), and release 1.0's fix stage 2 hours 13 minutes (25
   minutes in release 1.1). In both builds the router's last markers lay
@@ -225,7 +233,11 @@ Misses and weaknesses, each with its cause:
   arrive from elsewhere. The candidates these figures leave are a lower
   global-route capacity over the patch, so that the global router spreads
   the arriving wires, or padding of the patch's cells; neither was tried,
-  since a top run takes about 5 hours.
+  since a top run takes about 5 hours. In run release-6 the top's
+  detailed route took 59 minutes, its repair round 101 and its fix stage
+  112; in the fix stage's route one tile at x = 3178 to 3181 um,
+  y = 1017 to 1027 um took about 10 minutes a pass from the seventh pass
+  to the tenth.
 - The 8 Metal2 minimum-area markers (M2.d) that one deck of the top's DRC
   lists inside the partition copies are in the sign-off command's own
   reduced view of the top, where each copy is a black box with only its
