@@ -201,7 +201,10 @@ Misses and weaknesses, each with its cause:
   higher metal; the trim stage now seats a diode beside each gate pin
   that `flow/dht_top/antenna_gates.txt` names, written by hand from the
   deck's report (run release-6). The partition-edge rule's reach of
-  100 um was not changed.
+  100 um was not changed. The list names instances of this build: after
+  a change to any stage before the trim, a listed name that the top no
+  longer has stops the stage, and the list has to be read again from a
+  new deck report, which takes about 30 minutes.
 - The top's detailed route took 113 minutes in release 1.1 (79 in
   release 1.0), and release 1.0's fix stage 2 hours 13 minutes (25
   minutes in release 1.1). In both builds the router's last markers lay
